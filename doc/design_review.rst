@@ -1,0 +1,159 @@
+Phyllite-LRU design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and a second time later by the same rules. Each
+row gives a case that the plan failed, its severity, the fix now in the
+specification, and the test or run that shows it. Bench runs are named by
+their ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With the free list empty, a delete issues and learns of its hit in
+       S3. An insert to another bucket of the shard, issued one slot later,
+       pops in S1, finds the list empty and evicts a live entry, where the
+       one-at-a-time model gives it the freed index.
+     - serious
+     - An insert is held at S0 while an older insert or delete of its shard
+       is in S1 to S3. It reads the stack tops in S1 with a push from S4
+       ahead of the flops, and pops in S3 only when it stores its key.
+     - ``hazard`` (insert one cycle after a delete with an empty list),
+       pipeline model
+   * - R2
+     - A bucket holds K with signature s and has free ways. Inserting L
+       with equal shard, bucket and signature replaced K, because only one
+       candidate was compared.
+     - serious
+     - Every valid way whose signature matches is compared. A pass reads
+       one row in each key store, and an operation with more matches takes
+       extra passes through the replay register (see R16).
+     - ``hazard`` (equal-hash keys), pipeline model
+   * - R3
+     - ``req_ready`` from a flop with a synchronous reset is still 1 at the
+       first edge with ``rst_n`` low, so a transfer completes and is lost.
+       ``rsp_valid`` and ``evict_valid`` can hand out dropped operations.
+     - serious
+     - The three handshake outputs are ANDed with the reset synchronizer's
+       flop, which falls at the edge at which the logic enters reset (see
+       R14 for the edge).
+     - ``core_reset``
+   * - R4
+     - The ring has no ready signal, so frames that arrive during the node's
+       reset and at the two edges after it were lost, those for later
+       nodes too.
+     - serious
+     - The frame register has no reset and passes every frame unchanged
+       during the reset, executing none.
+     - ``ring_reset``
+   * - R5
+     - At power-up every flop is unknown. Reset clears S3's valid, which
+       keeps S4's clock gate shut, so S4 stays unknown and can write the
+       bucket macro during the sweep.
+     - serious
+     - Every clock gate is forced open while its domain's reset is applied.
+     - four-state simulation from power-up
+   * - R6
+     - With ``rst_n`` released while ``ring_rst_n`` is low, the seed
+       transfer never completes, and a late transfer after traffic starts
+       rehashes the table. A ring reset while the core samples can load
+       mixed bits.
+     - serious
+     - ``req_ready`` waits for the sweep and one complete transfer. The
+       data come from a holding register without reset that loads only
+       while request and acknowledge are low. The core samples once, when
+       it starts.
+     - handshake model, ``ring_reset`` (late release, pulse in traffic)
+   * - R7
+     - With a two-bit shard field and three shards, or one disabled, one
+       shard gets 0.475 operations a cycle of its 0.5, and a cycle model
+       gives 0.912 operations a cycle, below 0.95.
+     - serious
+     - The shard is the n-th enabled one with n = (crc[31:24] x E) >> 8.
+     - ``three_shards``, ``workload``
+   * - R8
+     - A facing pair of 256x256 macros puts 1,046 nets into one channel,
+       and 12 um gives at most 723 vertical tracks on M3, M5 and M7 before
+       straps.
+     - serious
+     - The two key stores of a shard share one write-data bus (about 790
+       nets), their channel is at least 20 um, and signals may cross
+       macros on M5 to M7.
+     - global route of the placed design, congestion map
+   * - R9
+     - Fed only at the ends of its M7 straps, the grid would drop 10 to
+       14 mV of the 21 mV allowed from the macros alone, which a judgement
+       with the straps fed along their length hides.
+     - answered
+     - The top level connects from its bump layer over the block, and the
+       block's 3% is its share of the drop. The integration notes also
+       give the drop with end feeds.
+     - sign-off's drop check, end-fed drop in the integration notes
+   * - R10
+     - 1.05 times the insertion delay plus clock to output must fit in
+       470 ps if the output budget counts from the clock port.
+     - not a fault
+     - The budget counts from the mean clock arrival at the registers, and
+       port registers are kept within 30 ps of it.
+     - sign-off's sdc and clocks checks, output paths at SS
+   * - R11
+     - SRAM setup and hold budgets left out the 10% derate, and about
+       3,500 hold buffers at SRAM inputs were not in the instance budget.
+     - minor
+     - Budgets updated.
+     - hold buffer count after the clock tree
+   * - R12
+     - Entries i and i^1 share a key-store row and can sit in different
+       buckets. An older insert's key write still in S4 when a younger
+       operation reads the row in S2 is undone by the younger one's own
+       write-back.
+     - serious
+     - S3 takes the write-back register's row in place of the macro's when
+       the rows match.
+     - ``hazard`` (shared row in consecutive slots), pipeline model
+   * - R13
+     - Placing a key left recency unchanged, so the next insert into a full
+       bucket chose the same way again and a run of new keys used one way
+       of eight. A key placed in a deleted way kept the old reference bit.
+     - serious
+     - Every placement touches its way after any clearing of the reference
+       bits, and a delete clears the way's reference bit.
+     - ``directed`` (victim order), ``random``
+   * - R14
+     - ``rst_n`` falling 0.3 ns before an edge reaches ``req_ready`` through
+       the asynchronous clear, an AND gate and the neighbour's 400 ps path
+       only at or after that edge, so the neighbour counts a transfer while
+       the core is in reset, or sees a mix of values.
+     - serious
+     - Reset assertion is synchronized too, and the handshake outputs fall
+       on a clock edge, the one at which the logic enters reset (E3 after
+       the first edge that samples ``rst_n`` low). ``rst_n`` must stay low
+       for four cycles.
+     - ``core_reset``, sign-off's output timing
+   * - R15
+     - An insert replaces K1 under handle H while ``evict_ready`` is low.
+       Its response and later hits of the new key report H before the
+       eviction of K1 closes H, so the stats block credits the new key's
+       traffic to K1.
+     - serious
+     - A ``REPLACED`` response is offered only after its eviction has been
+       accepted.
+     - ``order``, and the bench's check across both ports in every run
+   * - R16
+     - Keys K, K ^ G and K ^ (G << 1), with G the CRC polynomial, share
+       shard, bucket and signature. With one same-signature way allowed in
+       each key store, the third insert was refused while six ways and
+       1,022 indices were free, against the requirement that an insert is
+       refused only when the bucket holds nothing to replace.
+     - serious
+     - Any number of ways may share a signature. Extra passes read the
+       further matches, with the shard's issue held, and only ``FULL``
+       refuses an insert.
+     - ``hazard`` (nine equal-hash keys), pipeline model

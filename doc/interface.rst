@@ -1,0 +1,458 @@
+Phyllite-LRU interface
+======================
+
+Phyllite-LRU is a hash table of 4,096 entries with 128-bit keys, kept as
+four shards of 1,024 entries. You send it lookup, insert and delete
+requests on the request port. Each request is answered on the response port
+with a status and a 12-bit handle. When an insert has to replace a live
+entry, the replaced key leaves on the eviction port. Configuration and
+counters are reached through a register-ring node.
+
+This page gives everything that you can see at the ports and registers.
+It is written so that a testbench can be built from it alone.
+
+Ports
+-----
+
+Every port except the ring and the resets is synchronous to the rising edge
+of ``clk``. The ring ports are synchronous to ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - bits
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, asynchronous, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     - ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring reset, asynchronous, active low
+   * - ``req_valid``
+     - in
+     - 1
+     - request present
+   * - ``req_ready``
+     - out
+     - 1
+     - request accepted when both are high at a clock edge
+   * - ``req_key``
+     - in
+     - 128
+     - key
+   * - ``req_op``
+     - in
+     - 2
+     - opcode (see below)
+   * - ``req_tag``
+     - in
+     - 16
+     - returned unchanged with the response
+   * - ``rsp_valid``
+     - out
+     - 1
+     - response present
+   * - ``rsp_ready``
+     - in
+     - 1
+     - response taken when both are high at a clock edge
+   * - ``rsp_handle``
+     - out
+     - 12
+     - ``{shard[1:0], index[9:0]}`` of the entry, or 0
+   * - ``rsp_status``
+     - out
+     - 3
+     - outcome (see below)
+   * - ``rsp_tag``
+     - out
+     - 16
+     - the request's tag
+   * - ``evict_valid``
+     - out
+     - 1
+     - eviction record present
+   * - ``evict_ready``
+     - in
+     - 1
+     - record taken when both are high at a clock edge
+   * - ``evict_handle``
+     - out
+     - 12
+     - handle that the replaced key held, and that the new key now holds
+   * - ``evict_key``
+     - out
+     - 128
+     - the replaced key
+   * - ``ring_in_valid``, ``ring_in_write``, ``ring_in_ack``
+     - in
+     - 1 each
+     - incoming ring frame
+   * - ``ring_in_addr``
+     - in
+     - 16
+     - node number in bits 15:8, register in bits 7:0
+   * - ``ring_in_data``
+     - in
+     - 32
+     - write data, or read data of an earlier node
+   * - ``ring_out_valid``, ``ring_out_write``, ``ring_out_ack``, ``ring_out_addr``, ``ring_out_data``
+     - out
+     - as above
+     - outgoing ring frame
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     - test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan chain outputs
+
+All three ``clk`` ports use the usual valid/ready rule. A sender must keep
+valid and the payload steady until the transfer, and the receiver can
+change ready at any time. ``req_ready``, ``rsp_valid`` and ``evict_valid``
+come from flops. Hold ``scan_en`` and ``scan_mode`` at 0 in normal use.
+
+Requests and opcodes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - ``req_op``
+     - name
+     - effect
+   * - 0
+     - lookup
+     - finds the key, and on a hit marks its entry as recently used
+   * - 1
+     - insert
+     - stores the key unless it is present, replacing an older entry of
+       the same bucket when needed
+   * - 2
+     - delete
+     - removes the key if it is present
+   * - 3
+     - (reserved)
+     - answered with ``ERROR``, changes nothing
+
+Status codes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 55 20
+
+   * - code
+     - name
+     - meaning
+     - ``rsp_handle``
+   * - 0
+     - ``HIT``
+     - lookup found the key
+     - the key's handle
+   * - 1
+     - ``MISS``
+     - lookup or delete did not find the key
+     - 0
+   * - 2
+     - ``INSERTED``
+     - insert stored the key in a free way with a free index
+     - new handle
+   * - 3
+     - ``REPLACED``
+     - insert stored the key over a replaced entry, which is sent on the
+       eviction port
+     - new handle (equal to the replaced entry's)
+   * - 4
+     - ``EXISTS``
+     - insert found the key already present and changed only its recency
+     - the key's handle
+   * - 5
+     - ``DELETED``
+     - delete removed the key
+     - the removed key's handle
+   * - 6
+     - ``FULL``
+     - insert found no free index and no entry in the bucket to replace
+     - 0
+   * - 7
+     - ``ERROR``
+     - opcode 3
+     - 0
+
+A handle stays with its key until the key is deleted or replaced. After
+that the same handle can be given to another key.
+
+Table behaviour
+---------------
+
+The behaviour below is exactly what the reference model executes, one
+request at a time in the order in which each shard accepted them.
+
+Hash
+~~~~
+
+The hash is a CRC-32 with polynomial 0x04C11DB7, computed MSB first over
+the 128 key bits (bit 127 first), starting from the register ``SEED``,
+without reflection or final inversion. One step is::
+
+   feedback = crc[31] ^ key[i]
+   crc      = {crc[30:0], 1'b0} ^ (feedback ? 32'h04C11DB7 : 32'h0)
+
+From the final value, bits 22 to 10 are the signature, bits 9 to 2 the
+bucket, and the shard is the n-th enabled shard (counting from shard 0)
+with n = (crc[31:24] x E) >> 8, where E is the number of enabled shards.
+
+The CRC is linear, so keys that differ by a multiple of the polynomial
+(for example ``K`` and ``K ^ 128'h1_04C11DB7``, or that constant shifted
+left) always share shard, bucket and signature.
+
+Buckets and entries
+~~~~~~~~~~~~~~~~~~~
+
+Each shard has 256 buckets of eight ways and 1,024 entry indices. A way
+is either free or holds one key, its signature and its index. Each bucket
+also keeps a seven-bit tree pseudo-LRU state and one reference bit for each
+way.
+
+The free indices of a shard are kept on two stacks. Stack 0 holds indices
+0 to 511 and stack 1 indices 512 to 1023 (the stack of index ``i`` is
+``i[9]``). After a core reset every way is free, every reference bit and
+tree bit is 0, and stack ``s`` gives out its indices in increasing order,
+``512*s`` first.
+
+Recency
+~~~~~~~
+
+The tree has node 0 at the root (ways 0 to 3 against 4 to 7), node 1 for
+ways 0 to 3, node 2 for ways 4 to 7, and nodes 3 to 6 for the pairs 0-1,
+2-3, 4-5 and 6-7. A node's bit 0 points to its lower half, 1 to its upper
+half.
+
+*Touching* way ``w`` sets its reference bit and sets each node on its path
+to point away from it (for example, touching way 5 sets node 0 to 0, node 2
+to 0 and node 5 to 0).
+
+*Choosing a victim* from a non-empty set of ways starts at the root and, at
+each node, follows the bit unless that half holds no way of the set, in
+which case it takes the other half.
+
+Operations
+~~~~~~~~~~
+
+The key is compared with every valid way of its bucket whose signature
+matches. At most one can hold the key.
+
+Lookup
+   On a hit, touch the way and answer ``HIT``. Otherwise answer ``MISS``.
+
+Insert
+   1. If the key is present, touch its way and answer ``EXISTS``.
+   2. Otherwise, if the bucket has a free way and either stack is not
+      empty, pop an index from the stack with more entries (stack 0 when
+      they are equal), store the key in the lowest free way, touch that
+      way and answer ``INSERTED``.
+   3. Otherwise, if the bucket has a valid way, choose a victim. The
+      candidates are the valid ways whose reference bit is 0. If there is
+      none, first clear the reference bits of all eight ways and take every
+      valid way as a candidate. The new key takes the victim's way and index,
+      the way is touched, the old key and its handle are sent on the
+      eviction port, and the answer is ``REPLACED``.
+   4. Otherwise (no valid way and both stacks empty) answer ``FULL``.
+
+Delete
+   On a hit, free the way, clear its reference bit, push its index onto
+   stack ``index[9]`` and answer ``DELETED``. The tree is not changed.
+   Otherwise answer ``MISS``.
+
+Reserved opcode
+   Answer ``ERROR`` and change nothing.
+
+Step 3 replaces a live entry only when the bucket is full or both stacks
+are empty, and ``FULL`` is given only when the bucket holds nothing to
+replace. Any number of ways of one bucket can share a signature.
+
+Timing
+------
+
+The uncontended latency of a lookup, from the clock edge at which the
+request is accepted to the edge at which its response is accepted with
+``rsp_ready`` high, is 9 or 10 cycles. The extra cycle is taken when the
+request reaches its shard in a cycle of the wrong parity.
+
+Each shard starts at most one operation every other cycle, so four
+shards sustain one request a cycle with uniformly hashed keys. Two
+operations on one bucket one slot apart cost the younger one a slot. An
+insert right after an insert or a delete of the same shard also waits one
+slot. A lookup, insert or delete whose bucket holds more than one
+signature match in the same key store (half of the shard's entries each)
+takes four more cycles for each extra match it has to compare, and its
+shard starts nothing else meanwhile.
+
+Ordering
+--------
+
+Requests can meet on one bucket, one key-store row, one free-list stack,
+one output port, or across a reset. The outcomes are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - where requests meet
+     - outcome
+   * - one key, or one bucket
+     - Requests are executed in the order in which they were accepted at
+       ``req_*``, since equal keys and equal buckets always go to one
+       shard. Each sees the result of every earlier one.
+   * - one key-store row (two entries ``i`` and ``i^1`` in different
+       buckets)
+     - Executed in acceptance order. A key written by one request is seen
+       by every later one.
+   * - one free-list stack
+     - Pops and pushes happen in acceptance order within the shard, so an
+       insert right behind a delete gets the index that the delete freed
+       when it pops that stack.
+   * - response port
+     - Responses of one shard leave in acceptance order. Responses of
+       different shards can leave in any order. Requests on one key are
+       therefore answered in order.
+   * - eviction port
+     - Evictions of one shard leave in acceptance order, those of
+       different shards in any order.
+   * - response against eviction
+     - The response of an insert that answers ``REPLACED`` is presented
+       only after its eviction record has been accepted on
+       ``evict_*``. A handle is therefore always closed on the eviction
+       port before it is reported for its new key. With ``evict_ready`` held
+       low, the responses of that shard stop at the first ``REPLACED``.
+   * - merges between shards
+     - Each merge serves the shards in turn, so no shard waits more than
+       three transfers behind the others.
+   * - request port
+     - ``req_ready`` can be low in any cycle, for example while the
+       request's shard has a full queue. A request held at the port also
+       holds those behind it.
+
+Resets
+------
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``rst_n`` is asynchronous. Its fall is sampled by two flops. Let E1 be the
+first rising edge of ``clk`` at which ``rst_n`` is sampled low. Transfers
+at E1 and E2 complete as usual at all three ports. From E3 on,
+``req_ready``, ``rsp_valid`` and ``evict_valid`` are 0, and every request
+accepted before E3 that has not been answered is dropped without a
+response or eviction record. Hold ``rst_n`` low for at least four
+``clk`` cycles, with the clock running.
+
+After ``rst_n`` rises, the core clears the table over 256 cycles and then
+takes the seed and shard enables from the ring node. ``req_ready`` rises
+only when both are done. The first request can be given in the first
+cycle after that and is accepted at the next edge. The occupancy and
+eviction counters restart from 0.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+``ring_rst_n`` resets the node's registers to their reset values. The node
+keeps passing every frame, one ring cycle late and unchanged, while the
+reset is applied, so frames for other nodes are never lost. It executes no
+frame before the first ring edge at which ``ring_rst_n`` is sampled high,
+and executes a frame for it at that edge. A ring reset never changes
+the table or its hash in a core that is running, since the core takes the
+seed and enables only once, when it starts.
+
+The core starts only when the ring node can hand it the seed and enables,
+so ``ring_clk`` must run and ``ring_rst_n`` must be high for the core to
+leave its reset.
+
+Ring node
+---------
+
+Every frame passes the node with one ``ring_clk`` cycle of delay. A frame
+with ``valid`` set, ``ack`` clear and ``addr[15:8]`` equal to the node
+number (5) is executed. The node sets ``ack``. On a write it writes
+``data`` to register ``addr[7:0]`` and passes ``data`` on. On a read it
+replaces ``data`` with the register's value. Every other frame, including
+one with ``valid`` clear, passes unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 20 46
+
+   * - addr
+     - register
+     - access
+     - reset value
+     - content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4C52_0104
+     - 0x4C52 in bits 31:16, version 1 in 15:8, shard count in 7:0
+   * - 0x01
+     - ``SEED``
+     - RW
+     - 0xFFFF_FFFF
+     - CRC start value, used from the next core reset on
+   * - 0x02
+     - ``SHARD_EN``
+     - RW
+     - 0x0000_000F
+     - bit ``k`` enables shard ``k``, bits 31:4 read 0, used from the next
+       core reset on; a value with no shard enabled is taken as all enabled
+   * - 0x03
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 is 1 while the core accepts requests (running), bit 1 is 1
+       once a counter snapshot has arrived since the ring reset
+   * - 0x04 to 0x07
+     - ``OCCUPANCY0`` to ``3``
+     - RO
+     - 0
+     - entries in use in shard 0 to 3, from 0 to 1,024
+   * - 0x08 to 0x0B
+     - ``EVICTIONS0`` to ``3``
+     - RO
+     - 0
+     - ``REPLACED`` answers of shard 0 to 3 since the core reset, modulo
+       2\ :sup:`32`
+   * - others
+     - none
+     - none
+     - none
+     - read as 0, writes ignored, acknowledged
+
+Writes to read-only registers are acknowledged and ignored. The counters
+are a snapshot that the core sends continuously. A read returns a
+snapshot that is at most 16 ``ring_clk`` cycles old, and the
+eight counters of one snapshot were taken in the same core cycle. While
+the core is in reset the last snapshot stays.

@@ -1,0 +1,402 @@
+Phyllite-LRU specification
+==========================
+
+Phyllite-LRU is the eviction engine of a SmartNIC flow table. It holds 4,096
+entries with 128-bit keys in four shards of 1,024 entries and answers one
+lookup, insert or delete a cycle at 1.0 GHz. It is built flat, as the one
+level ``phyllite_lru``, in ASAP7 with signals and supplies on M1 to M7.
+What the ports and registers do is given in *Phyllite-LRU interface*. This
+document says how the block does it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - module
+     - count
+     - job
+   * - ``req_stage``
+     - 1
+     - two-entry skid buffer behind ``req_*``, with ``req_ready`` from a flop
+   * - ``hash_unit``
+     - 1
+     - seeded CRC-32 of the key in one cycle, and the field split
+   * - ``dispatch``
+     - 1
+     - maps the hash onto an enabled shard and pushes that shard's queue
+   * - ``shard``
+     - ``SHARDS``
+     - queue, five-stage pipeline, its six memories, response and eviction
+       FIFOs, counters
+   * - ``hazard_unit``
+     - one a shard
+     - issue rules, bucket forward, key-row merge
+   * - ``free_list``
+     - one a shard
+     - two stacks of free indices, tops cached in flops, the rest in a macro
+   * - ``rsp_merge``, ``evict_merge``
+     - 1 each
+     - round-robin over the shards' FIFOs into the output register
+   * - ``ring_node``
+     - 1
+     - ring frames, ``SEED`` and ``SHARD_EN``, counter snapshot
+   * - ``cdc_handshake``, ``sync_cell``, ``reset_sync``
+     - several
+     - four-phase transfers and two-flop synchronizers
+   * - ``sram_256x256``, ``sram_256x128``, ``sram_256x64``, ``sram_256x32``,
+       ``clock_gate``, ``clock_mux``
+     -
+     - the only modules that instantiate macros or kit cells
+
+``SHARDS`` is 4. It may be set to 3 after synthesis, and every figure below
+is for 4. The throughput target also holds at 3.
+
+Memories
+--------
+
+Every shard has six single-port macros, 24 in all. They have no write mask,
+so a write carries a whole row, and their read data is valid only in the
+cycle after a read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 16 42
+
+   * - memory
+     - macro
+     - size (um)
+     - row
+   * - bucket, high
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - bits 127:0 of the bucket row
+   * - bucket, low
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - bits 191:128 of the bucket row
+   * - recency
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - tree in bits 6:0, reference bits of ways 0 to 7 in bits 14:7, rest 0
+   * - key store 0 and 1
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - two keys, half 0 in bits 127:0
+   * - free list
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - four 10-bit indices a row, rows 0 to 127 for stack 0, 128 to 255 for
+       stack 1
+
+Way ``w`` of a bucket row is bits ``24w+23`` to ``24w``: valid, then the
+13-bit signature, then the 10-bit index. Entry ``i`` lives in key store
+``i[9]``, row ``i[8:1]``, half ``i[0]``. A key write is a read-modify-write
+of its row. The two key stores of a shard share one write-data bus, since
+an operation writes at most one key.
+
+Pipeline
+--------
+
+A request is accepted at edge E0 into the skid buffer, hashed into a
+register at E1, and written into its shard's queue at E2. From there the
+shard runs five stages, timed from the edge R at which S0 issues the
+operation and the bucket and recency macros read its bucket.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - stage
+     - ends at
+     - work
+   * - S0
+     - R
+     - issue rules, bucket and recency read
+   * - S1
+     - R+1
+     - forward mux, eight signature compares, key-store rows to read,
+       free way, victim, free-list top, the new bucket and recency rows for
+       each outcome
+   * - S2
+     - R+2
+     - key-store reads, at most one row in each key store
+   * - S3
+     - R+3
+     - half select, key-row merge, two 128-bit compares, outcome, free-list
+       pop, write-back register loaded
+   * - S4
+     - R+5
+     - response and eviction FIFO push at R+4, writes of bucket, recency,
+       key store and free-list push at R+5
+
+R is an edge of the shard's read parity. A phase flop toggles every cycle
+from reset, and every read of a shard macro falls on an edge of one parity
+and every write on the other. An operation that reaches S0 at the other
+parity waits one cycle. Each shard therefore issues at most one operation
+every other cycle, and a recency read and its write-back fill one slot.
+
+The merge loads the output register at R+5, and the response is accepted at
+R+6. With R at E3, or E4 after a parity wait, a lookup takes 9 or 10 cycles
+from acceptance to response.
+
+Issue rules
+~~~~~~~~~~~
+
+At an edge of its read parity, the operation at the head of the shard's
+queue issues unless one of these holds.
+
+* The operation issued one slot earlier (now between S1 and S2) is on the
+  same bucket. Its write-back comes too late for this read and too early
+  for a forward.
+* This is an insert, and the operation issued one slot earlier is an insert
+  or a delete. The free-list stacks are then not final until that one's S3.
+* The response FIFO, or for an insert the eviction FIFO, has no slot left
+  for it once every operation in flight is counted.
+* The operation in S1 needs another pass (see *Extra passes*).
+* The core is not running.
+
+A held operation tries again one slot later. Operations of a shard issue in
+the order in which the shard accepted them.
+
+Bucket forward
+~~~~~~~~~~~~~~
+
+An operation issued two slots after an older one on the same bucket reads
+the bucket at R, before the older one writes it at R+1. Its S1 takes the
+bucket and recency rows from the older one's write-back register instead
+of the macros. That is the one-cycle forward, and the hazard loop from S0
+to S4 is four cycles long. Back-to-back operations on one bucket lose one
+slot. An assertion in the shard checks that every S1 whose bucket matches
+the write-back register's takes the forward.
+
+Key-row merge
+~~~~~~~~~~~~~
+
+Entries ``i`` and ``i^1`` share a key-store row and can sit in different
+buckets. An operation issued one slot after an insert reads its key rows at
+R+2, before the insert writes its row at R+3. When a row that it reads is
+the row that the write-back register holds for writing, S3 uses the
+register's row in place of the macro's.
+
+Free list
+~~~~~~~~~
+
+Each stack keeps its top entries in flops and the rest in its half of the
+free-list macro. A stack spills a row of four entries to the macro when its
+flops fill, and fetches one back before they run out, in the slots of its
+shard that the pipeline leaves free. The pop and push order is that of a
+stack exactly.
+
+An insert reads the top of both stacks and their sizes in S1. A delete in
+S4 whose push has not yet reached the flops is counted ahead of them. The
+insert pops in S3, and only when it stores its key with a new index. A
+delete pushes at R+5. The issue rule on inserts makes every insert see
+every older push and pop of its shard.
+
+Extra passes
+~~~~~~~~~~~~
+
+A pass reads at most one row in each key store. S1 takes, in each key
+store, the lowest-numbered way among the unchecked signature matches. An
+insert that would store its key also needs the row of its new index or its
+victim, in the key store of that index. When one pass can't read every
+row that the operation needs, S1 marks it for another pass and the shard
+holds its next issue. If S3 finds the key, the operation ends there. Otherwise
+it goes into the shard's replay register with the ways that it has checked,
+issues again two slots after its previous issue, and reads the bucket
+afresh. Only ways whose signature matches more than one way in one key
+store cause this, which random keys seldom do. A key that is placed
+therefore never has to break a bucket's signature rule, and an insert is
+refused only when its bucket holds nothing to replace.
+
+Write-back
+~~~~~~~~~~
+
+S1 computes the bucket row and recency row for each outcome (hit in key
+store 0, hit in key store 1, no hit), so that S3 only selects among them.
+The write-back register holds the chosen rows, the key row with the new key
+merged into its half, the status, handle and tag, and the eviction record,
+from R+3 to R+5. It writes only what the outcome changes. The response and
+eviction FIFO entries are pushed at R+4.
+
+Flow control
+~~~~~~~~~~~~
+
+The queue is 4 deep, the response FIFO 4 and the eviction FIFO 2. These
+sizes were chosen for the sustained workload and are checked by its run.
+The dispatcher holds the hash register while the chosen shard's queue is
+full, and the skid buffer then drops ``req_ready``.
+
+A response FIFO entry of a ``REPLACED`` insert is offered to the merge only
+when the shard's eviction FIFO is empty and the eviction output register
+holds none of the shard's records. Its own record has then been accepted.
+
+Hash and shard map
+------------------
+
+The CRC register starts at the seed and takes the 128 key bits in one
+cycle. Bits 22 to 10 give the signature, bits 9 to 2 the bucket, and the
+shard is the n-th enabled one with n = (crc[31:24] x E) >> 8, where E is the
+number of enabled shards. A table of the enabled shards and E are set up
+once, when the core starts, from ``SHARD_EN``. With three shards the split
+is within 86 of 256.
+
+Reset and initialization
+------------------------
+
+Both resets are asynchronous at the pins and active low. ``reset_sync``
+samples each through two flops, for assertion as well as release, so that
+every flop of the block has a synchronous reset and can be a scan flop.
+``req_ready``, ``rsp_valid`` and ``evict_valid`` are each the AND of a flop
+and the synchronized reset's flop. They therefore fall at the same edge at
+which the core's logic enters reset, and no port accepts a transfer while
+the logic behind it is in reset. Every clock gate is forced open while its
+domain's reset is applied, so that the reset reaches flops behind closed
+gates.
+
+After the core reset ends, a 256-cycle sweep clears the bucket and recency
+rows and fills both stacks. Then the core waits for one complete transfer
+of ``SEED`` and ``SHARD_EN`` from the ring domain, takes it, and raises
+``req_ready``. The ring side sends its registers continuously through a
+four-phase handshake from a holding register without reset that loads only
+while request and acknowledge are both low. The core takes the first
+transfer after its reset and no later one, so a ring reset never rehashes a
+running table.
+
+The ring node's frame register has no reset. During a ring reset it passes
+every frame unchanged and executes none.
+
+The counters go the other way in a second four-phase handshake, which the
+core restarts as soon as the ring side has acknowledged a snapshot.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 18 56
+
+   * - clock
+     - port
+     - period
+     - uncertainty, hold and setup
+   * - core
+     - ``clk``
+     - 1.0 ns
+     - 8 ps and 30 ps
+   * - ring
+     - ``ring_clk``
+     - 10 ns, asynchronous
+     - 200 ps and 200 ps
+
+In mode ``func`` ``scan_mode`` and ``scan_en`` are 0. In mode ``shift``
+both are 1, ``clk`` runs at 10 ns, and ``clock_mux`` puts the ring domain on
+``clk``, so that all flops shift on one clock. Eight chains hold every flop,
+balanced to within one flop. Each shard pipeline has its own clock gates,
+whose test enable is ``scan_en``. Both four-phase handshakes cross only in
+``func``.
+
+Port budgets count from the mean clock arrival at the registers, so that
+insertion delay does not eat into them. Port registers are kept within
+30 ps of that mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - ports
+     - edge
+     - budget in ``func``
+   * - ``req_*``
+     - west
+     - 400 ps outside the block, in and out
+   * - ``rsp_*``, ``evict_*``
+     - east
+     - 500 ps outside the block, in and out
+   * - ``ring_in_*``, ``ring_out_*``
+     - north
+     - 4.5 ns of the 10 ns ring period
+   * - ``clk``, ``rst_n``, ``scan_*``
+     - south
+     - scan ports 3.0 ns of 10 ns in ``shift``
+   * - ``ring_clk``, ``ring_rst_n``
+     - north
+     - asynchronous reset
+
+Floorplan
+---------
+
+The die is a 1.25:1 rectangle fixed at RTL freeze, sized from the placed
+cell area so that cells, taps and macros fill 56% of the core. With
+macros of 35,000 um\ :sup:`2` and an estimated 8,000 um\ :sup:`2` of
+cells, the core is about 310 by 248 um.
+
+The 84-um macros stand against the north and south edges, shards 0 and 2
+in the north row and 1 and 3 in the south row, with the south row mirrored
+about x. In each shard, from the outer edge to the centre, stand key store
+0, key store 1, the high bucket macro, a column with the low bucket macro
+over the free-list macro, and the recency macro. Pins face each other in
+pairs across channels of at least 20 um between the key stores and 12 um
+elsewhere. Backs abut where no pins face. Each shard's logic sits in the
+band below or above its macros. The hash unit and dispatcher face the
+request pins on the west edge, the merges face the response and eviction
+pins on the east edge, and the ring node sits in the centre under the
+north edge's ring pins.
+
+Macros block M1 to M4 only, so vertical signals cross them on M5 and M7 and
+horizontal ones on M6. Signals use M2 to M7.
+
+The grid has M1 and M2 rails, M5 straps over rows and macros (which reach
+the macros' M4 pins), M6 straps, and M7 straps that are the block's supply
+pins. Straps take at most 25% of the M6 and M7 tracks. The static drop is
+judged with the M7 straps fed along their length, since the top level
+connects to them from its bump layer over the block.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - item
+     - budget
+     - source
+   * - instances as placed
+     - about 50,000, about 14,000 of them flops and 3,500 hold buffers
+     - the specification
+   * - SRAM read to register
+     - 240 ps clock to output, 55 ps setup, 63 ps hold with 8 ps
+       uncertainty, with the 10% derate
+     - the macros' typical-only Liberty
+   * - hold buffers at SRAM inputs
+     - about 3,500
+     - one per input driven from a nearby flop at FF
+   * - lookup latency
+     - 9 cycles, 10 with the parity wait
+     - pipeline above
+   * - shard load
+     - 0.25 of 0.5 operations a cycle with 4 shards, 0.33 with 3
+     - uniform hashing
+   * - static drop
+     - 3% of each rail
+     - the specification
+   * - SLVT cells
+     - at most 32% of cells
+     - the specification
+
+Verification
+------------
+
+The reference model is a SystemVerilog class that executes requests one at
+a time in each shard's order of acceptance. The testbench uses it as its
+scoreboard. Its runs are directed operations, random traffic with
+backpressure, each reset alone in mid-traffic with an access in the first
+cycle after it, a ring run, and the sustained workload (``+test=workload``),
+which prints ``FIGURE ops_per_cycle`` and gives the activity for power. A
+directed run prints ``FIGURE lookup_latency_cycles``. Two small Murphi
+models cover the ring handshake under independent resets and the shard
+pipeline's hazard loop.
