@@ -10,9 +10,12 @@
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/cdc_handshake.sv",
+    "rtl/sync_fifo.sv",
+    "rtl/shard_queue.sv",
     "rtl/free_list.sv",
     "rtl/hazard_unit.sv",
     "rtl/shard.sv",
+    "rtl/core_start.sv",
     "rtl/req_stage.sv",
     "rtl/hash_unit.sv",
     "rtl/dispatch.sv",
@@ -23,14 +26,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "phyllite_lru_tb",
-    "files": ["model/lru_model.sv", "tb/phyllite_lru_tb.sv"],
+    "files": [
+      "model/lru_model.sv",
+      "tb/phyllite_lru_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -38,6 +62,7 @@
     "plusargs": [
       "+test=directed",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=hazard",
       "+test=core_reset",
       "+test=ring_reset",
@@ -49,9 +74,25 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/lru_model.sv",
-  "macros": ["fakeram7_256x256", "fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_ops_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ops_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

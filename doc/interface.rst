@@ -255,7 +255,7 @@ half.
 
 *Touching* way ``w`` sets its reference bit and sets each node on its path
 to point away from it (for example, touching way 5 sets node 0 to 0, node 2
-to 0 and node 5 to 0).
+to 1 and node 5 to 0).
 
 *Choosing a victim* from a non-empty set of ways starts at the root and, at
 each node, follows the bit unless that half holds no way of the set, in
@@ -381,13 +381,17 @@ eviction counters restart from 0.
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-``ring_rst_n`` resets the node's registers to their reset values. The node
-keeps passing every frame, one ring cycle late and unchanged, while the
-reset is applied, so frames for other nodes are never lost. It executes no
-frame before the first ring edge at which ``ring_rst_n`` is sampled high,
-and executes a frame for it at that edge. A ring reset never changes
-the table or its hash in a core that is running, since the core takes the
-seed and enables only once, when it starts.
+``ring_rst_n`` is sampled by two flops in the same way. Let F1 be the
+first rising edge of ``ring_clk`` at which ``ring_rst_n`` is sampled low.
+Frames at F1 and F2 are still executed. From F3 on, the node's registers
+take their reset values and every frame passes one ring cycle late and
+unchanged, so frames for other nodes are never lost. Let G1 be the first
+edge at which ``ring_rst_n`` is sampled high again. Frames at G1 and G2 also
+pass unchanged, and the node executes frames again from G3. A frame for
+this node that passes unexecuted keeps ``ack`` clear, so its sender can
+tell that it must send it again. A ring reset never changes the table or
+its hash in a core that is running, since the core takes the seed and
+enables only once, when it starts.
 
 The core starts only when the ring node can hand it the seed and enables,
 so ``ring_clk`` must run and ``ring_rst_n`` must be high for the core to

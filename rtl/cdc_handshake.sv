@@ -1,0 +1,75 @@
+// Four-phase clock-domain transfer
+
+module cdc_handshake #(
+  parameter int WIDTH = 32
+) (
+  input  logic             src_clk,
+  input  logic             src_rst,
+  input  logic             src_enable,
+  input  logic [WIDTH-1:0] src_data,
+
+  input  logic             dst_clk,
+  input  logic             dst_rst,
+  output logic             dst_valid,
+  output logic [WIDTH-1:0] dst_data
+);
+
+  logic             request;
+  logic             request_sync;
+  logic             acknowledge;
+  logic             acknowledge_sync;
+  logic             load;
+  logic             capture;
+  logic [WIDTH-1:0] hold;
+
+  // Load the holding register only between transfers. It also stays
+  // still during a source reset, because the destination can still be
+  // capturing on a request that the reset has just cleared.
+  assign load = src_enable & ~src_rst & ~request & ~acknowledge_sync;
+
+  always_ff @(posedge src_clk) begin
+    if (src_rst) begin
+      request <= 1'b0;
+    end else begin
+      request <= load | (request & ~acknowledge_sync);
+    end
+  end
+
+  always_ff @(posedge src_clk) begin
+    if (load) begin
+      hold <= src_data;
+    end
+  end
+
+  sync_cell u_request_sync (
+    .clk (dst_clk),
+    .rst (dst_rst),
+    .d   (request),
+    .q   (request_sync)
+  );
+
+  // Capture on the rising request, acknowledge until it falls
+  assign capture = request_sync & ~acknowledge;
+
+  always_ff @(posedge dst_clk) begin
+    if (dst_rst) begin
+      acknowledge <= 1'b0;
+      dst_valid   <= 1'b0;
+      dst_data    <= '0;
+    end else begin
+      acknowledge <= request_sync;
+      dst_valid   <= capture;
+      if (capture) begin
+        dst_data <= hold;
+      end
+    end
+  end
+
+  sync_cell u_acknowledge_sync (
+    .clk (src_clk),
+    .rst (src_rst),
+    .d   (acknowledge),
+    .q   (acknowledge_sync)
+  );
+
+endmodule

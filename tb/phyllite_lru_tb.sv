@@ -1,0 +1,1924 @@
+// Phyllite-LRU testbench
+
+`timescale 1ns/1ps
+
+module phyllite_lru_tb;
+
+  localparam logic [7:0] NODE_ID = 8'h05;
+  localparam logic [7:0] LATER_NODE = 8'h07;
+  localparam logic [31:0] ID_VALUE = 32'h4C52_0104;
+  localparam logic [127:0] POLYNOMIAL_KEY = 128'h1_04C1_1DB7;
+  localparam real RING_PERIOD = 10.0;
+  localparam real RING_OFFSET = 3.3;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int SNAPSHOT_AGE_NS = 170;
+
+  localparam logic [1:0] LOOKUP = 2'd0;
+  localparam logic [1:0] INSERT = 2'd1;
+  localparam logic [1:0] DELETE = 2'd2;
+  localparam logic [1:0] RESERVED = 2'd3;
+
+  localparam int HIT = 0;
+  localparam int MISS = 1;
+  localparam int INSERTED = 2;
+  localparam int REPLACED = 3;
+  localparam int EXISTS = 4;
+  localparam int DELETED = 5;
+  localparam int FULL = 6;
+  localparam int ERROR = 7;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_VALUE = 1;
+  localparam int CHECK_WINDOW = 2;
+  localparam int CHECK_ZERO_ENABLE = 3;
+
+  localparam int RESET_NONE = 0;
+  localparam int RESET_ASSERT = 1;
+  localparam int RESET_RELEASE = 2;
+
+  typedef struct {
+    logic [127:0] key;
+    logic [1:0]   op;
+    logic [15:0]  tag;
+    int           gap;
+    bit           wait_ready;
+    bit           first_after_start;
+    int           expect_status;
+    int           expect_handle;
+    bit           timed;
+  } request_t;
+
+  typedef struct {
+    logic [15:0]  tag;
+    logic [1:0]   op;
+    logic [127:0] key;
+    logic [2:0]   status;
+    logic [11:0]  handle;
+    int           evict_number;
+    longint       accept_cycle;
+    bit           timed;
+  } expected_t;
+
+  typedef struct {
+    logic [11:0]  handle;
+    logic [127:0] key;
+    int           number;
+  } expected_evict_t;
+
+  typedef struct {
+    logic        valid;
+    logic        write;
+    logic        ack;
+    logic [15:0] addr;
+    logic [31:0] data;
+    int          check;
+    logic [31:0] check_value;
+    logic [31:0] check_mask;
+    int          reset_action;
+  } ring_frame_t;
+
+  // Ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         ring_clk = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic         req_valid = 1'b0;
+  logic         req_ready;
+  logic [127:0] req_key = '0;
+  logic [1:0]   req_op = '0;
+  logic [15:0]  req_tag = '0;
+  logic         rsp_valid;
+  logic         rsp_ready = 1'b0;
+  logic [11:0]  rsp_handle;
+  logic [2:0]   rsp_status;
+  logic [15:0]  rsp_tag;
+  logic         evict_valid;
+  logic         evict_ready = 1'b0;
+  logic [11:0]  evict_handle;
+  logic [127:0] evict_key;
+  logic         ring_in_valid = 1'b0;
+  logic         ring_in_write = 1'b0;
+  logic         ring_in_ack = 1'b0;
+  logic [15:0]  ring_in_addr = '0;
+  logic [31:0]  ring_in_data = '0;
+  logic         ring_out_valid;
+  logic         ring_out_write;
+  logic         ring_out_ack;
+  logic [15:0]  ring_out_addr;
+  logic [31:0]  ring_out_data;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  phyllite_lru dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_key        (req_key),
+    .req_op         (req_op),
+    .req_tag        (req_tag),
+    .rsp_valid      (rsp_valid),
+    .rsp_ready      (rsp_ready),
+    .rsp_handle     (rsp_handle),
+    .rsp_status     (rsp_status),
+    .rsp_tag        (rsp_tag),
+    .evict_valid    (evict_valid),
+    .evict_ready    (evict_ready),
+    .evict_handle   (evict_handle),
+    .evict_key      (evict_key),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_write  (ring_in_write),
+    .ring_in_ack    (ring_in_ack),
+    .ring_in_addr   (ring_in_addr),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_write (ring_out_write),
+    .ring_out_ack   (ring_out_ack),
+    .ring_out_addr  (ring_out_addr),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Run selection
+  string test_name = "directed";
+  int    seed = 1;
+  real   period = 1.0;
+
+  // Core clock from the period plusarg
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = 1.0;
+    end
+    forever begin
+      #(period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Ring clock, off the core's edges
+  initial begin
+    #(RING_OFFSET);
+    forever begin
+      #(RING_PERIOD / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // Random numbers
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32] ^ random_state[31:0];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % 32'(limit));
+  endfunction
+
+  function automatic logic [127:0] random_key();
+    return {random_word(), random_word(), random_word(), random_word()};
+  endfunction
+
+  // Bench state
+  lru_model model;
+
+  request_t        stimulus [$];
+  expected_t       expected_response [4][$];
+  expected_evict_t expected_eviction [4][$];
+  int              evict_issued [4];
+  int              evict_taken [4];
+
+  longint cycle = 0;
+  int     error_count = 0;
+  int     reset_samples = 0;
+  bit     monitor_on = 1'b0;
+  bit     core_starting = 1'b0;
+  longint release_edge = -1;
+  longint start_edge = -1;
+
+  bit     presenting = 1'b0;
+  bit     head_loaded = 1'b0;
+  int     gap_left = 0;
+  logic [15:0] next_tag = 16'h0;
+
+  int     rsp_mode = READY_HIGH;
+  int     evict_mode = READY_HIGH;
+  int     rsp_percent = 100;
+  int     evict_percent = 100;
+
+  bit          rsp_hold = 1'b0;
+  logic [30:0] rsp_hold_payload = '0;
+  bit          evict_hold = 1'b0;
+  logic [139:0] evict_hold_payload = '0;
+
+  longint accepted_total = 0;
+  longint answered_total = 0;
+  longint evicted_total = 0;
+  int     status_seen [8];
+  int     accepted_ops [4];
+  int     answered_by_shard_window [4];
+  int     max_timed_latency = 0;
+  int     edge_transfers [3];
+
+  // Counter history since core start, for snapshot checks
+  int unsigned occupancy_history [4][$];
+  logic [31:0] eviction_history [4][$];
+  realtime     answered_time [4][$];
+
+  // Ring register model
+  logic [31:0] register_seed = 32'hFFFF_FFFF;
+  logic [3:0]  register_enable = 4'hF;
+  ring_frame_t ring_stimulus [$];
+  ring_frame_t ring_current;
+  ring_frame_t ring_expected;
+  bit          ring_armed = 1'b0;
+  int          ring_pending_check = CHECK_NONE;
+  logic [31:0] ring_pending_value = '0;
+  logic [31:0] ring_pending_mask = '0;
+  int          ring_pending_counter = -1;
+  realtime     ring_pending_time = 0;
+  int          ring_executed = 0;
+  int          ring_passed = 0;
+
+  // Error reporting
+  function automatic void fail(string message);
+    error_count++;
+    $display("%t ERROR %s", $realtime, message);
+    if (error_count >= 20) begin
+      $display("%t stopping after %0d errors", $realtime, error_count);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic string status_name(int status);
+    case (status)
+      HIT:      return "HIT";
+      MISS:     return "MISS";
+      INSERTED: return "INSERTED";
+      REPLACED: return "REPLACED";
+      EXISTS:   return "EXISTS";
+      DELETED:  return "DELETED";
+      FULL:     return "FULL";
+      ERROR:    return "ERROR";
+      default:  return "?";
+    endcase
+  endfunction
+
+  function automatic string op_name(logic [1:0] op);
+    case (op)
+      LOOKUP:  return "lookup";
+      INSERT:  return "insert";
+      DELETE:  return "delete";
+      default: return "reserved";
+    endcase
+  endfunction
+
+  function automatic int outstanding();
+    int count;
+    count = 0;
+    for (int k = 0; k < 4; k++) begin
+      count += expected_response[k].size() + expected_eviction[k].size();
+    end
+    return count;
+  endfunction
+
+  // Core reset seen at E3
+  function automatic void enter_core_reset();
+    int dropped;
+    dropped = 0;
+    for (int k = 0; k < 4; k++) begin
+      dropped += expected_response[k].size();
+      expected_response[k].delete();
+      expected_eviction[k].delete();
+      evict_issued[k] = 0;
+      evict_taken[k] = 0;
+    end
+    if (monitor_on) begin
+      $display("%t core reset reached E3, %0d requests dropped", $realtime, dropped);
+    end
+    monitor_on = 1'b1;
+    core_starting = 1'b1;
+    release_edge = -1;
+    rsp_hold = 1'b0;
+    evict_hold = 1'b0;
+  endfunction
+
+  // Core start, at the first edge with req_ready high
+  function automatic void enter_core_start();
+    if (cycle - release_edge < SWEEP_CYCLES) begin
+      fail($sformatf("req_ready rose %0d cycles after the core reset ended, before the table was cleared",
+                     cycle - release_edge));
+    end
+    core_starting = 1'b0;
+    start_edge = cycle;
+    model.reset(register_seed, register_enable);
+    for (int k = 0; k < 4; k++) begin
+      occupancy_history[k].delete();
+      eviction_history[k].delete();
+      answered_time[k].delete();
+      occupancy_history[k].push_back(0);
+      eviction_history[k].push_back(32'h0);
+      accepted_ops[k] = 0;
+    end
+    $display("%t core running, %0d cycles after reset release, seed %h, shard enables %h",
+             $realtime, cycle - release_edge, model.seed, model.shard_enable);
+  endfunction
+
+  // Request accepted
+  function automatic void accept_request();
+    lru_model::result_t result;
+    expected_t expected;
+    expected_evict_t record;
+    request_t request;
+
+    request = stimulus[0];
+    result = model.execute(req_key, req_op);
+
+    if (request.expect_status >= 0 && int'(result.status) != request.expect_status) begin
+      fail($sformatf("case set-up: %s of key %h gives %s in the model, the case expects %s",
+                     op_name(req_op), req_key, status_name(int'(result.status)), status_name(request.expect_status)));
+    end
+    if (request.expect_handle >= 0 && int'(result.handle) != request.expect_handle) begin
+      fail($sformatf("case set-up: %s of key %h gives handle %h in the model, the case expects %h",
+                     op_name(req_op), req_key, result.handle, request.expect_handle[11:0]));
+    end
+    if (request.first_after_start && cycle != start_edge) begin
+      fail($sformatf("request presented after req_ready rose was accepted %0d cycles after the first edge with req_ready high",
+                     cycle - start_edge));
+    end
+
+    expected.tag = req_tag;
+    expected.op = req_op;
+    expected.key = req_key;
+    expected.status = result.status;
+    expected.handle = result.handle;
+    expected.evict_number = -1;
+    expected.accept_cycle = cycle;
+    expected.timed = request.timed;
+    if (result.evicted) begin
+      record.handle = result.evict_handle;
+      record.key = result.evict_key;
+      record.number = evict_issued[result.shard];
+      evict_issued[result.shard]++;
+      expected_eviction[result.shard].push_back(record);
+      expected.evict_number = record.number;
+    end
+    expected_response[result.shard].push_back(expected);
+
+    accepted_total++;
+    accepted_ops[result.shard]++;
+    occupancy_history[result.shard].push_back(model.occupancy[result.shard]);
+    eviction_history[result.shard].push_back(model.evictions[result.shard]);
+
+    void'(stimulus.pop_front());
+    presenting = 1'b0;
+    head_loaded = 1'b0;
+  endfunction
+
+  function automatic int shard_of_head_tag(logic [15:0] tag);
+    for (int k = 0; k < 4; k++) begin
+      if (expected_response[k].size() > 0 && expected_response[k][0].tag == tag) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string head_tags();
+    string text;
+    text = "";
+    for (int k = 0; k < 4; k++) begin
+      if (expected_response[k].size() > 0) begin
+        text = {text, $sformatf(" shard %0d head tag %h", k, expected_response[k][0].tag)};
+      end else begin
+        text = {text, $sformatf(" shard %0d empty", k)};
+      end
+    end
+    return text;
+  endfunction
+
+  // REPLACED presented only after its eviction was taken
+  function automatic void check_presented_response();
+    int k;
+    if (rsp_status !== 3'(REPLACED)) begin
+      return;
+    end
+    k = shard_of_head_tag(rsp_tag);
+    if (k < 0) begin
+      return;
+    end
+    if (expected_response[k][0].evict_number >= evict_taken[k]) begin
+      fail($sformatf("REPLACED response tag %h (key %h) presented before its eviction record was taken",
+                     rsp_tag, expected_response[k][0].key));
+    end
+  endfunction
+
+  // Response taken
+  function automatic void take_response();
+    expected_t expected;
+    int k;
+    int latency;
+
+    answered_total++;
+    k = shard_of_head_tag(rsp_tag);
+    if (k < 0) begin
+      fail($sformatf("response tag %h %s handle %h matches no request at the head of a shard:%s",
+                     rsp_tag, status_name(int'(rsp_status)), rsp_handle, head_tags()));
+      return;
+    end
+    expected = expected_response[k].pop_front();
+    if (rsp_status !== expected.status || rsp_handle !== expected.handle) begin
+      fail($sformatf("%s of key %h (tag %h, accepted at cycle %0d): expected %s handle %h, seen %s handle %h",
+                     op_name(expected.op), expected.key, expected.tag, expected.accept_cycle,
+                     status_name(int'(expected.status)), expected.handle,
+                     status_name(int'(rsp_status)), rsp_handle));
+    end
+    if (expected.status == 3'(REPLACED) && expected.evict_number >= evict_taken[k]) begin
+      fail($sformatf("REPLACED response tag %h taken before its eviction record", rsp_tag));
+    end
+
+    latency = int'(cycle - expected.accept_cycle);
+    if (expected.timed) begin
+      if (latency > max_timed_latency) begin
+        max_timed_latency = latency;
+      end
+      if (latency < 9 || latency > 10) begin
+        fail($sformatf("uncontended lookup tag %h took %0d cycles", expected.tag, latency));
+      end
+    end
+
+    status_seen[expected.status]++;
+    answered_by_shard_window[k]++;
+    answered_time[k].push_back($realtime);
+  endfunction
+
+  // Eviction taken
+  function automatic void take_eviction();
+    expected_evict_t record;
+    int k;
+
+    evicted_total++;
+    k = int'(evict_handle[11:10]);
+    if (expected_eviction[k].size() == 0) begin
+      fail($sformatf("eviction of handle %h key %h with no REPLACED insert pending in shard %0d",
+                     evict_handle, evict_key, k));
+      return;
+    end
+    record = expected_eviction[k].pop_front();
+    if (evict_handle !== record.handle || evict_key !== record.key) begin
+      fail($sformatf("eviction in shard %0d: expected handle %h key %h, seen handle %h key %h",
+                     k, record.handle, record.key, evict_handle, evict_key));
+    end
+    evict_taken[k]++;
+  endfunction
+
+  // Port checks while the core runs, and at E1 and E2
+  function automatic void check_core_ports();
+    if (req_ready === 1'bx || rsp_valid === 1'bx || evict_valid === 1'bx) begin
+      fail("req_ready, rsp_valid or evict_valid unknown while the core runs");
+    end
+
+    if (rsp_hold && (rsp_valid !== 1'b1 || {rsp_handle, rsp_status, rsp_tag} !== rsp_hold_payload)) begin
+      fail("response withdrawn or changed before it was taken");
+    end
+    if (evict_hold && (evict_valid !== 1'b1 || {evict_handle, evict_key} !== evict_hold_payload)) begin
+      fail("eviction record withdrawn or changed before it was taken");
+    end
+
+    if (rsp_valid === 1'b1) begin
+      check_presented_response();
+    end
+
+    if (req_valid && req_ready === 1'b1) begin
+      if (reset_samples > 0) begin
+        edge_transfers[0]++;
+      end
+      accept_request();
+    end
+    if (rsp_valid === 1'b1 && rsp_ready) begin
+      if (reset_samples > 0) begin
+        edge_transfers[1]++;
+      end
+      take_response();
+    end
+    if (evict_valid === 1'b1 && evict_ready) begin
+      if (reset_samples > 0) begin
+        edge_transfers[2]++;
+      end
+      take_eviction();
+    end
+
+    rsp_hold = (rsp_valid === 1'b1) && !rsp_ready;
+    rsp_hold_payload = {rsp_handle, rsp_status, rsp_tag};
+    evict_hold = (evict_valid === 1'b1) && !evict_ready;
+    evict_hold_payload = {evict_handle, evict_key};
+  endfunction
+
+  // Core port monitor
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_n === 1'b0) begin
+      reset_samples++;
+    end else begin
+      reset_samples = 0;
+    end
+    if (reset_samples == 3) begin
+      enter_core_reset();
+    end
+
+    if (monitor_on) begin
+      if (reset_samples >= 3) begin
+        if (req_ready !== 1'b0 || rsp_valid !== 1'b0 || evict_valid !== 1'b0) begin
+          fail($sformatf("handshake signal high %0d edges into the core reset (req_ready %b rsp_valid %b evict_valid %b)",
+                         reset_samples, req_ready, rsp_valid, evict_valid));
+        end
+      end else if (core_starting) begin
+        if (release_edge < 0) begin
+          release_edge = cycle;
+        end
+        if (rsp_valid !== 1'b0 || evict_valid !== 1'b0) begin
+          fail("rsp_valid or evict_valid high before the core started");
+        end
+        if (req_ready === 1'b1) begin
+          enter_core_start();
+        end else if (req_ready !== 1'b0) begin
+          fail("req_ready unknown after the core reset");
+        end
+      end
+      if (!core_starting) begin
+        check_core_ports();
+      end
+    end
+  end
+
+  // Request driver
+  always @(negedge clk) begin
+    if (stimulus.size() == 0) begin
+      req_valid = 1'b0;
+    end else if (!presenting) begin
+      if (!head_loaded) begin
+        gap_left = stimulus[0].gap;
+        head_loaded = 1'b1;
+      end
+      if (gap_left > 0) begin
+        gap_left--;
+        req_valid = 1'b0;
+      end else if (stimulus[0].wait_ready && req_ready !== 1'b1) begin
+        req_valid = 1'b0;
+      end else begin
+        req_valid = 1'b1;
+        req_key = stimulus[0].key;
+        req_op = stimulus[0].op;
+        req_tag = stimulus[0].tag;
+        presenting = 1'b1;
+      end
+    end
+    if (!req_valid) begin
+      req_key = random_key();
+      req_op = random_word()[1:0];
+      req_tag = random_word()[15:0];
+    end
+  end
+
+  // Ready drivers
+  always @(negedge clk) begin
+    case (rsp_mode)
+      READY_HIGH: rsp_ready = 1'b1;
+      READY_LOW:  rsp_ready = 1'b0;
+      default:    rsp_ready = random_below(100) < rsp_percent;
+    endcase
+    case (evict_mode)
+      READY_HIGH: evict_ready = 1'b1;
+      READY_LOW:  evict_ready = 1'b0;
+      default:    evict_ready = random_below(100) < evict_percent;
+    endcase
+  end
+
+  // Ring registers
+  function automatic void ring_register_reset();
+    register_seed = 32'hFFFF_FFFF;
+    register_enable = 4'hF;
+  endfunction
+
+  function automatic void ring_register_write(logic [7:0] address, logic [31:0] data);
+    case (address)
+      8'h01:   register_seed = data;
+      8'h02:   register_enable = data[3:0];
+      default: ;
+    endcase
+  endfunction
+
+  // Counter read against the history of its shard
+  function automatic void check_counter_window(int counter, logic [31:0] value, realtime read_time);
+    int k;
+    int low;
+    int high;
+    bit found;
+    logic [31:0] candidate;
+
+    k = counter % 4;
+    low = answered_time[k].size();
+    while (low > 0 && answered_time[k][low - 1] > read_time - SNAPSHOT_AGE_NS) begin
+      low--;
+    end
+    high = occupancy_history[k].size() - 1;
+    found = 1'b0;
+    for (int n = low; n <= high; n++) begin
+      candidate = (counter < 4) ? 32'(occupancy_history[k][n]) : eviction_history[k][n];
+      if (candidate == value) begin
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("%s%0d read %0d at %t, the shard held %0d to %0d over the snapshot window",
+                     (counter < 4) ? "OCCUPANCY" : "EVICTIONS", k, value, read_time,
+                     (counter < 4) ? 32'(occupancy_history[k][low]) : eviction_history[k][low],
+                     (counter < 4) ? 32'(occupancy_history[k][high]) : eviction_history[k][high]));
+    end
+  endfunction
+
+  // Ring driver
+  always @(negedge ring_clk) begin
+    ring_frame_t frame;
+    if (ring_stimulus.size() > 0) begin
+      frame = ring_stimulus.pop_front();
+    end else begin
+      frame.valid = 1'b0;
+      frame.write = random_word()[0];
+      frame.ack = random_word()[0];
+      frame.addr = random_word()[15:0];
+      frame.data = random_word();
+      frame.check = CHECK_NONE;
+      frame.check_value = '0;
+      frame.check_mask = '0;
+      frame.reset_action = RESET_NONE;
+    end
+    if (frame.reset_action == RESET_ASSERT) begin
+      ring_rst_n = 1'b0;
+    end else if (frame.reset_action == RESET_RELEASE) begin
+      ring_rst_n = 1'b1;
+    end
+    ring_in_valid = frame.valid;
+    ring_in_write = frame.write;
+    ring_in_ack = frame.ack;
+    ring_in_addr = frame.addr;
+    ring_in_data = frame.data;
+    ring_current = frame;
+  end
+
+  // Ring monitor
+  // The node sees ring_rst_n through two flops, so a frame sampled at an
+  // edge follows the pin as it was two edges earlier.
+  logic ring_reset_seen1 = 1'b1;
+  logic ring_reset_seen2 = 1'b1;
+
+  always @(posedge ring_clk) begin
+    ring_frame_t frame;
+    logic [7:0] address;
+
+    // Check the frame of the previous edge
+    if (ring_armed) begin
+      if (ring_out_valid !== ring_expected.valid || ring_out_write !== ring_expected.write
+          || ring_out_ack !== ring_expected.ack || ring_out_addr !== ring_expected.addr) begin
+        fail($sformatf("ring frame out valid %b write %b ack %b addr %h, expected valid %b write %b ack %b addr %h",
+                       ring_out_valid, ring_out_write, ring_out_ack, ring_out_addr,
+                       ring_expected.valid, ring_expected.write, ring_expected.ack, ring_expected.addr));
+      end else if (ring_pending_check == CHECK_VALUE) begin
+        if ((ring_out_data & ring_pending_mask) !== (ring_pending_value & ring_pending_mask)) begin
+          fail($sformatf("ring read of register %h returned %h, expected %h under mask %h",
+                         ring_expected.addr[7:0], ring_out_data, ring_pending_value, ring_pending_mask));
+        end
+      end else if (ring_pending_check == CHECK_WINDOW) begin
+        check_counter_window(ring_pending_counter, ring_out_data, ring_pending_time);
+      end else if (ring_pending_check == CHECK_ZERO_ENABLE) begin
+        if (ring_out_data !== 32'h0 && ring_out_data !== 32'hF) begin
+          fail($sformatf("SHARD_EN written 0 reads %h", ring_out_data));
+        end
+      end else if (ring_out_data !== ring_expected.data) begin
+        fail($sformatf("ring frame out addr %h data %h, expected data %h",
+                       ring_out_addr, ring_out_data, ring_expected.data));
+      end
+    end
+
+    // Expected output of the frame sampled now
+    frame = ring_current;
+    frame.valid = ring_in_valid;
+    frame.write = ring_in_write;
+    frame.ack = ring_in_ack;
+    frame.addr = ring_in_addr;
+    frame.data = ring_in_data;
+    ring_expected = frame;
+    ring_pending_check = CHECK_NONE;
+    address = frame.addr[7:0];
+
+    if (ring_reset_seen2) begin
+      ring_register_reset();
+      ring_passed++;
+    end else if (frame.valid && !frame.ack && frame.addr[15:8] == NODE_ID) begin
+      ring_executed++;
+      ring_expected.ack = 1'b1;
+      if (frame.write) begin
+        ring_register_write(address, frame.data);
+      end else begin
+        case (address)
+          8'h00: ring_expected.data = ID_VALUE;
+          8'h01: ring_expected.data = register_seed;
+          8'h02: ring_expected.data = {28'h0, register_enable};
+          8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0A, 8'h0B: begin
+            ring_pending_check = frame.check;
+            ring_pending_value = frame.check_value;
+            ring_pending_mask = frame.check_mask;
+            ring_pending_counter = int'(address) - 4;
+            ring_pending_time = $realtime;
+            if (address == 8'h03 && frame.check == CHECK_NONE) begin
+              ring_pending_check = CHECK_VALUE;
+              ring_pending_value = 32'h0;
+              ring_pending_mask = 32'hFFFF_FFFC;
+            end else if (frame.check == CHECK_NONE) begin
+              ring_pending_check = CHECK_VALUE;
+              ring_pending_mask = 32'h0;
+            end
+          end
+          default: ring_expected.data = 32'h0;
+        endcase
+        // Accept a zero enable read back as written or as all enabled
+        if (address == 8'h02 && register_enable == 4'h0) begin
+          ring_pending_check = CHECK_ZERO_ENABLE;
+        end
+      end
+    end else begin
+      ring_passed++;
+    end
+    ring_reset_seen2 = ring_reset_seen1;
+    ring_reset_seen1 = (ring_rst_n !== 1'b1);
+    ring_armed = 1'b1;
+  end
+
+  // Frame helpers
+  function automatic ring_frame_t make_frame(logic [7:0] node, logic [7:0] address, logic write, logic [31:0] data);
+    ring_frame_t frame;
+    frame.valid = 1'b1;
+    frame.write = write;
+    frame.ack = 1'b0;
+    frame.addr = {node, address};
+    frame.data = data;
+    frame.check = CHECK_NONE;
+    frame.check_value = '0;
+    frame.check_mask = '0;
+    frame.reset_action = RESET_NONE;
+    return frame;
+  endfunction
+
+  task automatic ring_write(logic [7:0] address, logic [31:0] data);
+    ring_stimulus.push_back(make_frame(NODE_ID, address, 1'b1, data));
+  endtask
+
+  task automatic ring_read(logic [7:0] address);
+    ring_stimulus.push_back(make_frame(NODE_ID, address, 1'b0, random_word()));
+  endtask
+
+  task automatic ring_read_value(logic [7:0] address, logic [31:0] value, logic [31:0] mask);
+    ring_frame_t frame;
+    frame = make_frame(NODE_ID, address, 1'b0, random_word());
+    frame.check = CHECK_VALUE;
+    frame.check_value = value;
+    frame.check_mask = mask;
+    ring_stimulus.push_back(frame);
+  endtask
+
+  task automatic ring_read_window(logic [7:0] address);
+    ring_frame_t frame;
+    frame = make_frame(NODE_ID, address, 1'b0, random_word());
+    frame.check = CHECK_WINDOW;
+    ring_stimulus.push_back(frame);
+  endtask
+
+  task automatic ring_wait();
+    int limit;
+    limit = 0;
+    while (ring_stimulus.size() > 0) begin
+      @(posedge ring_clk);
+      limit++;
+      if (limit > 10000) begin
+        fail("ring frames not sent");
+        return;
+      end
+    end
+    repeat (2) @(posedge ring_clk);
+  endtask
+
+  // Request helpers
+  function automatic request_t make_request(logic [127:0] key, logic [1:0] op);
+    request_t request;
+    request.key = key;
+    request.op = op;
+    request.tag = next_tag;
+    next_tag++;
+    request.gap = 0;
+    request.wait_ready = 1'b0;
+    request.first_after_start = 1'b0;
+    request.expect_status = -1;
+    request.expect_handle = -1;
+    request.timed = 1'b0;
+    return request;
+  endfunction
+
+  task automatic send(logic [127:0] key, logic [1:0] op, int expect_status = -1, int expect_handle = -1, int gap = 0);
+    request_t request;
+    request = make_request(key, op);
+    request.expect_status = expect_status;
+    request.expect_handle = expect_handle;
+    request.gap = gap;
+    stimulus.push_back(request);
+  endtask
+
+  task automatic wait_idle(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (stimulus.size() > 0 || outstanding() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no progress: %0d requests unsent, %0d responses or evictions outstanding:%s",
+                       stimulus.size(), outstanding(), head_tags()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_stimulus(int depth, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (stimulus.size() > depth) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("requests not accepted for %0d cycles, %0d queued", limit, stimulus.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic drain();
+    rsp_mode = READY_HIGH;
+    evict_mode = READY_HIGH;
+    wait_idle();
+    repeat (30) @(negedge clk);
+    if (outstanding() > 0) begin
+      fail("responses outstanding after the drain");
+    end
+  endtask
+
+  task automatic wait_running(int limit = 5000);
+    int waited;
+    waited = 0;
+    @(negedge clk);
+    while (core_starting || rst_n !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail("the core did not start");
+        return;
+      end
+    end
+  endtask
+
+  // Drop rst_n at a fraction of a cycle after an edge
+  task automatic core_reset(real fall_point, real rise_point, int low_cycles, bit take_eviction_late = 1'b0);
+    @(posedge clk);
+    #(fall_point * period);
+    rst_n = 1'b0;
+    $display("%t rst_n low", $realtime);
+    // Let a held eviction record go at E1 or E2
+    if (take_eviction_late) begin
+      evict_mode = READY_HIGH;
+    end
+    repeat (low_cycles) @(posedge clk);
+    #(rise_point * period);
+    rst_n = 1'b1;
+    $display("%t rst_n high", $realtime);
+  endtask
+
+  task automatic power_up(bit ring_first = 1'b1);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    if (ring_first) begin
+      ring_rst_n = 1'b1;
+    end
+    repeat (6) @(posedge clk);
+    #(0.3 * period);
+    rst_n = 1'b1;
+  endtask
+
+  // Key search on the model's configuration
+  function automatic logic [127:0] key_in(int shard, int bucket);
+    logic [127:0] key;
+    for (int attempt = 0; attempt < 200000; attempt++) begin
+      key = random_key();
+      if ((shard < 0 || int'(model.shard_of(key)) == shard) && (bucket < 0 || int'(model.bucket_of(key)) == bucket)) begin
+        return key;
+      end
+    end
+    fail("no key found for the shard and bucket");
+    return key;
+  endfunction
+
+  // Keys of one bucket with distinct signatures
+  task automatic bucket_keys(int shard, int bucket, int count, output logic [127:0] keys [$]);
+    logic [127:0] key;
+    logic [12:0] used [$];
+    bit clash;
+    keys.delete();
+    while (keys.size() < count) begin
+      key = key_in(shard, bucket);
+      clash = 1'b0;
+      foreach (used[j]) begin
+        if (used[j] == model.signature_of(key)) begin
+          clash = 1'b1;
+        end
+      end
+      if (!clash) begin
+        used.push_back(model.signature_of(key));
+        keys.push_back(key);
+      end
+    end
+  endtask
+
+  function automatic bit bucket_used(logic [127:0] keys [$], logic [127:0] key);
+    foreach (keys[j]) begin
+      if (model.bucket_of(keys[j]) == model.bucket_of(key)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [127:0] twin_key(logic [127:0] key, int shift);
+    return key ^ (POLYNOMIAL_KEY << shift);
+  endfunction
+
+  function automatic int handle_of(logic [127:0] key);
+    int unsigned s;
+    int way;
+    s = model.shard_of(key);
+    way = model.find_key(s, int'(model.bucket_of(key)), model.signature_of(key), key);
+    if (way < 0) begin
+      return -1;
+    end
+    return int'({2'(s), model.way_index[s][model.bucket_of(key)][way]});
+  endfunction
+
+  // Fill one shard until its free list is empty, leaving one bucket untouched
+  task automatic fill_shard(int shard, int spare_bucket, output logic [127:0] keys [$]);
+    int count [256];
+    logic [127:0] key;
+    int placed;
+    int b;
+    for (int j = 0; j < 256; j++) begin
+      count[j] = int'(model.bucket_fill(shard, j));
+    end
+    placed = 1024 - int'(model.free_indices(shard));
+    keys.delete();
+    $display("%t filling shard %0d from %0d entries", $realtime, shard, placed);
+    while (placed < 1024) begin
+      key = key_in(shard, -1);
+      b = int'(model.bucket_of(key));
+      if (b != spare_bucket && count[b] < 8) begin
+        count[b]++;
+        placed++;
+        keys.push_back(key);
+        send(key, INSERT, INSERTED);
+        wait_stimulus(8);
+      end
+    end
+    wait_idle();
+    if (model.free_indices(shard) != 0) begin
+      fail($sformatf("shard %0d still has %0d free indices after the fill", shard, model.free_indices(shard)));
+    end
+    $display("%t shard %0d full, occupancy %0d", $realtime, shard, model.occupancy[shard]);
+  endtask
+
+  // Random traffic over a small key set
+  task automatic small_traffic(int count, logic [127:0] keys [$], int max_gap, int lookups = 40, int inserts = 35);
+    int r;
+    logic [1:0] op;
+    for (int n = 0; n < count; n++) begin
+      r = random_below(100);
+      op = (r < lookups) ? LOOKUP : (r < lookups + inserts) ? INSERT : (r < 96) ? DELETE : RESERVED;
+      send(keys[random_below(keys.size())], op, -1, -1, (max_gap > 0) ? random_below(max_gap + 1) : 0);
+      wait_stimulus(6);
+    end
+  endtask
+
+  // Key set with crowded buckets, twins of equal hash, and loose keys
+  task automatic crowded_keys(output logic [127:0] keys [$]);
+    logic [127:0] group [$];
+    logic [127:0] base;
+    keys.delete();
+    for (int g = 0; g < 4; g++) begin
+      bucket_keys(int'(model.enabled_shard[g % model.enabled_count]), random_below(256), 11, group);
+      foreach (group[j]) begin
+        keys.push_back(group[j]);
+      end
+    end
+    base = key_in(-1, -1);
+    for (int j = 0; j < 5; j++) begin
+      keys.push_back(twin_key(base, 3 * j));
+    end
+    for (int j = 0; j < 12; j++) begin
+      keys.push_back(random_key());
+    end
+  endtask
+
+  // Counters read once the core is quiet
+  task automatic check_counters();
+    repeat (SNAPSHOT_AGE_NS / 10 * 2) @(posedge ring_clk);
+    for (int k = 0; k < 4; k++) begin
+      ring_read_value(8'(4 + k), 32'(model.occupancy[k]), 32'hFFFF_FFFF);
+      ring_read_value(8'(8 + k), model.evictions[k], 32'hFFFF_FFFF);
+    end
+    ring_wait();
+    $display("%t counters: occupancy %0d %0d %0d %0d, evictions %0d %0d %0d %0d", $realtime,
+             model.occupancy[0], model.occupancy[1], model.occupancy[2], model.occupancy[3],
+             model.evictions[0], model.evictions[1], model.evictions[2], model.evictions[3]);
+  endtask
+
+  // Workload mix with a key pool
+  logic [127:0] pool [8192];
+  int           pool_size = 0;
+
+  function automatic void pool_add(logic [127:0] key);
+    if (pool_size < 8192) begin
+      pool[pool_size] = key;
+      pool_size++;
+    end else begin
+      pool[random_below(8192)] = key;
+    end
+  endfunction
+
+  task automatic send_mixed();
+    int r;
+    logic [127:0] key;
+    r = random_below(100);
+    if (r < 80 && pool_size > 0) begin
+      send(pool[random_below(pool_size)], LOOKUP);
+    end else if (r < 95 || pool_size == 0) begin
+      key = random_key();
+      pool_add(key);
+      send(key, INSERT);
+    end else begin
+      send(pool[random_below(pool_size)], DELETE);
+    end
+  endtask
+
+  task automatic fill_table();
+    logic [127:0] key;
+    bit empty;
+    empty = 1'b0;
+    while (!empty) begin
+      key = random_key();
+      pool_add(key);
+      send(key, INSERT);
+      wait_stimulus(6);
+      empty = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        if (model.shard_enable[k] && model.free_indices(k) > 0) begin
+          empty = 1'b0;
+        end
+      end
+    end
+    wait_idle();
+    $display("%t table filled: occupancy %0d %0d %0d %0d, evictions %0d", $realtime,
+             model.occupancy[0], model.occupancy[1], model.occupancy[2], model.occupancy[3], evicted_total);
+  endtask
+
+  task automatic measure_mix(int cycles, output real ops_per_cycle);
+    longint first_cycle;
+    longint first_count;
+    for (int n = 0; n < 8; n++) begin
+      send_mixed();
+    end
+    @(negedge clk);
+    first_cycle = cycle;
+    first_count = accepted_total;
+    $display("%t measuring %0d cycles", $realtime, cycles);
+    for (int n = 0; n < cycles; n++) begin
+      while (stimulus.size() < 8) begin
+        send_mixed();
+      end
+      @(negedge clk);
+      if (n % 2000 == 1999) begin
+        $display("%t %0d cycles, %0d operations", $realtime, cycle - first_cycle, accepted_total - first_count);
+      end
+    end
+    ops_per_cycle = real'(accepted_total - first_count) / real'(cycle - first_cycle);
+    $display("%t measured %0d operations in %0d cycles", $realtime, accepted_total - first_count, cycle - first_cycle);
+  endtask
+
+  // Directed operations
+  task automatic test_directed();
+    logic [127:0] key;
+    logic [127:0] keys [$];
+    logic [127:0] spare [$];
+    int handle;
+    int shard;
+    int bucket;
+    request_t request;
+
+    power_up();
+    wait_running();
+
+    $display("%t single operations", $realtime);
+    key = key_in(1, -1);
+    send(key, LOOKUP, MISS, 0);
+    send(key, INSERT, INSERTED, {2'd1, 10'd0});
+    send(key, LOOKUP, HIT, {2'd1, 10'd0});
+    send(key, INSERT, EXISTS, {2'd1, 10'd0});
+    send(key, DELETE, DELETED, {2'd1, 10'd0});
+    send(key, DELETE, MISS, 0);
+    send(key, LOOKUP, MISS, 0);
+    send(key, RESERVED, ERROR, 0);
+    wait_idle();
+    send(key, INSERT, INSERTED, {2'd1, 10'd0});
+    send(key_in(1, -1), INSERT, INSERTED, {2'd1, 10'd512});
+    send(key_in(1, -1), INSERT, INSERTED, {2'd1, 10'd1});
+    send(key_in(3, -1), INSERT, INSERTED, {2'd3, 10'd0});
+    send(key, RESERVED, ERROR, 0);
+    send(key, LOOKUP, HIT, {2'd1, 10'd0});
+    wait_idle();
+
+    $display("%t uncontended lookups", $realtime);
+    for (int n = 0; n < 16; n++) begin
+      repeat (random_below(4)) @(negedge clk);
+      request = make_request((n % 3 == 0) ? key : key_in(n % 4, -1), LOOKUP);
+      request.timed = 1'b1;
+      stimulus.push_back(request);
+      wait_idle();
+      repeat (12 + n % 2) @(negedge clk);
+    end
+    $display("FIGURE lookup_latency_cycles %0d", max_timed_latency);
+
+    $display("%t replacement order in one bucket", $realtime);
+    shard = 2;
+    bucket = random_below(256);
+    bucket_keys(shard, bucket, 12, keys);
+    for (int j = 0; j < 8; j++) begin
+      send(keys[j], INSERT, INSERTED);
+    end
+    wait_idle();
+    // Every way is referenced, so all bits clear and the tree, all zero, gives way 0
+    send(keys[8], INSERT, REPLACED, handle_of(keys[0]));
+    wait_idle();
+    // Way 0 alone is referenced now, and the tree points to way 4
+    send(keys[9], INSERT, REPLACED, handle_of(keys[4]));
+    send(keys[0], LOOKUP, MISS, 0);
+    send(keys[4], LOOKUP, MISS, 0);
+    send(keys[9], LOOKUP, HIT, handle_of(keys[4]));
+    wait_idle();
+    send(keys[1], LOOKUP, HIT);
+    send(keys[6], LOOKUP, HIT);
+    send(keys[10], INSERT, REPLACED);
+    send(keys[11], INSERT, REPLACED);
+    send(keys[8], DELETE, DELETED);
+    send(keys[0], INSERT, INSERTED);
+    send(keys[5], INSERT);
+    send(keys[2], DELETE);
+    send(keys[2], INSERT);
+    wait_idle();
+    foreach (keys[j]) begin
+      send(keys[j], LOOKUP);
+    end
+    wait_idle();
+
+    $display("%t FULL in an empty bucket of a full shard", $realtime);
+    shard = 0;
+    bucket = random_below(256);
+    fill_shard(shard, bucket, spare);
+    bucket_keys(shard, bucket, 3, keys);
+    send(keys[0], INSERT, FULL, 0);
+    send(keys[0], LOOKUP, MISS, 0);
+    send(keys[0], DELETE, MISS, 0);
+    handle = handle_of(spare[17]);
+    send(spare[17], DELETE, DELETED, handle);
+    send(keys[0], INSERT, INSERTED, handle);
+    send(keys[1], INSERT, REPLACED, handle);
+    send(keys[0], LOOKUP, MISS, 0);
+    send(keys[1], LOOKUP, HIT, handle);
+    send(keys[2], INSERT, REPLACED, handle);
+    wait_idle();
+    // Any used bucket of the full shard replaces
+    send(key_in(shard, int'(model.bucket_of(spare[3]))), INSERT);
+    send(spare[3], LOOKUP);
+    wait_idle();
+
+    check_counters();
+  endtask
+
+  // Random traffic with backpressure
+  task automatic test_random();
+    logic [127:0] keys [$];
+    logic [127:0] twins [$];
+    power_up();
+    wait_running();
+    crowded_keys(keys);
+
+    $display("%t random traffic, both readies random", $realtime);
+    rsp_mode = READY_RANDOM;
+    evict_mode = READY_RANDOM;
+    rsp_percent = 70;
+    evict_percent = 50;
+    small_traffic(1500, keys, 2);
+
+    $display("%t random traffic, back to back, sparse readies", $realtime);
+    rsp_percent = 30;
+    evict_percent = 20;
+    small_traffic(800, keys, 0);
+
+    $display("%t random traffic, eviction port slow", $realtime);
+    rsp_percent = 95;
+    evict_percent = 5;
+    small_traffic(400, keys, 0);
+
+    $display("%t random traffic, mostly inserts", $realtime);
+    rsp_percent = 60;
+    evict_percent = 40;
+    small_traffic(1000, keys, 1, 20, 65);
+
+    // Two signatures of one bucket, many keys each, so that most operations need extra passes
+    $display("%t random traffic on keys of equal hash", $realtime);
+    bucket_keys(random_below(4), random_below(256), 2, twins);
+    for (int j = 0; j < 2; j++) begin
+      for (int shift = 0; shift < 8; shift++) begin
+        twins.push_back(twin_key(twins[j], 11 * shift + 2));
+      end
+    end
+    rsp_percent = 80;
+    evict_percent = 60;
+    small_traffic(800, twins, 0, 35, 45);
+    drain();
+
+    foreach (keys[j]) begin
+      send(keys[j], LOOKUP);
+    end
+    foreach (twins[j]) begin
+      send(twins[j], LOOKUP);
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // Hazards
+  task automatic test_hazard();
+    logic [127:0] keys [$];
+    logic [127:0] twins [$];
+    logic [127:0] filled [$];
+    logic [127:0] key;
+    logic [127:0] fresh;
+    int handle;
+    int shard;
+
+    power_up();
+    wait_running();
+
+    $display("%t back-to-back operations on one bucket", $realtime);
+    bucket_keys(1, random_below(256), 10, keys);
+    send(keys[0], INSERT, INSERTED);
+    send(keys[0], LOOKUP, HIT);
+    send(keys[1], INSERT, INSERTED);
+    send(keys[0], DELETE, DELETED);
+    send(keys[0], LOOKUP, MISS);
+    send(keys[0], INSERT, INSERTED);
+    send(keys[2], INSERT, INSERTED);
+    send(keys[1], LOOKUP, HIT);
+    send(keys[1], DELETE, DELETED);
+    send(keys[1], DELETE, MISS);
+    send(keys[2], LOOKUP, HIT);
+    send(keys[1], INSERT, INSERTED);
+    wait_idle();
+    for (int n = 0; n < 300; n++) begin
+      send(keys[random_below(keys.size())], 2'(random_below(3)));
+    end
+    wait_idle();
+
+    $display("%t two buckets on one key-store row", $realtime);
+    shard = 3;
+    // Two deletes leave stack 0 two ahead, so the next inserts take entries 1 and 0
+    keys.delete();
+    while (keys.size() < 6) begin
+      key = key_in(shard, -1);
+      if (model.bucket_fill(shard, model.bucket_of(key)) == 0 && !bucket_used(keys, key)) begin
+        keys.push_back(key);
+      end
+    end
+    send(keys[0], INSERT, INSERTED, {2'(shard), 10'd0});
+    send(keys[1], INSERT, INSERTED, {2'(shard), 10'd512});
+    send(keys[2], INSERT, INSERTED, {2'(shard), 10'd1});
+    send(keys[3], INSERT, INSERTED, {2'(shard), 10'd513});
+    send(keys[0], DELETE, DELETED, {2'(shard), 10'd0});
+    send(keys[2], DELETE, DELETED, {2'(shard), 10'd1});
+    wait_idle();
+    send(keys[4], INSERT, INSERTED, {2'(shard), 10'd1});
+    send(keys[5], INSERT, INSERTED, {2'(shard), 10'd0});
+    send(keys[4], LOOKUP, HIT, {2'(shard), 10'd1});
+    send(keys[5], LOOKUP, HIT, {2'(shard), 10'd0});
+    send(keys[4], LOOKUP, HIT, {2'(shard), 10'd1});
+    wait_idle();
+    // Insert into one half and look up the other half's key one slot later
+    send(keys[4], DELETE, DELETED, {2'(shard), 10'd1});
+    wait_idle();
+    send(keys[0], INSERT, INSERTED, {2'(shard), 10'd1});
+    send(keys[5], LOOKUP, HIT, {2'(shard), 10'd0});
+    send(keys[0], LOOKUP, HIT, {2'(shard), 10'd1});
+    send(keys[5], LOOKUP, HIT, {2'(shard), 10'd0});
+    wait_idle();
+
+    $display("%t keys of equal shard, bucket and signature", $realtime);
+    key = key_in(2, -1);
+    twins.delete();
+    for (int j = 0; j < 10; j++) begin
+      twins.push_back(twin_key(key, 7 * j + 1));
+    end
+    send(twins[0], INSERT, INSERTED);
+    send(twins[1], INSERT, INSERTED);
+    send(twins[0], LOOKUP, HIT);
+    send(twins[1], LOOKUP, HIT);
+    send(twins[2], INSERT, INSERTED);
+    wait_idle();
+    for (int j = 3; j < 8; j++) begin
+      send(twins[j], INSERT, INSERTED);
+    end
+    send(twins[8], INSERT, REPLACED);
+    foreach (twins[j]) begin
+      send(twins[j], LOOKUP);
+    end
+    wait_idle();
+    send(twins[3], DELETE, DELETED);
+    send(twins[9], INSERT, INSERTED);
+    send(twins[9], LOOKUP, HIT);
+    send(twins[5], DELETE, DELETED);
+    send(twins[5], INSERT, INSERTED);
+    send(twins[2], INSERT, EXISTS);
+    foreach (twins[j]) begin
+      send(twins[j], LOOKUP);
+    end
+    wait_idle();
+
+    $display("%t insert one cycle after a delete, free list empty", $realtime);
+    shard = 0;
+    fill_shard(shard, -1, filled);
+    for (int n = 0; n < 6; n++) begin
+      key = filled[random_below(filled.size())];
+      handle = handle_of(key);
+      if (handle < 0) begin
+        continue;
+      end
+      fresh = key_in(shard, -1);
+      while (model.bucket_fill(shard, model.bucket_of(fresh)) == 8) begin
+        fresh = key_in(shard, -1);
+      end
+      send(key, DELETE, DELETED, handle);
+      send(fresh, INSERT, INSERTED, handle);
+      send(fresh, LOOKUP, HIT, handle);
+      send(key, LOOKUP, MISS, 0);
+      wait_idle();
+    end
+    // Delete and insert of the same key, and into the same bucket
+    key = filled[5];
+    handle = handle_of(key);
+    if (handle >= 0) begin
+      send(key, DELETE, DELETED, handle);
+      send(key, INSERT, INSERTED, handle);
+      send(key, LOOKUP, HIT, handle);
+    end
+    key = filled[9];
+    handle = handle_of(key);
+    if (handle >= 0) begin
+      send(key, DELETE, DELETED, handle);
+      send(key_in(shard, int'(model.bucket_of(key))), INSERT, INSERTED, handle);
+    end
+    wait_idle();
+    // Empty list and a bucket with room: the insert replaces
+    key = key_in(shard, -1);
+    while (model.bucket_fill(shard, model.bucket_of(key)) == 8 || model.bucket_fill(shard, model.bucket_of(key)) == 0) begin
+      key = key_in(shard, -1);
+    end
+    send(key, INSERT, REPLACED);
+    send(key, LOOKUP, HIT);
+    wait_idle();
+    for (int n = 0; n < 200; n++) begin
+      send(filled[random_below(filled.size())], 2'(random_below(3)));
+      if (n % 4 == 0) begin
+        send(key_in(shard, -1), INSERT);
+      end
+    end
+    wait_idle();
+    check_counters();
+  endtask
+
+  // Core reset in mid-traffic
+  task automatic test_core_reset();
+    logic [127:0] keys [$];
+    real fall_points [3];
+    real rise_points [3];
+    int low_cycles [3];
+    request_t request;
+    logic [127:0] key;
+
+    fall_points = '{0.1, 0.5, 0.9};
+    rise_points = '{0.3, 0.7, 0.95};
+    low_cycles = '{5, 7, 5};
+
+    power_up();
+    wait_running();
+    crowded_keys(keys);
+
+    for (int round = 0; round < 3; round++) begin
+      $display("%t traffic before reset %0d", $realtime, round);
+      rsp_mode = READY_RANDOM;
+      evict_mode = READY_RANDOM;
+      rsp_percent = 60 + 15 * round;
+      evict_percent = 40;
+      small_traffic(250, keys, 0, 25, 55);
+      if (round == 1) begin
+        wait_stimulus(0);
+      end else begin
+        for (int n = 0; n < 40; n++) begin
+          send(keys[random_below(keys.size())], (n % 3 == 0) ? LOOKUP : INSERT);
+        end
+      end
+      evict_mode = READY_LOW;
+      for (int n = 0; n < 200 && evict_valid !== 1'b1; n++) begin
+        @(negedge clk);
+      end
+
+      if (round == 1) begin
+        // Reset with the port idle and responses in flight, then present the first request once req_ready is high
+        core_reset(fall_points[round], rise_points[round], low_cycles[round], 1'b1);
+        key = keys[0];
+        request = make_request(key, INSERT);
+        request.wait_ready = 1'b1;
+        request.first_after_start = 1'b1;
+        request.expect_status = INSERTED;
+        request.expect_handle = int'({2'(model.shard_of(key)), 10'd0});
+        stimulus.push_back(request);
+      end else begin
+        // Reset with a request held at the port, which goes first after the reset
+        core_reset(fall_points[round], rise_points[round], low_cycles[round], 1'b1);
+        if (stimulus.size() > 0) begin
+          stimulus[0].first_after_start = 1'b1;
+        end
+      end
+      wait_running();
+      wait_idle();
+      $display("%t transfers at E1 and E2 so far: %0d requests, %0d responses, %0d evictions",
+               $realtime, edge_transfers[0], edge_transfers[1], edge_transfers[2]);
+
+      // Counters restart
+      drain();
+      check_counters();
+    end
+
+    small_traffic(200, keys, 1);
+    drain();
+    if (edge_transfers[0] == 0 || edge_transfers[1] == 0 || edge_transfers[2] == 0) begin
+      fail("no request, response or eviction transfer happened at E1 or E2");
+    end
+  endtask
+
+  // Ring frames around a ring reset pulse
+  task automatic ring_pulse(bit write_at_release, logic [31:0] value);
+    ring_frame_t frame;
+    for (int n = 0; n < 6; n++) begin
+      ring_stimulus.push_back(make_frame((n % 2 == 0) ? NODE_ID : LATER_NODE, 8'(n % 3), n % 4 == 3, random_word()));
+    end
+    frame = make_frame(LATER_NODE, 8'h01, 1'b0, random_word());
+    frame.reset_action = RESET_ASSERT;
+    ring_stimulus.push_back(frame);
+    for (int n = 0; n < 4; n++) begin
+      ring_stimulus.push_back(make_frame(NODE_ID, 8'h01, n % 2 == 0, random_word()));
+      ring_stimulus.push_back(make_frame(LATER_NODE, 8'h02, 1'b1, random_word()));
+    end
+    frame = make_frame(NODE_ID, 8'h01, 1'b1, random_word());
+    frame.reset_action = RESET_RELEASE;
+    ring_stimulus.push_back(frame);
+    ring_stimulus.push_back(make_frame(NODE_ID, 8'h02, 1'b1, random_word()));
+    ring_stimulus.push_back(make_frame(NODE_ID, 8'h01, write_at_release, value));
+    ring_stimulus.push_back(make_frame(NODE_ID, 8'h01, 1'b0, random_word()));
+    for (int n = 0; n < 6; n++) begin
+      ring_stimulus.push_back(make_frame((n % 2 == 0) ? LATER_NODE : NODE_ID, 8'(n % 3), 1'b0, random_word()));
+    end
+  endtask
+
+  task automatic test_ring_reset();
+    logic [127:0] keys [$];
+    int executed_before;
+
+    $display("%t core reset released while the ring stays in reset", $realtime);
+    power_up(1'b0);
+    repeat (700) @(negedge clk);
+    if (!core_starting) begin
+      fail("the core started while the ring was in reset");
+    end
+    if (req_ready !== 1'b0) begin
+      fail("req_ready high while the ring is in reset");
+    end
+    @(negedge ring_clk);
+    #(1.7);
+    ring_rst_n = 1'b1;
+    wait_running();
+    crowded_keys(keys);
+    small_traffic(100, keys, 0);
+    wait_idle();
+
+    $display("%t new seed through a core reset", $realtime);
+    ring_write(8'h01, 32'h1234_5678);
+    ring_read(8'h01);
+    ring_wait();
+    repeat (10) @(posedge ring_clk);
+    core_reset(0.4, 0.6, 6);
+    wait_running();
+    if (model.seed != 32'h1234_5678) begin
+      fail("the core did not take the written seed");
+    end
+    crowded_keys(keys);
+
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      $display("%t ring reset pulse %0d in mid-traffic", $realtime, pulse);
+      executed_before = ring_executed;
+      rsp_mode = READY_RANDOM;
+      evict_mode = READY_RANDOM;
+      rsp_percent = 80;
+      evict_percent = 60;
+      ring_pulse(pulse == 1, 32'hCAFE_F00D);
+      fork
+        small_traffic(400, keys, 0);
+        ring_wait();
+      join
+      if (ring_executed == executed_before) begin
+        fail("no ring frame executed around the pulse");
+      end
+      if (model.seed != 32'h1234_5678) begin
+        fail("the model lost its seed");
+      end
+    end
+    ring_read_value(8'h01, 32'hCAFE_F00D, 32'hFFFF_FFFF);
+    ring_wait();
+    drain();
+    foreach (keys[j]) begin
+      send(keys[j], LOOKUP);
+    end
+    drain();
+
+    // Snapshots resume after the ring reset
+    repeat (30) @(posedge ring_clk);
+    ring_read_value(8'h03, 32'h3, 32'hFFFF_FFFF);
+    check_counters();
+
+    $display("%t seed written at the first ring edge that executes after the reset, taken at a core reset", $realtime);
+    core_reset(0.2, 0.8, 5);
+    wait_running();
+    if (model.seed != 32'hCAFE_F00D) begin
+      fail("the model did not take the seed written at the ring reset release");
+    end
+    crowded_keys(keys);
+    small_traffic(300, keys, 0);
+    drain();
+    check_counters();
+  endtask
+
+  // Register access
+  task automatic test_ring();
+    logic [127:0] keys [$];
+    ring_frame_t frame;
+
+    power_up();
+    wait_running();
+    repeat (30) @(posedge ring_clk);
+
+    $display("%t register reads and writes", $realtime);
+    ring_read(8'h00);
+    ring_write(8'h00, 32'h0);
+    ring_read(8'h00);
+    ring_read(8'h01);
+    ring_read(8'h02);
+    ring_read_value(8'h03, 32'h3, 32'hFFFF_FFFF);
+    for (int k = 0; k < 8; k++) begin
+      ring_read_value(8'(4 + k), 32'h0, 32'hFFFF_FFFF);
+    end
+    ring_read(8'h0C);
+    ring_read(8'h0F);
+    ring_read(8'h10);
+    ring_read(8'h7F);
+    ring_read(8'hFF);
+    ring_write(8'h0C, 32'hDEAD_BEEF);
+    ring_write(8'h03, 32'hFFFF_FFFF);
+    ring_write(8'h04, 32'hFFFF_FFFF);
+    ring_read(8'h0C);
+    ring_read_value(8'h03, 32'h3, 32'hFFFF_FFFF);
+    ring_read_value(8'h04, 32'h0, 32'hFFFF_FFFF);
+
+    $display("%t frames that pass the node", $realtime);
+    frame = make_frame(NODE_ID, 8'h01, 1'b0, 32'h1111_2222);
+    frame.ack = 1'b1;
+    ring_stimulus.push_back(frame);
+    frame = make_frame(NODE_ID, 8'h01, 1'b1, 32'h3333_4444);
+    frame.ack = 1'b1;
+    ring_stimulus.push_back(frame);
+    frame = make_frame(NODE_ID, 8'h01, 1'b1, 32'h5555_6666);
+    frame.valid = 1'b0;
+    ring_stimulus.push_back(frame);
+    ring_stimulus.push_back(make_frame(8'h04, 8'h01, 1'b1, 32'h7777_8888));
+    ring_stimulus.push_back(make_frame(8'h06, 8'h00, 1'b0, 32'h9999_AAAA));
+    ring_stimulus.push_back(make_frame(8'hFF, 8'h01, 1'b0, 32'hBBBB_CCCC));
+    ring_read_value(8'h01, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    ring_wait();
+
+    $display("%t counters during traffic", $realtime);
+    crowded_keys(keys);
+    rsp_mode = READY_RANDOM;
+    evict_mode = READY_RANDOM;
+    rsp_percent = 80;
+    evict_percent = 50;
+    fork
+      small_traffic(1200, keys, 0);
+      begin
+        for (int n = 0; n < 96; n++) begin
+          ring_read_window(8'(4 + n % 8));
+        end
+        ring_wait();
+      end
+    join
+    drain();
+    check_counters();
+
+    $display("%t seed and enables written, used from the next core reset", $realtime);
+    ring_write(8'h01, 32'h9E37_79B9);
+    ring_write(8'h02, 32'hFFFF_FFF5);
+    ring_read(8'h01);
+    ring_read(8'h02);
+    ring_wait();
+    small_traffic(200, keys, 0);
+    drain();
+    foreach (keys[j]) begin
+      send(keys[j], LOOKUP);
+    end
+    drain();
+    repeat (20) @(posedge ring_clk);
+
+    // Hold the core in reset while the last snapshot is read
+    fork
+      core_reset(0.6, 0.2, 250);
+      begin
+        repeat (5) @(posedge ring_clk);
+        ring_read_value(8'h03, 32'h2, 32'hFFFF_FFFF);
+        for (int k = 0; k < 4; k++) begin
+          ring_read_value(8'(4 + k), 32'(model.occupancy[k]), 32'hFFFF_FFFF);
+          ring_read_value(8'(8 + k), model.evictions[k], 32'hFFFF_FFFF);
+        end
+        ring_wait();
+      end
+    join
+    wait_running();
+    if (model.seed != 32'h9E37_79B9 || model.shard_enable != 4'h5) begin
+      fail("the model did not take the written seed and enables");
+    end
+    crowded_keys(keys);
+    repeat (20) @(posedge ring_clk);
+    for (int k = 0; k < 8; k++) begin
+      ring_read_value(8'(4 + k), 32'h0, 32'hFFFF_FFFF);
+    end
+    ring_wait();
+    small_traffic(600, keys, 0);
+    drain();
+    check_counters();
+    ring_read_value(8'h03, 32'h3, 32'hFFFF_FFFF);
+    ring_wait();
+
+    $display("%t no shard enabled is taken as all enabled", $realtime);
+    ring_write(8'h02, 32'h0);
+    ring_read(8'h02);
+    ring_wait();
+    repeat (10) @(posedge ring_clk);
+    core_reset(0.5, 0.5, 8);
+    wait_running();
+    if (model.shard_enable != 4'hF) begin
+      fail("zero enables not taken as all enabled");
+    end
+    crowded_keys(keys);
+    small_traffic(400, keys, 0);
+    drain();
+    check_counters();
+  endtask
+
+  // Workload with shard 3 disabled
+  task automatic test_three_shards();
+    real ops_per_cycle;
+    power_up();
+    wait_running();
+    ring_write(8'h02, 32'h7);
+    ring_read(8'h02);
+    ring_wait();
+    repeat (10) @(posedge ring_clk);
+    core_reset(0.5, 0.5, 6);
+    wait_running();
+    if (model.shard_enable != 4'h7) begin
+      fail("the model did not take the three-shard enables");
+    end
+    fill_table();
+    measure_mix(4000, ops_per_cycle);
+    $display("FIGURE ops_per_cycle_three_shards %.4f", ops_per_cycle);
+    if (ops_per_cycle < 0.95) begin
+      fail($sformatf("three shards sustain %.4f operations a cycle, below 0.95", ops_per_cycle));
+    end
+    if (accepted_ops[3] != 0) begin
+      fail("requests reached the disabled shard");
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // Responses behind an eviction held at the port
+  task automatic test_order();
+    logic [127:0] keys [$];
+    logic [127:0] others [$];
+    int held_shard;
+    int answered_before [4];
+
+    power_up();
+    wait_running();
+
+    for (int round = 0; round < 3; round++) begin
+      held_shard = round;
+      $display("%t eviction of shard %0d held", $realtime, held_shard);
+      bucket_keys(held_shard, random_below(256), 9, keys);
+      for (int j = 0; j < 8; j++) begin
+        send(keys[j], INSERT, INSERTED);
+      end
+      others.delete();
+      for (int j = 0; j < 24; j++) begin
+        others.push_back(key_in((held_shard + 1 + j % 3) % 4, -1));
+      end
+      wait_idle();
+
+      evict_mode = READY_LOW;
+      repeat (3) @(negedge clk);
+      send(keys[8], INSERT, REPLACED);
+      send(keys[1], LOOKUP);
+      send(key_in(held_shard, -1), INSERT);
+      for (int j = 0; j < 24; j++) begin
+        send(others[j], (j % 2 == 0) ? INSERT : LOOKUP);
+      end
+      for (int k = 0; k < 4; k++) begin
+        answered_before[k] = answered_by_shard_window[k];
+      end
+      repeat (150) @(negedge clk);
+      if (stimulus.size() != 0) begin
+        fail("requests of other shards held behind the eviction");
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (k != held_shard && expected_response[k].size() != 0) begin
+          fail($sformatf("shard %0d responses stopped behind the eviction of shard %0d", k, held_shard));
+        end
+      end
+      if (expected_response[held_shard].size() != 3) begin
+        fail($sformatf("shard %0d answered past its REPLACED insert while the eviction was held", held_shard));
+      end
+      if (answered_by_shard_window[held_shard] != answered_before[held_shard]) begin
+        fail("the held shard answered while its eviction was held");
+      end
+      evict_mode = (round == 2) ? READY_RANDOM : READY_HIGH;
+      evict_percent = 10;
+      wait_idle();
+      evict_mode = READY_HIGH;
+    end
+
+    $display("%t replacements in every shard with both readies toggling", $realtime);
+    keys.delete();
+    for (int k = 0; k < 4; k++) begin
+      bucket_keys(k, random_below(256), 10, others);
+      foreach (others[j]) begin
+        keys.push_back(others[j]);
+      end
+    end
+    rsp_mode = READY_RANDOM;
+    evict_mode = READY_RANDOM;
+    rsp_percent = 50;
+    evict_percent = 15;
+    for (int n = 0; n < 600; n++) begin
+      send(keys[random_below(keys.size())], (random_below(4) == 0) ? LOOKUP : INSERT);
+      wait_stimulus(6);
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // Sustained workload
+  task automatic test_workload();
+    real ops_per_cycle;
+    power_up();
+    wait_running();
+    $display("%t filling the table", $realtime);
+    fill_table();
+    $display("FIGURE measure_start_ns %.1f", $realtime);
+    measure_mix(10000, ops_per_cycle);
+    $display("FIGURE measure_end_ns %.1f", $realtime);
+    $display("FIGURE ops_per_cycle %.4f", ops_per_cycle);
+    if (ops_per_cycle < 0.95) begin
+      fail($sformatf("the workload sustains %.4f operations a cycle, below 0.95", ops_per_cycle));
+    end
+    drain();
+  endtask
+
+  // Watchdog
+  realtime watchdog_limit = 2000000.0;
+
+  initial begin
+    forever begin
+      #(10000.0);
+      if ($realtime > watchdog_limit) begin
+        $display("%t watchdog: run not finished", $realtime);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  // Main
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);
+    for (int n = 0; n < 8; n++) begin
+      void'(random_word());
+    end
+    for (int s = 0; s < 8; s++) begin
+      status_seen[s] = 0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      evict_issued[k] = 0;
+      evict_taken[k] = 0;
+      accepted_ops[k] = 0;
+      answered_by_shard_window[k] = 0;
+    end
+    for (int j = 0; j < 3; j++) begin
+      edge_transfers[j] = 0;
+    end
+    ring_current = make_frame(8'h00, 8'h00, 1'b0, 32'h0);
+    ring_current.valid = 1'b0;
+    ring_expected = ring_current;
+    model = new();
+
+    $display("%t test %s, seed %0d, core period %.3f ns", $realtime, test_name, seed, period);
+    case (test_name)
+      "directed":     begin watchdog_limit = 200000.0; test_directed(); end
+      "random":       begin watchdog_limit = 200000.0; test_random(); end
+      "hazard":       begin watchdog_limit = 200000.0; test_hazard(); end
+      "core_reset":   begin watchdog_limit = 200000.0; test_core_reset(); end
+      "ring_reset":   begin watchdog_limit = 200000.0; test_ring_reset(); end
+      "ring":         begin watchdog_limit = 200000.0; test_ring(); end
+      "three_shards": begin watchdog_limit = 200000.0; test_three_shards(); end
+      "order":        begin watchdog_limit = 200000.0; test_order(); end
+      "workload":     begin watchdog_limit = 200000.0; test_workload(); end
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain();
+    $display("%t %0d requests, %0d responses, %0d evictions, %0d ring frames executed, %0d passed",
+             $realtime, accepted_total, answered_total, evicted_total, ring_executed, ring_passed);
+    $display("%t statuses: HIT %0d MISS %0d INSERTED %0d REPLACED %0d EXISTS %0d DELETED %0d FULL %0d ERROR %0d",
+             $realtime, status_seen[0], status_seen[1], status_seen[2], status_seen[3],
+             status_seen[4], status_seen[5], status_seen[6], status_seen[7]);
+    if (test_name == "directed") begin
+      for (int s = 0; s < 8; s++) begin
+        if (status_seen[s] == 0) begin
+          fail($sformatf("status %s never seen", status_name(s)));
+        end
+      end
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%t %0d errors", $realtime, error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
