@@ -115,8 +115,11 @@ their ``+test`` value.
        operation reads the row in S2 is undone by the younger one's own
        write-back.
      - serious
-     - S3 takes the write-back register's row in place of the macro's when
-       the rows match.
+     - Only an insert writes a key row, and the issue rule of R1 keeps an
+       insert out of the slot right behind another, so a row is never read
+       for a write-back while an older write to it is pending. An operation
+       of another bucket reads only the half that the insert does not
+       change. The merge first planned was redundant and was left out.
      - ``hazard`` (shared row in consecutive slots), pipeline model
    * - R13
      - Placing a key left recency unchanged, so the next insert into a full

@@ -33,7 +33,7 @@ Units
        FIFOs, counters
    * - ``hazard_unit``
      - one a shard
-     - issue rules, bucket forward, key-row merge
+     - issue rules, bucket forward, FIFO slot reservation
    * - ``free_list``
      - one a shard
      - two stacks of free indices, tops cached in flops, the rest in a macro
@@ -125,8 +125,8 @@ operation and the bucket and recency macros read its bucket.
      - key-store reads, at most one row in each key store
    * - S3
      - R+3
-     - half select, key-row merge, two 128-bit compares, outcome, free-list
-       pop, write-back register loaded
+     - half select, two 128-bit compares, outcome, free-list pop,
+       write-back register loaded
    * - S4
      - R+5
      - response and eviction FIFO push at R+4, writes of bucket, recency,
@@ -172,14 +172,17 @@ to S4 is four cycles long. Back-to-back operations on one bucket lose one
 slot. An assertion in the shard checks that every S1 whose bucket matches
 the write-back register's takes the forward.
 
-Key-row merge
-~~~~~~~~~~~~~
+Shared key-store rows
+~~~~~~~~~~~~~~~~~~~~~
 
 Entries ``i`` and ``i^1`` share a key-store row and can sit in different
-buckets. An operation issued one slot after an insert reads its key rows at
-R+2, before the insert writes its row at R+3. When a row that it reads is
-the row that the write-back register holds for writing, S3 uses the
-register's row in place of the macro's.
+buckets. Only an insert writes a key row, as a read-modify-write that
+reads the row at R+2 and writes it at R+5. The issue rule on inserts keeps
+an insert out of the slot right behind another insert, so no insert reads
+a row that an older one has yet to write. An operation of another bucket
+that reads the row in that slot needs only the other half, which the
+insert writes back unchanged. No merge of a pending row write into a later
+read is needed.
 
 Free list
 ~~~~~~~~~

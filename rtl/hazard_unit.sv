@@ -16,18 +16,11 @@ module hazard_unit (
   input  logic       extra_pass,
   input  logic       wb_valid,
   input  logic [7:0] wb_bucket,
-  input  logic       wb_key_write0,
-  input  logic       wb_key_write1,
-  input  logic [7:0] wb_key_row,
-  input  logic [7:0] read_row0,
-  input  logic [7:0] read_row1,
   input  logic       rsp_pop,
   input  logic       evict_pop,
   input  logic       evict_release,
   output logic       issue,
-  output logic       forward,
-  output logic       merge0,
-  output logic       merge1
+  output logic       forward
 );
 
   localparam logic [1:0] OP_INSERT = 2'd1;
@@ -48,10 +41,8 @@ module hazard_unit (
 
   assign issue = read_cycle && run && init_done && source_valid && !same_bucket && !stack_busy && !extra_pass && room;
 
-  // Bucket forward and key-row merge selects
+  // Bucket forward select
   assign forward = wb_valid && (wb_bucket == source_bucket);
-  assign merge0 = wb_key_write0 && (wb_key_row == read_row0);
-  assign merge1 = wb_key_write1 && (wb_key_row == read_row1);
 
   // Count FIFO slots promised to operations in flight
   logic reserve;

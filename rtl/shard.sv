@@ -215,8 +215,6 @@ module shard #(
   logic [7:0] source_bucket;
   logic       issue;
   logic       forward;
-  logic       merge0;
-  logic       merge1;
   logic       rsp_push;
   logic       evict_push;
   logic       evict_release;
@@ -242,18 +240,11 @@ module shard #(
     .extra_pass    (s1_more_pass),
     .wb_valid      (wb_valid),
     .wb_bucket     (wb_bucket),
-    .wb_key_write0 (wb_key_write0),
-    .wb_key_write1 (wb_key_write1),
-    .wb_key_row    (wb_key_addr),
-    .read_row0     (s1_row0),
-    .read_row1     (s1_row1),
     .rsp_pop       (rsp_pop),
     .evict_pop     (evict_pop),
     .evict_release (evict_release),
     .issue         (issue),
-    .forward       (forward),
-    .merge0        (merge0),
-    .merge1        (merge1)
+    .forward       (forward)
   );
 
   // S0 register, loaded at the read edge R
@@ -555,9 +546,9 @@ module shard #(
     .rdata (key1_rdata)
   );
 
-  // S3 key-row merge and key compares
-  logic [255:0] key_data0;
-  logic [255:0] key_data1;
+  // S3 key compares
+  // Only an insert writes a key row, and an insert is never issued one slot
+  // behind another insert, so no read here can miss a pending row write.
   logic [127:0] key0;
   logic [127:0] key1;
   logic         hit0;
@@ -565,10 +556,8 @@ module shard #(
   logic         hit;
   logic         done;
 
-  assign key_data0 = merge0 ? wb_key_row : key0_rdata;
-  assign key_data1 = merge1 ? wb_key_row : key1_rdata;
-  assign key0 = s1_index0[0] ? key_data0[255:128] : key_data0[127:0];
-  assign key1 = s1_index1[0] ? key_data1[255:128] : key_data1[127:0];
+  assign key0 = s1_index0[0] ? key0_rdata[255:128] : key0_rdata[127:0];
+  assign key1 = s1_index1[0] ? key1_rdata[255:128] : key1_rdata[127:0];
   assign hit0 = s1_found0 && (key0 == s1_key);
   assign hit1 = s1_found1 && (key1 == s1_key);
   assign hit = hit0 || hit1;
@@ -614,7 +603,7 @@ module shard #(
     end
   end
 
-  assign target_data = s1_target[9] ? key_data1 : key_data0;
+  assign target_data = s1_target[9] ? key1_rdata : key0_rdata;
   assign key_row = s1_target[0] ? {s1_key, target_data[127:0]} : {target_data[255:128], s1_key};
   assign evicted_key = s1_target[0] ? target_data[255:128] : target_data[127:0];
 
