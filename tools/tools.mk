@@ -1,0 +1,9 @@
+# Tool commands
+
+# Synthesis
+SYNTH_EXE := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_CMD = THREADS=$(THREADS) $(SYNTH_EXE) $(SYNTH_SCRIPT)
+
+# Place and route, for the stock flow and the scripts of flow/
+export OPENROAD_EXE := $(shell command -v laypnr)
