@@ -1,0 +1,85 @@
+# Phyllite-LRU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+THREADS ?= 8
+BUILD := build
+STAMPS := $(BUILD)/stamps
+PLATFORM_DIR := $(BUILD)/platform/asap7_m7
+SYNTH_DIR := $(BUILD)/synth
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+# Stock flow on the derived platform
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/flow \
+  NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE)
+RESULTS := $(BUILD)/flow/results/asap7/phyllite_lru/base
+REPORTS := $(BUILD)/flow/reports/asap7/phyllite_lru/base
+LOGS := $(BUILD)/flow/logs/asap7/phyllite_lru/base
+
+.PHONY: platform synth floorplan place groute
+
+# Stages, each in a make of its own so that it sees the results of the one
+# before it
+platform:
+	$(MAKE) --no-print-directory $(STAMPS)/platform.done
+synth: platform
+	$(MAKE) --no-print-directory $(STAMPS)/synth.done
+floorplan: synth
+	$(MAKE) --no-print-directory $(STAMPS)/floorplan.done
+place: floorplan
+	$(MAKE) --no-print-directory $(STAMPS)/place.done
+groute: place
+	$(MAKE) --no-print-directory $(STAMPS)/groute.done
+
+# Stage inputs
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stamp is rewritten only when the hash of its files changes.
+STAMP = $(shell flow/stamp.sh $(STAMPS)/$(1).in $(2))
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PLATFORM_IN := $(call STAMP,platform,flow/platform.py $(KIT)/lef/asap7_tech_1x_201209.lef \
+  $(KIT)/setRC.tcl $(KIT)/openRoad/make_tracks.tcl)
+SYNTH_IN := $(call STAMP,synth,design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk \
+  constraints/func.sdc $(wildcard $(KIT)/lib/NLDM/*_[LR]VT_SS_*) $(wildcard $(KIT)/lib/NLDM/fakeram*.lib) \
+  $(PLATFORM_DIR)/removed.txt $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef)
+FLOORPLAN_IN := $(call STAMP,floorplan,$(SYNTH_DIR)/phyllite_lru.v flow/config.mk constraints/func.sdc \
+  flow/macros.tcl flow/tapcell.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(PLATFORM_DIR)/setRC.tcl)
+PLACE_IN := $(call STAMP,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl \
+  flow/place_repair.tcl)
+GROUTE_IN := $(call STAMP,groute,$(RESULTS)/3_6_place_repair_timing.odb flow/config.mk \
+  flow/global_route.tcl flow/images.tcl)
+
+# Derive the seven-layer platform
+$(STAMPS)/platform.done: $(PLATFORM_IN)
+	python3 flow/platform.py $(PLATFORM_DIR)
+	touch $@
+
+# Synthesize at the slow corner
+$(STAMPS)/synth.done: $(SYNTH_IN)
+	mkdir -p $(SYNTH_DIR)
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	$(SYNTH_CMD) $(SYNTH_DIR) $(SYNTH_DIR)/files.f $(PLATFORM_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	test -s $(SYNTH_DIR)/phyllite_lru.v
+	touch $@
+
+# Floorplan: macros, pins, taps, power grid and scan flops
+$(STAMPS)/floorplan.done: $(FLOORPLAN_IN)
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+	touch $@
+
+# Placement with scan stitching and timing repair
+$(STAMPS)/place.done: $(PLACE_IN)
+	$(ORFS) do-place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing
+	touch $@
+
+# Global route, congestion map and pictures
+$(STAMPS)/groute.done: $(GROUTE_IN)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	QT_QPA_PLATFORM=offscreen RESULTS=$(RESULTS) REPORTS=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -no_splash -gui -exit flow/images.tcl 2>&1 | tee $(LOGS)/5_1_images.log
+	touch $@

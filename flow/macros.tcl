@@ -1,0 +1,169 @@
+# Macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_right - $core_left}]
+
+# Find the 24 macros by instance and master name
+set expected_master {
+  u_key0 fakeram7_256x256
+  u_key1 fakeram7_256x256
+  u_bucket_hi fakeram_256x128
+  u_bucket_lo fakeram_256x64
+  u_free_list fakeram_256x64
+  u_recency fakeram7_256x32
+}
+set macros [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {![regexp {^g_shard\\?\[([0-3])\\?\]\.u_shard\.(u_key0|u_key1|u_bucket_hi|u_bucket_lo|u_recency|u_free_list)\.} $name -> shard memory]} {
+    utl::error FLW 901 "Macro $name is not one of the shard memories."
+  }
+  if {[$master getName] ne [dict get $expected_master $memory]} {
+    utl::error FLW 902 "Macro $name is a [$master getName], not a [dict get $expected_master $memory]."
+  }
+  dict set macros $shard $memory $inst
+}
+if {[dict size $macros] != 4} {
+  utl::error FLW 903 "Found macros of [dict size $macros] shards, not 4."
+}
+dict for {shard memories} $macros {
+  if {[dict size $memories] != 6} {
+    utl::error FLW 904 "Shard $shard has [dict size $memories] macros, not 6."
+  }
+}
+
+proc macro_width {inst} {
+  set master [$inst getMaster]
+  expr {[$master getWidth] / double([[$inst getBlock] getDbUnitsPerMicron])}
+}
+
+proc macro_height {inst} {
+  set master [$inst getMaster]
+  expr {[$master getHeight] / double([[$inst getBlock] getDbUnitsPerMicron])}
+}
+
+# Size the channels
+# Pins face each other across the key-store channel, the channel between the
+# high bucket and the low bucket column, and the centre channel between the two
+# recency macros. The last two keep their least width, and the key-store
+# channel, which carries most nets, takes the rest of the core width.
+set pair_channel 12.0
+set centre_channel 12.0
+set least_key_channel 20.0
+set half_macro_width 0.0
+foreach memory {u_key0 u_key1 u_bucket_hi u_bucket_lo u_recency} {
+  set half_macro_width [expr {$half_macro_width + [macro_width [dict get $macros 0 $memory]]}]
+}
+set key_channel [expr {($core_width - 2 * $half_macro_width - 2 * $pair_channel - $centre_channel) / 2}]
+puts [format "Macros: %.2f um a half row, key-store channel %.2f um, other channels %.2f um" \
+  $half_macro_width $key_channel $pair_channel]
+if {$key_channel < $least_key_channel} {
+  utl::error FLW 905 [format "The core is %.2f um too narrow for the macro rows." \
+    [expr {2 * ($least_key_channel - $key_channel)}]]
+}
+
+# Lay out one half row from the outer edge to the centre
+# Each entry is memory, offset from the outer edge, and whether its pins face
+# the centre. Fakeram pins lie on the left edge, so a west macro is mirrored
+# about y to face the centre and an east macro to face the outer edge.
+set key_width [macro_width [dict get $macros 0 u_key0]]
+set bucket_width [macro_width [dict get $macros 0 u_bucket_hi]]
+set column_width [macro_width [dict get $macros 0 u_bucket_lo]]
+set offset_key1 [expr {$key_width + $key_channel}]
+set offset_bucket_hi [expr {$offset_key1 + $key_width}]
+set offset_column [expr {$offset_bucket_hi + $bucket_width + $pair_channel}]
+set offset_recency [expr {$offset_column + $column_width}]
+set half_row [list \
+  u_key0 0.0 1 \
+  u_key1 $offset_key1 0 \
+  u_bucket_hi $offset_bucket_hi 1 \
+  u_bucket_lo $offset_column 0 \
+  u_free_list $offset_column 0 \
+  u_recency $offset_recency 1]
+
+# Shards 0 and 2 stand in the north row, 1 and 3 in the south row mirrored
+# about x, so that read data leaves every macro at the end nearest the band.
+# Shards 0 and 1 take the west half.
+# place_macro puts the pins on tracks and may move a macro up by part of a
+# track, so the north row is placed one M4 pitch lower to stay inside the core.
+set track_margin 0.048
+foreach shard {0 1 2 3} {
+  set north [expr {$shard == 0 || $shard == 2}]
+  set west [expr {$shard == 0 || $shard == 1}]
+  foreach {memory offset faces_centre} $half_row {
+    set inst [dict get $macros $shard $memory]
+    set width [macro_width $inst]
+    set height [macro_height $inst]
+
+    # Place along x from the outer edge
+    if {$west} {
+      set x [expr {$core_left + $offset}]
+    } else {
+      set x [expr {$core_right - $offset - $width}]
+    }
+
+    # Hang from the north edge or stand on the south edge, with the low bucket
+    # macro outermost in its column
+    set row_offset 0.0
+    if {$memory eq "u_free_list"} {
+      set row_offset [macro_height [dict get $macros $shard u_bucket_lo]]
+    }
+    if {$north} {
+      set y [expr {$core_top - $row_offset - $height - $track_margin}]
+    } else {
+      set y [expr {$core_bottom + $row_offset}]
+    }
+
+    # Turn the pins toward their partner
+    set pins_right [expr {$west ? $faces_centre : !$faces_centre}]
+    if {$north} {
+      set orientation [expr {$pins_right ? "MY" : "R0"}]
+    } else {
+      set orientation [expr {$pins_right ? "R180" : "MX"}]
+    }
+
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Report the result
+set placed {}
+dict for {shard memories} $macros {
+  dict for {memory inst} $memories {
+    lappend placed [list [$inst getName] $inst]
+  }
+}
+foreach entry [lsort -index 0 $placed] {
+  set inst [lindex $entry 1]
+  set box [$inst getBBox]
+  puts [format "  %-45s %-18s %-5s %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
+    [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+# Leave the key-store channels to the routes
+# Global placement keeps out of them, and repair may still put buffers at the
+# macro pins there. The 12-um channels need no blockage: their rows are under
+# 14 um, would get no tap, and are dropped with the taps.
+set row_top [expr {$core_top - [macro_height [dict get $macros 0 u_key0]]}]
+set row_bottom [expr {$core_bottom + [macro_height [dict get $macros 1 u_key0]]}]
+foreach {left right} [list \
+  [expr {$core_left + $key_width}] [expr {$core_left + $offset_key1}] \
+  [expr {$core_right - $offset_key1}] [expr {$core_right - $key_width}]] {
+  foreach {bottom top} [list $row_top $core_top $core_bottom $row_bottom] {
+    set blockage [odb::dbBlockage_create $block \
+      [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+      [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
+    $blockage setSoft
+  }
+}

@@ -1,0 +1,145 @@
+include = "signoff/phyllite_lru.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/phyllite_lru.v"
+def = "build/flow/results/asap7/phyllite_lru/base/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# Seven-layer stack: the kit's technology LEF without M8, M9 and their vias
+[platform]
+lef = [
+  "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+  "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "build/platform/asap7_m7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+# Port budgets that the specification leaves open
+# In shift the functional ports keep their functional budgets, on the shift
+# clock. In func the scan ports keep the share of the period that they have
+# in shift. Clocks and resets have the same driver as the other inputs.
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "evict_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Seed and shard enables, ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.request*"]
+modes = ["func"]
+reason = "four-phase request of the configuration transfer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.hold*"]
+modes = ["func"]
+reason = "held while the request is up; captured when the synchronized request rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.acknowledge*"]
+modes = ["func"]
+reason = "four-phase acknowledge of the configuration transfer"
+
+# Counter snapshot, core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_counter_cdc.request*"]
+modes = ["func"]
+reason = "four-phase request of the counter snapshot"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counter_cdc.hold*"]
+modes = ["func"]
+reason = "held while the request is up; captured when the synchronized request rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_counter_cdc.acknowledge*"]
+modes = ["func"]
+reason = "four-phase acknowledge of the counter snapshot"
+
+# Core status to the ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_start.run*"]
+modes = ["func"]
+reason = "running bit of the STATUS register"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, sampled by two flops for assertion and release"
