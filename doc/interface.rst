@@ -311,7 +311,11 @@ insert right after an insert or a delete of the same shard also waits one
 slot. A lookup, insert or delete whose bucket holds more than one
 signature match in the same key store (half of the shard's entries each)
 takes four more cycles for each extra match it has to compare, and its
-shard starts nothing else meanwhile.
+shard starts nothing else meanwhile. An insert also takes four more cycles
+when a signature match stands in another row of the key store that holds
+its new index or its victim, since one pass reads one row of each key
+store. That happens for about half of the inserts of a key that is
+already present.
 
 Ordering
 --------
@@ -349,7 +353,7 @@ one output port, or across a reset. The outcomes are these.
        only after its eviction record has been accepted on
        ``evict_*``. A handle is therefore always closed on the eviction
        port before it is reported for its new key. With ``evict_ready`` held
-       low, the responses of that shard stop at the first ``REPLACED``.
+       low, the responses of each shard stop at its first ``REPLACED``.
    * - merges between shards
      - Each merge serves the shards in turn, so no shard waits more than
        three transfers behind the others.
@@ -373,7 +377,8 @@ response or eviction record. Hold ``rst_n`` low for at least four
 ``clk`` cycles, with the clock running.
 
 After ``rst_n`` rises, the core clears the table over 256 cycles and then
-takes the seed and shard enables from the ring node. ``req_ready`` rises
+takes the seed and shard enables from the ring node, as they stand in its
+registers at some time after the sweep begins. ``req_ready`` rises
 only when both are done. The first request can be given in the first
 cycle after that and is accepted at the next edge. The occupancy and
 eviction counters restart from 0.

@@ -265,9 +265,16 @@ rows and fills both stacks. Then the core waits for one complete transfer
 of ``SEED`` and ``SHARD_EN`` from the ring domain, takes it, and raises
 ``req_ready``. The ring side sends its registers continuously through a
 four-phase handshake from a holding register without reset that loads only
-while request and acknowledge are both low. The core takes the first
-transfer after its reset and no later one, so a ring reset never rehashes a
-running table.
+while request and acknowledge are both low, and only after two low
+samples of the acknowledge, since a short core reset can drop it for one
+ring edge. The core discards every transfer that completes during its
+sweep. A handshake takes a few ring cycles and the sweep 25, so a transfer
+loaded before the core reset is never taken. The core takes the first
+transfer after the sweep and no later one, so a ring reset never rehashes
+a running table. These rules rely on the ring clock being at most a tenth
+of the core clock, so that the core sees a request fall before the ring
+can load the holding register again, and on the paths from the holding
+register being bounded to one core period.
 
 The ring node's frame register has no reset. During a ring reset it passes
 every frame unchanged and executes none.

@@ -18,14 +18,25 @@ module cdc_handshake #(
   logic             request_sync;
   logic             acknowledge;
   logic             acknowledge_sync;
+  logic             acknowledge_seen;
   logic             load;
   logic             capture;
   logic [WIDTH-1:0] hold;
 
   // Load the holding register only between transfers. It also stays
   // still during a source reset, because the destination can still be
-  // capturing on a request that the reset has just cleared.
-  assign load = src_enable & ~src_rst & ~request & ~acknowledge_sync;
+  // capturing on a request that the reset has just cleared. A short
+  // destination reset can drop an acknowledge for a single source edge, so
+  // a new transfer starts only after two low samples of it.
+  assign load = src_enable & ~src_rst & ~request & ~acknowledge_sync & ~acknowledge_seen;
+
+  always_ff @(posedge src_clk) begin
+    if (src_rst) begin
+      acknowledge_seen <= 1'b0;
+    end else begin
+      acknowledge_seen <= acknowledge_sync;
+    end
+  end
 
   always_ff @(posedge src_clk) begin
     if (src_rst) begin

@@ -41,7 +41,9 @@ module core_start #(
     end
   end
 
-  // Take the first transfer that lands after the sweep, and only that one
+  // Take the first transfer that lands after the sweep, and only that one.
+  // Its holding register was loaded after the reset, so a write to SEED or
+  // SHARD_EN made just before the reset is seen.
   assign start = swept & config_valid & ~run;
 
   always_ff @(posedge clk) begin

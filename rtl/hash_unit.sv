@@ -23,17 +23,35 @@ module hash_unit (
 
   localparam logic [31:0] POLYNOMIAL = 32'h04C1_1DB7;
 
+  // Run the bit-serial CRC on symbols, giving for each result bit the set
+  // of seed and key bits that it is the parity of
+  function automatic logic [31:0][159:0] crc_terms();
+    logic [31:0][159:0] state;
+    logic [159:0]       feedback;
+    for (int j = 0; j < 32; j++) begin
+      state[j] = 160'd1 << (128 + j);
+    end
+    for (int i = 127; i >= 0; i--) begin
+      feedback = state[31] ^ (160'd1 << i);
+      for (int j = 31; j > 0; j--) begin
+        state[j] = state[j - 1] ^ (POLYNOMIAL[j] ? feedback : 160'd0);
+      end
+      state[0] = POLYNOMIAL[0] ? feedback : 160'd0;
+    end
+    return state;
+  endfunction
+
+  localparam logic [31:0][159:0] TERMS = crc_terms();
+
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] crc;
-  logic        feedback;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        load;
 
-  // Shift the key in from bit 127, one step per bit
+  // Form each bit as one parity tree rather than 128 chained steps
   always_comb begin
-    crc      = seed;
-    feedback = 1'b0;
-    for (int i = 127; i >= 0; i--) begin
-      feedback = crc[31] ^ head_key[i];
-      crc      = {crc[30:0], 1'b0} ^ ({32{feedback}} & POLYNOMIAL);
+    for (int j = 0; j < 32; j++) begin
+      crc[j] = ^(TERMS[j] & {seed, head_key});
     end
   end
 

@@ -297,9 +297,11 @@ module phyllite_lru #(
     .dst_data   ({config_seed, config_enable})
   );
 
-  // Counter snapshot to the ring. Zero-fill the counters of absent shards,
-  // and send nothing before the sweep ends, so that a snapshot never starts
-  // while the ring side may still be finishing one from before a core reset.
+  // Counter snapshot to the ring, with the counters of absent shards at 0.
+  // The source stays idle until the sweep ends. A core reset shorter than a
+  // ring cycle can leave extra transitions in the handshake loop, which then
+  // reloads the holding register just before the ring side captures it. The
+  // idle time lets the loop drain first.
   logic [3:0][10:0] core_occupancy;
   logic [3:0][31:0] core_evictions;
 

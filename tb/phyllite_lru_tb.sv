@@ -1791,8 +1791,11 @@ module phyllite_lru_tb;
       if (stimulus.size() != 0) begin
         fail("requests of other shards held behind the eviction");
       end
+      // Another shard may stop too, but only at a REPLACED insert of its own,
+      // whose eviction waits behind the held one
       for (int k = 0; k < 4; k++) begin
-        if (k != held_shard && expected_response[k].size() != 0) begin
+        if (k != held_shard && expected_response[k].size() != 0
+            && expected_response[k][0].status != 3'd3) begin
           fail($sformatf("shard %0d responses stopped behind the eviction of shard %0d", k, held_shard));
         end
       end
