@@ -21,7 +21,7 @@ RESULTS := $(BUILD)/flow/results/asap7/phyllite_lru/base
 REPORTS := $(BUILD)/flow/reports/asap7/phyllite_lru/base
 LOGS := $(BUILD)/flow/logs/asap7/phyllite_lru/base
 
-.PHONY: platform synth floorplan place groute
+.PHONY: platform synth floorplan place groute cts route final
 
 # Stages, each in a make of its own so that it sees the results of the one
 # before it
@@ -35,6 +35,12 @@ place: floorplan
 	$(MAKE) --no-print-directory $(STAMPS)/place.done
 groute: place
 	$(MAKE) --no-print-directory $(STAMPS)/groute.done
+cts: place
+	$(MAKE) --no-print-directory $(STAMPS)/cts.done
+route: cts
+	$(MAKE) --no-print-directory $(STAMPS)/route.done
+final: route
+	$(MAKE) --no-print-directory $(STAMPS)/final.done
 
 # Stage inputs
 # A stage is redone when the content of its inputs changes, not their dates:
@@ -52,6 +58,12 @@ PLACE_IN := $(call STAMP,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/sc
   flow/place_repair.tcl)
 GROUTE_IN := $(call STAMP,groute,$(RESULTS)/3_6_place_repair_timing.odb flow/config.mk \
   flow/global_route.tcl flow/images.tcl)
+CTS_IN := $(call STAMP,cts,$(RESULTS)/3_6_place_repair_timing.odb flow/config.mk flow/route.mk \
+  flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_report.tcl constraints/func.sdc)
+ROUTE_IN := $(call STAMP,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/route.mk \
+  flow/route_setup.tcl)
+FINAL_IN := $(call STAMP,final,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/route.mk \
+  flow/final_report.tcl flow/clock_report.tcl)
 
 # Derive the seven-layer platform
 $(STAMPS)/platform.done: $(PLATFORM_IN)
@@ -77,9 +89,31 @@ $(STAMPS)/place.done: $(PLACE_IN)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing
 	touch $@
 
-# Global route, congestion map and pictures
+# Trial global route of the placement, congestion map and pictures
 $(STAMPS)/groute.done: $(GROUTE_IN)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=3_7_grt
 	QT_QPA_PLATFORM=offscreen RESULTS=$(RESULTS) REPORTS=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  openroad -no_init -no_splash -gui -exit flow/images.tcl 2>&1 | tee $(LOGS)/5_1_images.log
+	  openroad -no_init -no_splash -gui -exit flow/images.tcl 2>&1 | tee $(LOGS)/3_7_grt_images.log
 	touch $@
+
+# Clock tree with hold repair at both corners
+# The tree starts from the repaired placement, which the stock step reads
+# under the name 3_place.odb.
+$(STAMPS)/cts.done: $(CTS_IN)
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+	touch $@
+
+# Global and detailed routing, then fill
+$(STAMPS)/route.done: $(ROUTE_IN)
+	$(ORFS) do-route
+	touch $@
+
+# Final database, DEF, netlist and parasitics, then the GDS
+$(STAMPS)/final.done: $(FINAL_IN)
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	test -s $(RESULTS)/6_final.gds
+	touch $@
+include scripts/checks.mk
+include murphi/model.mk
