@@ -128,13 +128,13 @@ foreach macro $macros {
     fail "$name in the south row is not mirrored about x ($orient)"
     incr orient_faults
   }
-  # The 84-um macros stand against the edge
+  # The 84-um macros stand against the edge, within the placement grid
   if {$top - $bottom > 80.0} {
-    if {$north && abs($top - $core_top) > 1e-3} {
-      fail "$name does not stand against the north edge"
+    if {$north && abs($top - $core_top) > 0.1} {
+      fail [format "%s ends %.3f um below the north edge" $name [expr {$core_top - $top}]]
     }
-    if {!$north && abs($bottom - $core_bottom) > 1e-3} {
-      fail "$name does not stand against the south edge"
+    if {!$north && abs($bottom - $core_bottom) > 0.1} {
+      fail [format "%s starts %.3f um above the south edge" $name [expr {$bottom - $core_bottom}]]
     }
   }
 }
@@ -254,28 +254,41 @@ foreach inst [$block getInsts] {
   }
 }
 proc next_stop {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match SDF* $master] && $pin eq "SI"} {
-      return [list flop $inst]
-    }
-    if {[regexp {^(BUF|INV|HB)} $master]} {
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          return [list buffer [$out getNet]]
+  # Search breadth first, so that an SI pin on the net itself wins over
+  # one behind a buffer that feeds functional loads
+  set frontier [list $net]
+  set seen {}
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach current $frontier {
+      if {[lsearch -exact $seen [$current getName]] >= 0} {
+        continue
+      }
+      lappend seen [$current getName]
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop $inst]
+        }
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          return [list port [$bterm getName]]
         }
       }
     }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      return [list port [$bterm getName]]
-    }
+    set frontier $next
   }
   return [list end ""]
 }
@@ -310,8 +323,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
         fail "chain $chain stops at $name"
         break
       }
-    } elseif {$kind eq "buffer"} {
-      set net $what
     } elseif {$kind eq "port"} {
       set ended $what
       break

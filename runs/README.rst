@@ -1,0 +1,43 @@
+Runs
+====
+
+Each row is a run of the flow on the full design, with its figures at the
+last stage that it reached. Slack is at the slow corner with 5% OCV and
+the specification's uncertainty, in ps. Area is the standard-cell area
+without macros, taps included. A record follows for each run that decided
+something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 8 8 8 9 8 10 9
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-1
+     - 0835cdf
+     - synthesis
+     - -26 (est.)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,444
+     - `first synthesis <synth-1.rst>`_
+   * - place-1
+     - 0835cdf
+     - global route
+     - +53.9
+     - 0
+     - -169 (ideal clocks)
+     - 8 edges
+     - not run
+     - 7,478
+     - `first placement <place-1.rst>`_
