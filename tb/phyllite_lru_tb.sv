@@ -429,6 +429,34 @@ module phyllite_lru_tb;
   endfunction
 
   // Response taken
+  // Round-robin check: a shard with a response waiting is passed over at
+  // most three times
+  bit fairness_on = 1'b0;
+  int passed_over [4];
+
+  function automatic void check_turn();
+    int served;
+    served = -1;
+    for (int k = 0; k < 4; k++) begin
+      if (expected_response[k].size() > 0 && expected_response[k][0].tag == rsp_tag) begin
+        served = k;
+      end
+    end
+    if (served < 0) begin
+      return;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (k == served) begin
+        passed_over[k] = 0;
+      end else if (expected_response[k].size() > 0) begin
+        passed_over[k]++;
+        if (passed_over[k] > 3) begin
+          fail($sformatf("shard %0d passed over %0d times by the response merge", k, passed_over[k]));
+        end
+      end
+    end
+  endfunction
+
   function automatic void take_response();
     expected_t expected;
     int k;
@@ -513,6 +541,9 @@ module phyllite_lru_tb;
     if (rsp_valid === 1'b1 && rsp_ready) begin
       if (reset_samples > 0) begin
         edge_transfers[1]++;
+      end
+      if (fairness_on) begin
+        check_turn();
       end
       take_response();
     end
@@ -1428,6 +1459,25 @@ module phyllite_lru_tb;
       end
     end
     wait_idle();
+
+    $display("%t deletes that spill both stacks of a shard to the macro, then inserts that take the indices back", $realtime);
+    shard = (shard + 1) % 4;
+    keys.delete();
+    for (int j = 0; j < 48; j++) begin
+      keys.push_back(key_in(shard, -1));
+    end
+    foreach (keys[j]) begin
+      send(keys[j], INSERT);
+    end
+    wait_idle();
+    foreach (keys[j]) begin
+      send(keys[j], DELETE);
+    end
+    wait_idle();
+    for (int j = 0; j < 48; j++) begin
+      send(key_in(shard, -1), INSERT);
+    end
+    wait_idle();
     check_counters();
   endtask
 
@@ -1810,6 +1860,23 @@ module phyllite_lru_tb;
       wait_idle();
       evict_mode = READY_HIGH;
     end
+
+    $display("%t round-robin over four shards with their responses queued", $realtime);
+    rsp_mode = READY_LOW;
+    for (int j = 0; j < 4; j++) begin
+      for (int k = 0; k < 4; k++) begin
+        send(key_in(k, -1), INSERT, INSERTED);
+      end
+    end
+    wait_stimulus(0);
+    repeat (60) @(negedge clk);
+    for (int k = 0; k < 4; k++) begin
+      passed_over[k] = 0;
+    end
+    fairness_on = 1'b1;
+    rsp_mode = READY_HIGH;
+    wait_idle();
+    fairness_on = 1'b0;
 
     $display("%t replacements in every shard with both readies toggling", $realtime);
     keys.delete();
