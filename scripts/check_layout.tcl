@@ -1,0 +1,138 @@
+# Utilization, SLVT share and strap share of a layout
+
+# Run with: openroad -exit -no_init scripts/check_layout.tcl
+# Environment: PLATFORM_DIR (derived platform), DEF (final layout)
+foreach name {PLATFORM_DIR DEF} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    puts "LAYOUT FAIL: $name is not set or does not exist"
+    exit 1
+  }
+}
+
+# Targets of the specification
+set utilization_target 56.0
+set utilization_tolerance 1.0
+set slvt_limit 32.0
+set strap_limit 25.0
+
+set failures 0
+proc judge {ok message} {
+  global failures
+  if {$ok} {
+    puts "  ok   $message"
+  } else {
+    puts "  FAIL $message"
+    incr failures
+  }
+}
+
+# Read the layout
+set platform $::env(PLATFORM_DIR)
+read_lef [glob $platform/lef/*tech*.lef]
+foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef] {
+  read_lef $lef
+}
+foreach macro {fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# Sum cell areas by kind
+# Fill and decap cells count for neither utilization nor the SLVT share.
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
+set used 0.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set type [$master getType]
+  if {$type eq "CORE_SPACER" || [string match -nocase *FILL* $name] || [string match -nocase *DECAP* $name]} {
+    continue
+  }
+  set used [expr {$used + [$master getWidth] / $dbu * [$master getHeight] / $dbu}]
+  if {[$master isBlock] || $type in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* $name]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt
+  }
+}
+
+puts "Utilization"
+set utilization [expr {100.0 * $used / $core_area}]
+judge [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+  [format "cells, taps and macros fill %.2f%% of the %.1f um2 core (target %.0f%%, within %.0f)" \
+    $utilization $core_area $utilization_target $utilization_tolerance]
+
+puts "Threshold voltage"
+set share [expr {$cells > 0 ? 100.0 * $slvt / $cells : 0.0}]
+judge [expr {$cells > 0 && $share <= $slvt_limit}] \
+  [format "%d of %d cells are SLVT, %.2f%% (at most %.0f%%)" $slvt $cells $share $slvt_limit]
+
+# Count the routing tracks that straps block
+# A track is blocked when a wire of the layer's width on it would come
+# closer to a strap than the layer's spacing.
+puts "Straps"
+set tech [ord::get_db_tech]
+foreach layer_name {M6 M7} {
+  set layer [$tech findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    judge 0 "$layer_name has no track grid"
+    continue
+  }
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+  set half_wire [expr {[$layer getWidth] / 2.0}]
+  set spacing [$layer getSpacing]
+  set spans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        if {$horizontal} {
+          lappend spans [list [$box yMin] [$box yMax]]
+        } else {
+          lappend spans [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  set low [expr {$horizontal ? [$core yMin] : [$core xMin]}]
+  set high [expr {$horizontal ? [$core yMax] : [$core xMax]}]
+  set total 0
+  set blocked 0
+  foreach track $tracks {
+    if {$track < $low || $track > $high} {
+      continue
+    }
+    incr total
+    foreach span $spans {
+      lassign $span from to
+      if {$track + $half_wire + $spacing > $from && $track - $half_wire - $spacing < $to} {
+        incr blocked
+        break
+      }
+    }
+  }
+  set share [expr {$total > 0 ? 100.0 * $blocked / $total : 100.0}]
+  judge [expr {$total > 0 && $share <= $strap_limit}] \
+    [format "%s: straps block %d of %d tracks, %.1f%% (at most %.0f%%)" $layer_name $blocked $total $share $strap_limit]
+}
+
+if {$failures > 0} {
+  puts "LAYOUT FAIL: $failures faults"
+  exit 1
+}
+puts "LAYOUT PASS"
+exit 0
