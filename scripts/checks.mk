@@ -50,3 +50,67 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Scan shift simulation of the placed netlist
+# The netlist written for the equivalence check is used when it is newer
+# than the placed database, and one is written here otherwise. Set
+# SCAN_NETLIST to simulate another, such as the routed one.
+SCAN_DIR := $(CHECKS)/scan_shift
+SCAN_PLACED_DB := $(RESULTS)/3_place.odb
+SCAN_EQUIV_NETLIST := $(BUILD)/equiv/placed.v
+SCAN_NETLIST ?= $(if $(shell test $(SCAN_EQUIV_NETLIST) -nt $(SCAN_PLACED_DB) && echo newer), \
+  $(SCAN_EQUIV_NETLIST),$(CHECKS)/placed.v)
+SCAN_SEED ?= 1
+SCAN_TIMEOUT_S := 600
+SCAN_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT, \
+  $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+SCAN_MACROS := $(foreach macro,$(shell python3 -c \
+  'import json; print(" ".join(json.load(open("design.json"))["macros"]))'),$(KIT)/verilog/$(macro).v)
+SCAN_VERILATOR := verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+  -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 \
+  --top-module scan_shift_tb
+
+# Trace, build and run one netlist: name, netlist, and "!" where it must fail
+define scan_simulate
+	@echo "scan-shift: tracing the chains of $(2)"
+	$(3) python3 scripts/scan_shift.py $(2) --args $(SCAN_DIR)/$(1).args 2>&1 | tee $(SCAN_DIR)/$(1)_trace.log
+	@echo "scan-shift: building the simulation of $(2)"
+	timeout $(SCAN_TIMEOUT_S) $(SCAN_VERILATOR) -Mdir $(SCAN_DIR)/$(1) $(SCAN_DIR)/cells.v tests/icg_model.v \
+	  $(SCAN_MACROS) $(2) scripts/scan_shift.sv > $(SCAN_DIR)/$(1)_build.log 2>&1
+	@echo "scan-shift: shifting through $(2)"
+	$(3) timeout $(SCAN_TIMEOUT_S) $(SCAN_DIR)/$(1)/Vscan_shift_tb $$(cat $(SCAN_DIR)/$(1).args) \
+	  +seed=$(SCAN_SEED) +verilator+rand+reset+2 +verilator+seed+$(SCAN_SEED) 2>&1 | tee $(SCAN_DIR)/$(1)_run.log
+endef
+
+.PHONY: scan-shift
+
+$(CHECKS)/placed.v: $(SCAN_PLACED_DB)
+	mkdir -p $(CHECKS)
+	ODB=$< NETLIST=$@ $(OPENROAD_EXE) -no_init -no_splash -exit flow/write_netlist.tcl
+
+# Shift the placed netlist, then two broken copies, which must fail
+scan-shift: $(SCAN_NETLIST)
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)
+	cp $(SCAN_NETLIST) $(SCAN_DIR)/placed.v
+	@echo "scan-shift: writing cell models from the Liberty"
+	yosys -q -p "$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr \
+	  $(SCAN_DIR)/cells.v"
+	$(call scan_simulate,placed,$(SCAN_DIR)/placed.v)
+	grep -q '^scan-shift: PASS' $(SCAN_DIR)/placed_run.log
+
+	python3 tests/cases/break_scan_chain.py $(SCAN_DIR)/placed.v $(SCAN_DIR)/cut.v --mode cut
+	$(call scan_simulate,cut,$(SCAN_DIR)/cut.v,!)
+	grep -q 'trace FAIL' $(SCAN_DIR)/cut_trace.log
+	grep -q 'is open' $(SCAN_DIR)/cut_trace.log
+	grep -q 'never appeared at scan_out' $(SCAN_DIR)/cut_run.log
+	grep -q '^scan-shift: FAIL' $(SCAN_DIR)/cut_run.log
+
+	python3 tests/cases/break_scan_chain.py $(SCAN_DIR)/placed.v $(SCAN_DIR)/skip.v --mode skip
+	$(call scan_simulate,skip,$(SCAN_DIR)/skip.v,!)
+	grep -q 'trace FAIL' $(SCAN_DIR)/skip_trace.log
+	grep -q 'scan flops are on no chain' $(SCAN_DIR)/skip_trace.log
+	grep -q 'flops of' $(SCAN_DIR)/skip_run.log
+	grep -q '^scan-shift: FAIL' $(SCAN_DIR)/skip_run.log
+	@echo "scan-shift: both broken copies failed as they must"
+	@grep '^scan-shift: PASS' $(SCAN_DIR)/placed_run.log
