@@ -58,12 +58,12 @@ endef
 
 .PHONY: equiv
 
-equiv: $(STAMPS)/equiv.done
+equiv: place $(STAMPS)/equiv.done
 	@cat $<
 
 # The stamp holds the verdict of the last pass
 $(STAMPS)/equiv.done: export EQUIV_CUT = $(value EQUIV_CUT_SCRIPT)
-$(STAMPS)/equiv.done: $(EQUIV_IN) $(STAMPS)/place.out
+$(STAMPS)/equiv.done: $(EQUIV_IN) $(STAMPS)/place.done
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 
