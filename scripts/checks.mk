@@ -1,28 +1,34 @@
 # Checks of the placed design, and the CI sequence
 
 SIGNOFF_CONFIG := signoff/phyllite_lru.toml
-PLACED_DEF := $(RESULTS)/3_place.def
+PLACED_ODB := $(RESULTS)/3_6_place_repair_timing.odb
+PLACED_DEF := $(BUILD)/checks/placed.def
 CHECKS := $(BUILD)/checks
 LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk
 
-.PHONY: ci function early placed-design check-floorplan
+.PHONY: ci function early placed-design check-floorplan placed-def
 
 # Bench, coverage and mutants on the RTL
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/function
 
+# DEF of the placed and repaired design, which the open tools read
+placed-def: place
+	mkdir -p $(BUILD)/checks
+	ODB=$(PLACED_ODB) DEF=$(PLACED_DEF) $(OPENROAD_EXE) -no_init -no_splash -exit flow/write_def.tcl
+
 # Constraints and taps of the placed design, in every mode and corner
-early: $(STAMPS)/place.out
+early: placed-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
 # Macro legality and supply connections of the placed design
-placed-design: $(STAMPS)/place.out
+placed-design: placed-def
 	signoff run $(SIGNOFF_CONFIG) --only macros,grid -D def=$(PLACED_DEF) -j $(THREADS) \
 	  --out $(BUILD)/signoff/placed
 
 # Floorplan and scan targets, then the same check on a spoiled copy, which must fail
-check-floorplan: $(STAMPS)/place.out
+check-floorplan: placed-def
 	mkdir -p $(CHECKS)
 	$(LAYOUT_ENV) DEF=$(PLACED_DEF) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
 	  2>&1 | grep -v '^\[INFO' | tee $(CHECKS)/floorplan.log
