@@ -12,6 +12,7 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
+include tools/layout.mk
 
 # Stock flow on the derived platform
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -57,13 +58,14 @@ FLOORPLAN_IN := $(call STAMP,floorplan,$(SYNTH_DIR)/phyllite_lru.v flow/config.m
 PLACE_IN := $(call STAMP,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl \
   flow/place_repair.tcl)
 GROUTE_IN := $(call STAMP,groute,$(RESULTS)/3_6_place_repair_timing.odb flow/config.mk \
-  flow/global_route.tcl flow/images.tcl)
-CTS_IN := $(call STAMP,cts,$(RESULTS)/3_6_place_repair_timing.odb flow/config.mk flow/route.mk \
-  flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_report.tcl constraints/func.sdc)
+  flow/global_route.tcl flow/route_layers.tcl flow/images.tcl)
+CTS_IN := $(call STAMP,cts,$(RESULTS)/3_6_place_repair_timing.odb flow/config.mk flow/route.mk tools/layout.mk \
+  flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_report.tcl flow/port_registers.tcl \
+  constraints/func.sdc)
 ROUTE_IN := $(call STAMP,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/route.mk \
-  flow/route_setup.tcl)
+  tools/layout.mk flow/route_setup.tcl flow/route_layers.tcl tools/route_repair.tcl)
 FINAL_IN := $(call STAMP,final,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/route.mk \
-  flow/final_report.tcl flow/clock_report.tcl)
+  flow/final_setup.tcl flow/final_report.tcl flow/clock_report.tcl flow/port_registers.tcl)
 
 # Derive the seven-layer platform
 $(STAMPS)/platform.done: $(PLATFORM_IN)

@@ -51,8 +51,11 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # Placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
+
+# Clock tree, routing and finishing
+include $(FLOW_DIR)/route.mk

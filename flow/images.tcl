@@ -9,7 +9,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [glob $platform/lef/asap7sc7p5t_28_{L,R}_1x_220121a.lef $platform/lef/fakeram*_256x*.lef] {
   read_lef $lef
 }
-read_def $results/5_1_grt.def
+read_def $results/3_7_grt.def
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
@@ -27,12 +27,12 @@ gui::set_display_controls "Misc/Scale bar" visible true
 foreach layer {M1 V1 M2 V2 M3 V3 M4} {
   gui::set_display_controls "Layers/$layer" visible false
 }
-save_image -area $area -width 2000 $reports/5_1_layout.png
+save_image -area $area -width 2000 $reports/3_7_grt_layout.png
 
 # Draw the cells and macros alone
 gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Layers/*" visible false
-save_image -area $area -width 2000 $reports/5_1_placement.png
+save_image -area $area -width 2000 $reports/3_7_grt_placement.png
 
 # Route again here for the congestion map, which this tool draws from its own
 # global router
@@ -45,9 +45,9 @@ gui::set_display_controls "*" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
 gui::set_heatmap Routing rebuild
-save_image -area $area -width 2000 $reports/5_1_congestion.png
+save_image -area $area -width 2000 $reports/3_7_grt_congestion.png
 foreach layer {M5 M6 M7} {
   gui::set_heatmap Routing Layer $layer
   gui::set_heatmap Routing rebuild
-  save_image -area $area -width 2000 $reports/5_1_congestion_$layer.png
+  save_image -area $area -width 2000 $reports/3_7_grt_congestion_$layer.png
 }

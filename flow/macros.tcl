@@ -97,6 +97,11 @@ set half_row [list \
 # place_macro puts the pins on tracks and may move a macro up by part of a
 # track, so the north row is placed one M4 pitch lower to stay inside the core.
 set track_margin 0.048
+
+# The low bucket macro has M4 pins 48 nm from its end, and a wire into one of
+# them breaks M4 spacing to the free-list macro where the two abut. Four M4
+# pitches between them leave the router room.
+set column_gap 0.192
 foreach shard {0 1 2 3} {
   set north [expr {$shard == 0 || $shard == 2}]
   set west [expr {$shard == 0 || $shard == 1}]
@@ -116,7 +121,7 @@ foreach shard {0 1 2 3} {
     # macro outermost in its column
     set row_offset 0.0
     if {$memory eq "u_free_list"} {
-      set row_offset [macro_height [dict get $macros $shard u_bucket_lo]]
+      set row_offset [expr {[macro_height [dict get $macros $shard u_bucket_lo]] + $column_gap}]
     }
     if {$north} {
       set y [expr {$core_top - $row_offset - $height - $track_margin}]
@@ -157,13 +162,61 @@ foreach entry [lsort -index 0 $placed] {
 # 14 um, would get no tap, and are dropped with the taps.
 set row_top [expr {$core_top - [macro_height [dict get $macros 0 u_key0]]}]
 set row_bottom [expr {$core_bottom + [macro_height [dict get $macros 1 u_key0]]}]
+set keep_out {}
 foreach {left right} [list \
   [expr {$core_left + $key_width}] [expr {$core_left + $offset_key1}] \
   [expr {$core_right - $offset_key1}] [expr {$core_right - $key_width}]] {
   foreach {bottom top} [list $row_top $core_top $core_bottom $row_bottom] {
-    set blockage [odb::dbBlockage_create $block \
-      [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
-      [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
-    $blockage setSoft
+    lappend keep_out [list $left $bottom $right $top]
   }
+}
+
+foreach box $keep_out {
+  lassign $box left bottom right top
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
+  $blockage setSoft
+  puts [format "  keep-out %8.3f %8.3f %8.3f %8.3f" $left $bottom $right $top]
+}
+
+# Keep every cell out of the centre pockets
+# The pockets between the two free-list macros, above and below the recency
+# macros, lie as close to the bucket and free-list pins as the band does, but
+# a net from there reaches those pins only on M6 across the back of the
+# column. Logic, and later the hold buffers of those pins, overflowed M6 at
+# the column edge, so the pockets lose their rows, get a blockage for global
+# placement, and are left to the routes from the band to the recency pins.
+set recency_height [macro_height [dict get $macros 0 u_recency]]
+set pocket_left [expr {round(($core_left + $offset_recency) * $dbu)}]
+set pocket_right [expr {round(($core_right - $offset_recency) * $dbu)}]
+foreach {bottom top} [list \
+  $row_top [expr {$core_top - $recency_height - $track_margin}] \
+  [expr {$core_bottom + $recency_height}] $row_bottom] {
+  set bottom [expr {round($bottom * $dbu)}]
+  set top [expr {round($top * $dbu)}]
+  odb::dbBlockage_create $block $pocket_left $bottom $pocket_right $top
+
+  # Split each row that crosses the pocket into the parts beside it
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $top || [$box yMax] <= $bottom} {
+      continue
+    }
+    lassign [$row getOrigin] x y
+    set pitch [$row getSpacing]
+    set sites [$row getSiteCount]
+    set west_sites [expr {($pocket_left - $x) / $pitch}]
+    set east_first [expr {($pocket_right - $x + $pitch - 1) / $pitch}]
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block ${name}_west $site $x $y $orient $direction $west_sites $pitch
+    odb::dbRow_create $block ${name}_east $site [expr {$x + $east_first * $pitch}] $y $orient \
+      $direction [expr {$sites - $east_first}] $pitch
+  }
+  puts [format "  pocket %8.3f %8.3f %8.3f %8.3f" [expr {$pocket_left / double($dbu)}] \
+    [expr {$bottom / double($dbu)}] [expr {$pocket_right / double($dbu)}] [expr {$top / double($dbu)}]]
 }

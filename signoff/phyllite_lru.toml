@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/phyllite_lru.v"
-def = "build/flow/results/asap7/phyllite_lru/base/3_place.def"
+def = "build/flow/results/asap7/phyllite_lru/base/6_final.def"
+gds = "build/flow/results/asap7/phyllite_lru/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,30 @@
+# Clock tree, routing and finishing settings for phyllite_lru
+
+# Clock tree
+# Timing repair waits for the hook, which first hangs the SRAM clocks on the
+# tree and reads the constraints again, so that port budgets follow the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+
+# Timing repair
+# Hold is repaired after the tree and again after global routing, each time
+# on that step's parasitics. A wider margin pads the same ends twice.
+export HOLD_SLACK_MARGIN = 5
+
+# The ring clock passes a mux that scan_mode selects, and a report from its
+# ports may never end there
+export SKIP_REPORT_METRICS = 1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+
+# Fill
+# Plain fillers only: decap cells carry M1 shapes that can break spacing to
+# wires once the rows are routed.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
