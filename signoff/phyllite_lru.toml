@@ -1,9 +1,13 @@
 include = "signoff/phyllite_lru.limits.toml"
 design = "design.json"
 
+# The layout judged; CI points it at the placed design with -D def=...
+[vars]
+def = "build/flow/results/asap7/phyllite_lru/base/6_final.def"
+
 [files]
 synth = "build/synth/phyllite_lru.v"
-def = "build/flow/results/asap7/phyllite_lru/base/6_final.def"
+def = "$def"
 gds = "build/flow/results/asap7/phyllite_lru/base/6_final.gds"
 
 [[mode]]
