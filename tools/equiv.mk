@@ -59,7 +59,7 @@ endef
 .PHONY: equiv
 
 equiv: place $(STAMPS)/equiv.done
-	@cat $<
+	@cat $(STAMPS)/equiv.done
 
 # The stamp holds the verdict of the last pass
 $(STAMPS)/equiv.done: export EQUIV_CUT = $(value EQUIV_CUT_SCRIPT)
