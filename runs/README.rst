@@ -41,3 +41,23 @@ something.
      - not run
      - 7,478
      - `first placement <place-1.rst>`_
+   * - place-2
+     - 399c5ad
+     - global route
+     - +58.0
+     - 0
+     - n/a
+     - 2 edges
+     - not run
+     - 7,488
+     - `first routed design <route-1.rst>`_
+   * - route-1
+     - 399c5ad
+     - GDS, whole sign-off
+     - +57.5
+     - 0
+     - -5.8 (FF, 2 ends)
+     - 3 edges (routing stage)
+     - 0
+     - 7,827
+     - `first routed design <route-1.rst>`_

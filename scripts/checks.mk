@@ -120,3 +120,47 @@ scan-shift: $(SCAN_NETLIST)
 	grep -q '^scan-shift: FAIL' $(SCAN_DIR)/skip_run.log
 	@echo "scan-shift: both broken copies failed as they must"
 	@grep '^scan-shift: PASS' $(SCAN_DIR)/placed_run.log
+
+# Pictures for the documents, from the routed layout and the trial global route
+.PHONY: pictures
+pictures:
+	mkdir -p $(BUILD)/pictures doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS)/6_final.def OUT=$(BUILD)/pictures \
+	  openroad -gui -exit -no_init -no_splash scripts/pictures.tcl
+	convert $(BUILD)/pictures/layout_full.png -resize 500x -colors 64 doc/images/layout.png
+	convert $(REPORTS)/3_7_grt_congestion.png -resize 500x -colors 64 doc/images/congestion.png
+
+# Own checks of the routed layout: utilization, SLVT and strap shares, layers
+# above M7, each followed by a spoiled copy that must fail
+FINAL_DEF := $(RESULTS)/6_final.def
+PYTHON_EXE ?= /opt/eda/bin/python3
+FINAL_GDS := $(RESULTS)/6_final.gds
+.PHONY: check-layout check-gds
+check-layout:
+	mkdir -p $(CHECKS)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) openroad -exit -no_init -no_splash scripts/check_layout.tcl \
+	  2>&1 | grep -v '^\[INFO' | tee $(CHECKS)/layout.log
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) OUT=$(CHECKS)/spoiled_layout.def openroad -exit -no_init \
+	  -no_splash tests/cases/spoil_layout.tcl 2>&1 | grep spoiled
+	! PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECKS)/spoiled_layout.def openroad -exit -no_init -no_splash \
+	  scripts/check_layout.tcl 2>&1 | grep -v '^\[INFO' > $(CHECKS)/spoiled_layout.log
+	grep -q 'cells are SLVT' $(CHECKS)/spoiled_layout.log
+	@echo "check-layout: the spoiled copy failed as it must"
+check-gds:
+	mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/check_gds.py $(FINAL_GDS) $(KIT)/KLayout/asap7.lyp | tee $(CHECKS)/gds.log
+	$(PYTHON_EXE) tests/cases/spoil_gds.py $(FINAL_GDS) $(CHECKS)/spoiled.gds
+	! $(PYTHON_EXE) scripts/check_gds.py $(CHECKS)/spoiled.gds $(KIT)/KLayout/asap7.lyp > $(CHECKS)/spoiled_gds.log
+	grep -q 'shapes on 80/0' $(CHECKS)/spoiled_gds.log
+	@echo "check-gds: the spoiled copy failed as it must"
+
+# Whole flow to GDS, the sign-off command, then the project's own checks
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	for check in check-layout check-gds xcheck; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
+	exit $$status

@@ -6,29 +6,37 @@ insert or delete every cycle at 1.0 GHz, and reports each entry that an
 insert replaces on its own eviction port. It is built flat in ASAP7 on a
 seven-layer stack (M1 to M7) with 24 SRAM macros.
 
-![Placed design](doc/images/layout.png)
+![Routed layout, M5 to M7 and cells](doc/images/layout.png)
 
-The block is **not signed off**. The design is placed and globally routed;
-clock tree, detailed routing and the full sign-off are still open (see
-*Status*).
+The block is **not signed off**. The whole sign-off has run on the routed
+design and every check passes except hold at the fast corner, where two
+SRAM data inputs miss by 5.8 ps (see *Status*).
 
 ## Targets and results
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| lookup latency | at most 10 cycles | 10 | bench `directed`, 7e41d32 |
-| sustained throughput, 80/15/5 | at least 0.95 ops/cycle | 0.9927 | bench `workload`, 7e41d32 |
-| throughput with three shards | at least 0.95 ops/cycle | 0.9728 | bench `three_shards`, 7e41d32 |
-| setup at SS, 5% OCV, placed | WNS at least -50 ps | +53.9 ps at global route | place-1, 0835cdf |
-| global-route overflow | none | 8 gcell edges | place-1, 0835cdf |
-| utilization | 56% | 55.5% placed | place-1, 0835cdf |
-| SLVT cells | at most 32% | 0% | place-1, 0835cdf |
-| instances | about 50,000 | 48,560 placed | place-1, 0835cdf |
-| setup and hold at SS and FF, routed | met | not run | |
-| static IR drop | at most 3% | not run | |
-| shapes above M7, M6/M7 strap share | none, at most 25% | not run | |
+Figures from the whole sign-off run on the layout of commit 399c5ad
+(record [route-1](runs/route-1.rst)), unless the row names another run.
 
-Figures from runs are described in [runs/](runs/README.rst).
+| target | limit | measured | run |
+|---|---|---|---|
+| setup at SS, 5% OCV, func | met | +57.5 ps | route-1 |
+| hold at SS and FF, func and shift | met | SS +23.3 ps, FF -5.8 ps (2 ends) | route-1 |
+| port registers from the mean clock arrival | 30 ps | 13.9 ps | route-1 |
+| lookup latency | at most 10 cycles | 10 | bench `directed` |
+| sustained throughput, 80/15/5 | at least 0.95 ops/cycle | 0.9935 | bench `workload` |
+| throughput with three shards | at least 0.95 ops/cycle | 0.968 | bench `three_shards` |
+| utilization | 56% | 55.9% | route-1 |
+| SLVT cells | at most 32% | 0% | route-1, `make check-layout` |
+| static IR drop, straps fed along their length | at most 3% | 0.81% | route-1 |
+| shapes above M7 | none | none | `make check-gds` |
+| M6 and M7 tracks under straps | at most 25% | 14.3%, 11.7% | `make check-layout` |
+| DRC, LVS, router violations | none | 0, pass, 0 | route-1 |
+| global-route overflow | none | 3 gcell edges on M6 | route-1 |
+| instances | about 50,000 | 48,258 placed | route-1 |
+| coverage, mutants | 90%, bars | 100% lines and branches, 29 of 30 | route-1 |
+
+Run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds
+the recorded sign-off figures.
 
 ## Using it
 
@@ -50,6 +58,8 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 | `make ci` | the CI checks: bench, coverage and mutants, flow to placement, constraint, macro and supply checks, floorplan and scan targets, equivalence of the placed netlist |
 | `make place` | synthesis, floorplan and placement into `build/` |
 | `make groute` | global route with congestion maps |
+| `make final` | clock tree, routing, fill and GDS |
+| `make signoff` | the flow to GDS, the sign-off command, then the project's own checks (utilization, SLVT and strap shares, layers above M7, power-up four-state simulation, scan shift through all eight chains) |
 | `make model` | the two Murphi models (outside CI, needs Debian's `rumur`) |
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`.
@@ -60,4 +70,11 @@ changes, and `THREADS` (default 8) sets the thread count.
 ## Status
 
 Open items are listed in [signoff/pending](signoff/pending) with their
-figures.
+figures: the two hold ends at FF, the static drop with end-fed straps for
+the integration notes, and the scan shift of the routed netlist. The RTL is
+not frozen yet, and the die outline is the one of this layout. Two mutants
+survive the bench and are kept as listed weaknesses: a stuck stack bit in
+the free list's sweep data, which is never read back, and a stuck
+acknowledge in the seed transfer's load condition, which only delays a
+transfer by a ring cycle. How the block is integrated is in
+[doc/integration.rst](doc/integration.rst).
