@@ -2,6 +2,10 @@
 
 source [file join [file dirname [info script]] route_layers.tcl]
 
+# Remove the congestion reports of earlier runs
+# The router writes them only where it overflows.
+file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt]
+
 # Free the delay cells for the hold repair after global routing
 # The flow bars the cells named in DONT_USE_CELLS once global routing is done,
 # and the platform's pattern for cells under unit drive takes in the hold
