@@ -156,16 +156,23 @@ foreach entry [lsort -index 0 $placed] {
     [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 
-# Leave the key-store channels to the routes
-# Global placement keeps out of them, and repair may still put buffers at the
-# macro pins there. The 12-um channels need no blockage: their rows are under
-# 14 um, would get no tap, and are dropped with the taps.
+# Leave the channels between macros to the routes
+# Global placement keeps out of them, and repair can still put buffers at the
+# macro pins there. Without rows in the 12-um channels, the hold buffers of
+# the bucket and free-list inputs stood in the key-store channel, and their
+# nets crossed key store 1 on M6 and overflowed it at its west edge.
 set row_top [expr {$core_top - [macro_height [dict get $macros 0 u_key0]]}]
 set row_bottom [expr {$core_bottom + [macro_height [dict get $macros 1 u_key0]]}]
+set recency_width [macro_width [dict get $macros 0 u_recency]]
+set pair_left [expr {$offset_bucket_hi + $bucket_width}]
+set centre_left [expr {$offset_recency + $recency_width}]
 set keep_out {}
 foreach {left right} [list \
   [expr {$core_left + $key_width}] [expr {$core_left + $offset_key1}] \
-  [expr {$core_right - $offset_key1}] [expr {$core_right - $key_width}]] {
+  [expr {$core_right - $offset_key1}] [expr {$core_right - $key_width}] \
+  [expr {$core_left + $pair_left}] [expr {$core_left + $offset_column}] \
+  [expr {$core_right - $offset_column}] [expr {$core_right - $pair_left}] \
+  [expr {$core_left + $centre_left}] [expr {$core_right - $centre_left}]] {
   foreach {bottom top} [list $row_top $core_top $core_bottom $row_bottom] {
     lappend keep_out [list $left $bottom $right $top]
   }
