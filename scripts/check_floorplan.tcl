@@ -253,86 +253,100 @@ foreach inst [$block getInsts] {
     dict set flops [$inst getName] $master
   }
 }
-proc next_stop {net} {
-  # Search breadth first, so that an SI pin on the net itself wins over
-  # one behind a buffer that feeds functional loads
-  set frontier [list $net]
-  set seen {}
-  while {[llength $frontier] > 0} {
-    set next {}
-    foreach current $frontier {
-      if {[lsearch -exact $seen [$current getName]] >= 0} {
-        continue
-      }
-      lappend seen [$current getName]
-      foreach iterm [$current getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-          return [list flop $inst]
-        }
-        if {[regexp {^(BUF|INV|HB)} $master]} {
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-              lappend next [$out getNet]
-            }
-          }
-        }
-      }
-      foreach bterm [$current getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
-          return [list port [$bterm getName]]
-        }
+# Find the source of each scan input
+# Each SI is followed back through buffers and inverters to a flop or a port,
+# since forward from a flop the chain shares buffers with functional loads.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+proc source_of {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
       }
     }
-    set frontier $next
+    set iterm [driver_of $net]
+    if {$iterm eq "NULL"} {
+      return [list open [$net getName]]
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] in {QN Q}} {
+      return [list flop [$inst getName]]
+    }
+    if {![regexp {^(BUF|INV|HB|CKBUF|CKINV)} $master]} {
+      return [list cell [$inst getName]]
+    }
+    set net "NULL"
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      return [list open [$inst getName]]
+    }
   }
-  return [list end ""]
+  return [list open [$net getName]]
 }
+set following [dict create]
+dict for {name master} $flops {
+  if {![string match SDF* $master]} {
+    continue
+  }
+  set si "NULL"
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set si [$iterm getNet]
+    }
+  }
+  if {$si eq "NULL"} {
+    fail "SI of $name is open"
+    continue
+  }
+  lassign [source_of $si] kind what
+  if {$kind in {open cell}} {
+    fail "SI of $name comes from $kind $what"
+    continue
+  }
+  dict lappend following "$kind $what" $name
+}
+dict for {source targets} $following {
+  if {[llength $targets] > 1} {
+    fail "$source drives the SI of [llength $targets] flops"
+  }
+}
+
+# Walk each chain from its scan_in to its scan_out
 set stitched [dict create]
 set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
-  set bterm [$block findBTerm "scan_in\[$chain\]"]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    fail "scan_in\[$chain\] drives nothing"
-    continue
-  }
-  set net [$bterm getNet]
+  set source "port scan_in\[$chain\]"
   set length 0
-  set ended ""
-  while {1} {
-    lassign [next_stop $net] kind what
-    if {$kind eq "flop"} {
-      set name [$what getName]
-      if {[dict exists $stitched $name]} {
-        fail "chain $chain meets $name twice"
-        break
-      }
-      dict set stitched $name $chain
-      incr length
-      set net "NULL"
-      foreach iterm [$what getITerms] {
-        if {[[$iterm getMTerm] getName] in {QN Q}} {
-          set net [$iterm getNet]
-        }
-      }
-      if {$net eq "NULL"} {
-        fail "chain $chain stops at $name"
-        break
-      }
-    } elseif {$kind eq "port"} {
-      set ended $what
-      break
-    } else {
-      fail "chain $chain ends in no port after $length flops"
+  while {[dict exists $following $source]} {
+    set name [lindex [dict get $following $source] 0]
+    if {[dict exists $stitched $name]} {
+      fail "chain $chain meets $name twice"
       break
     }
+    dict set stitched $name $chain
+    incr length
+    set source "flop $name"
   }
-  if {$ended ne "" && $ended ne "scan_out\[$chain\]"} {
-    fail "chain $chain ends at $ended"
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set end "none"
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    lassign [source_of [$bterm getNet]] kind what
+    set end "$kind $what"
+  }
+  if {$length == 0 || $end ne $source} {
+    fail "chain $chain ends in no port after $length flops"
   }
   lappend lengths $length
 }
