@@ -22,7 +22,7 @@ RESULTS := $(BUILD)/flow/results/asap7/phyllite_lru/base
 REPORTS := $(BUILD)/flow/reports/asap7/phyllite_lru/base
 LOGS := $(BUILD)/flow/logs/asap7/phyllite_lru/base
 
-.PHONY: platform synth floorplan place groute cts route final
+.PHONY: platform synth floorplan place groute cts route eco final
 
 # Stages, each in a make of its own so that it sees the results of the one
 # before it
@@ -40,7 +40,9 @@ cts: place
 	$(MAKE) --no-print-directory $(STAMPS)/cts.done
 route: cts
 	$(MAKE) --no-print-directory $(STAMPS)/route.done
-final: route
+eco: route
+	$(MAKE) --no-print-directory $(STAMPS)/eco.done
+final: eco
 	$(MAKE) --no-print-directory $(STAMPS)/final.done
 
 # Stage inputs
@@ -64,7 +66,9 @@ CTS_IN := $(call STAMP,cts,$(RESULTS)/3_6_place_repair_timing.odb flow/config.mk
   constraints/func.sdc)
 ROUTE_IN := $(call STAMP,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/route.mk \
   tools/layout.mk flow/route_setup.tcl flow/route_layers.tcl tools/route_repair.tcl)
-FINAL_IN := $(call STAMP,final,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/route.mk \
+ECO_IN := $(call STAMP,eco,$(RESULTS)/5_3_fillcell.odb constraints/shift.sdc flow/config.mk flow/route.mk \
+  tools/layout.mk tools/eco_shift_hold.tcl)
+FINAL_IN := $(call STAMP,final,$(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.sdc flow/config.mk flow/route.mk \
   flow/final_setup.tcl flow/final_report.tcl flow/clock_report.tcl flow/port_registers.tcl)
 
 # Derive the seven-layer platform
@@ -111,8 +115,19 @@ $(STAMPS)/route.done: $(ROUTE_IN)
 	$(ORFS) do-route
 	touch $@
 
+# Hold repair of the shift mode on the routed design
+# The stage reads the route stage's filled database, which it never changes,
+# so that it gives the same result when it runs again.
+$(STAMPS)/eco.done: $(ECO_IN)
+	cp constraints/shift.sdc $(RESULTS)/5_4_shift.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/eco_shift_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(RESULTS)/5_4_eco.odb
+	touch $@
+
 # Final database, DEF, netlist and parasitics, then the GDS
+# The final step reads the repaired design under the route stage's name.
 $(STAMPS)/final.done: $(FINAL_IN)
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	test -s $(RESULTS)/6_final.gds
