@@ -38,10 +38,11 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Floorplan
-# A core of 5741 sites by 918 rows is 310.0 by 247.9 um (1.25:1), with a
-# ring of 2.16 um (eight rows) for the pins.
-export CORE_AREA = 2.16 2.16 312.174 250.02
-export DIE_AREA = 0 0 314.334 252.18
+# A core of 5741 sites by 918 rows is 310.0 by 247.9 um. A ring of 48 sites
+# (2.592 um) at the sides and 8 rows (2.16 um) at the top and bottom keeps
+# the pins clear and makes the die 315.198 by 252.18 um, 1.25:1.
+export CORE_AREA = 2.592 2.16 312.606 250.02
+export DIE_AREA = 0 0 315.198 252.18
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0

@@ -88,6 +88,13 @@ if {abs($aspect - 1.25) > 0.01} {
 } else {
   pass [format "core aspect %.3f" $aspect]
 }
+set die_box [$block getDieArea]
+set die_aspect [expr {[um [$die_box dx]] / [um [$die_box dy]]}]
+if {abs($die_aspect - 1.25) > 0.001} {
+  fail [format "die aspect %.4f, not 1.25" $die_aspect]
+} else {
+  pass [format "die %.3f x %.3f um, aspect %.4f" [um [$die_box dx]] [um [$die_box dy]] $die_aspect]
+}
 
 # Collect the macros with their pin edge
 # Fakeram pins lie on the master's left edge, so MY and R180 put them on

@@ -159,8 +159,29 @@ check-gds:
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
-	for check in check-layout check-gds xcheck; do \
+	for check in check-layout check-gds xcheck workload-three-shards; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
 	exit $$status
+
+# Sustained workload of a three-shard build, outside the bench's own runs
+# The bench's workload run on a build with SHARDS = 3, which the
+# specification allows after synthesis; the figure must stay at 0.95 or more.
+WORKLOAD3_DIR := $(CHECKS)/workload_three_shards
+.PHONY: workload-three-shards
+workload-three-shards:
+	rm -rf $(WORKLOAD3_DIR)
+	mkdir -p $(WORKLOAD3_DIR)
+	@echo "workload-three-shards: writing models of the instantiated cells from the Liberty"
+	yosys -q -p "$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr \
+	  $(WORKLOAD3_DIR)/cells.v"
+	@echo "workload-three-shards: building the bench with SHARDS=3"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  -MAKEFLAGS OPT_FAST=-O1 --top-module phyllite_lru_tb -GSHARDS=3 -Mdir $(WORKLOAD3_DIR)/obj \
+	  $(WORKLOAD3_DIR)/cells.v tests/icg_model.v tests/sram_models.v $(RTL_FILES) model/lru_model.sv tb/phyllite_lru_tb.sv > $(WORKLOAD3_DIR)/build.log 2>&1
+	@echo "workload-three-shards: running the sustained workload"
+	timeout 600 $(WORKLOAD3_DIR)/obj/Vphyllite_lru_tb +test=workload 2>&1 | tee $(WORKLOAD3_DIR)/run.log
+	grep -q 'shard enables 7' $(WORKLOAD3_DIR)/run.log
+	grep -q '^BENCH PASS' $(WORKLOAD3_DIR)/run.log
+	@grep '^FIGURE ops_per_cycle' $(WORKLOAD3_DIR)/run.log

@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module phyllite_lru_tb;
+module phyllite_lru_tb #(
+  parameter int SHARDS = 4
+);
 
   localparam logic [7:0] NODE_ID = 8'h05;
   localparam logic [7:0] LATER_NODE = 8'h07;
@@ -115,7 +117,9 @@ module phyllite_lru_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
-  phyllite_lru dut (
+  phyllite_lru #(
+    .SHARDS (SHARDS)
+  ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
@@ -318,6 +322,13 @@ module phyllite_lru_tb;
     evict_hold = 1'b0;
   endfunction
 
+  // Enables of the shards that the build has, none counting as all
+  function automatic logic [3:0] built_enable(logic [3:0] enable);
+    logic [3:0] built;
+    built = 4'((1 << SHARDS) - 1);
+    return ((enable & built) == 4'h0) ? built : (enable & built);
+  endfunction
+
   // Core start, at the first edge with req_ready high
   function automatic void enter_core_start();
     if (cycle - release_edge < SWEEP_CYCLES) begin
@@ -326,7 +337,7 @@ module phyllite_lru_tb;
     end
     core_starting = 1'b0;
     start_edge = cycle;
-    model.reset(register_seed, register_enable);
+    model.reset(register_seed, built_enable(register_enable));
     for (int k = 0; k < 4; k++) begin
       occupancy_history[k].delete();
       eviction_history[k].delete();
