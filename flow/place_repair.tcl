@@ -12,6 +12,44 @@ set_placement_padding -global \
 # the tree changes.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+
+# Put back port buffers that timing-driven placement took out
+# Global placement removed the input buffer of evict_ready once, so that
+# the port met logic directly. Each switching port gets a buffer at its pin
+# again, kept from later repairs. Clocks are buffered by the tree, and the
+# scan controls are constant in both modes.
+set block [ord::get_db_block]
+set port_buffer BUFx3_ASAP7_75t_L
+proc is_buffer {inst} {
+  string match BUF* [[$inst getMaster] getName]
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in {clk ring_clk scan_en scan_mode}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {[llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} {
+      continue
+    }
+  } else {
+    set driver [lsearch -inline -all -not [lmap iterm $iterms {expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""}}] ""]
+    if {[llength $driver] == 1 && [is_buffer [lindex $driver 0]] && [llength $iterms] == 1} {
+      continue
+    }
+  }
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  set plain [string map {[ _ ] _} $name]
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location $location \
+    -buffer_name port_buffer_$plain -net_name port_net_$plain]
+  set_dont_touch $buffer
+  puts "Ports: buffered $name"
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
