@@ -133,4 +133,5 @@ $(STAMPS)/final.done: $(FINAL_IN)
 	test -s $(RESULTS)/6_final.gds
 	touch $@
 include scripts/checks.mk
+include flow/handoff.mk
 include murphi/model.mk

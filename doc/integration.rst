@@ -9,8 +9,15 @@ of its surroundings. The ports and their behaviour are in
 Views
 -----
 
-``make handoff`` builds the views into ``build/handoff/`` from the routed
-database.
+``make handoff`` runs the flow through its final stage and writes the views
+into ``build/handoff/`` from the routed database. It then checks that each
+view exists and holds data, that the abstract names no layer above M7 and
+has the VDD and VSS pins, that each timing view has every port of the
+netlist, and that the clock-to-output times fall from the slow view to the
+fast one. To take the views from another routed design, such as a
+saved copy of the results, set ``HANDOFF_RESULTS`` to its folder, which must
+hold ``6_final.odb``, ``6_final.gds`` and ``6_final.v``. The final stage
+then does not run.
 
 .. list-table::
    :header-rows: 1
@@ -19,18 +26,61 @@ database.
    * - view
      - content
    * - ``phyllite_lru.gds``
-     - routed layout, M1 to M7, with fill, streamed with the kit's layer map
+     - routed layout of the final stage, M1 to M7 with filler cells. The 24
+       SRAM macros are empty cells in it, because the kit's memories have
+       no layout.
    * - ``phyllite_lru.lef``
-     - abstract on the seven-layer stack, pins on M2 to M7, supply pins on
-       the M7 straps
-   * - ``phyllite_lru_{slow,typical,fast}.lib``
-     - timing views, one per corner, each written in a session of its own
+     - abstract of the block, 315.198 by 252.18 um. The signal pins lie on
+       M4 at the east and west edges and on M5 at the north and south
+       edges. VDD and VSS are pins on the 30 M7 straps of each. Every layer
+       from M1 to M7 is an obstruction over the whole block, so the top
+       routes across it on M8 and above only.
+   * - ``phyllite_lru_slow.lib``, ``phyllite_lru_typical.lib``,
+       ``phyllite_lru_fast.lib``
+     - timing views in the functional mode, each written in a session of
+       its own corner, with the clocks propagated and the extracted
+       parasitics
    * - ``phyllite_lru.v``
-     - final netlist with scan chains
-   * - ``phyllite_lru_{slow,typical,fast}.spef``
-     - extracted parasitics
+     - final netlist with the scan chains, without filler and tap cells
+   * - ``phyllite_lru.spef``
+     - extracted parasitics. The kit has a single set of RC rules, so this
+       one file serves every corner.
    * - ``phyllite_lru_func.sdc``, ``phyllite_lru_shift.sdc``
-     - the block's constraints by mode
+     - the block's constraints by mode, resolved on the routed clock tree.
+       The port budgets count from a register nearest the mean clock
+       arrival at all three corners, named by ``-reference_pin``, so the
+       files can be read on their own.
+
+The corners are those of the kit's cell libraries. The SRAM macros have a
+typical view only, which is used at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - corner
+     - cell libraries
+     - voltage
+     - temperature
+   * - slow
+     - SS
+     - 0.63 V
+     - 100 C
+   * - typical
+     - TT
+     - 0.70 V
+     - 25 C
+   * - fast
+     - FF
+     - 0.77 V
+     - 0 C
+
+The timing views are written from the functional constraints without their
+input drivers, so that your own drivers set the slews at the ports. They
+already hold the block's on-chip variation derates, so you must not derate
+the ``phyllite_lru`` cell again at the top. ``scan_mode`` and ``scan_en``
+are held at 0 in them and have no arcs. Time the shift mode with the netlist,
+the parasitics and ``phyllite_lru_shift.sdc``.
 
 Supplies
 --------
