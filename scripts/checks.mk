@@ -168,7 +168,10 @@ signoff: final
 # Sustained workload of a three-shard build, outside the bench's own runs
 # The bench's workload run on a build with SHARDS = 3, which the
 # specification allows after synthesis; the figure must stay at 0.95 or more.
+# The build is a copy of the top level with that default, since the bench
+# sets no parameter of the design, and the bench is told the count.
 WORKLOAD3_DIR := $(CHECKS)/workload_three_shards
+WORKLOAD3_RTL := $(filter-out rtl/phyllite_lru.sv,$(RTL_FILES)) $(WORKLOAD3_DIR)/phyllite_lru.sv
 .PHONY: workload-three-shards
 workload-three-shards:
 	rm -rf $(WORKLOAD3_DIR)
@@ -177,9 +180,11 @@ workload-three-shards:
 	yosys -q -p "$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr \
 	  $(WORKLOAD3_DIR)/cells.v"
 	@echo "workload-three-shards: building the bench with SHARDS=3"
+	sed 's/^\(  parameter int  *SHARDS  *= \)4,/\13,/' rtl/phyllite_lru.sv > $(WORKLOAD3_DIR)/phyllite_lru.sv
+	grep -q 'parameter int  *SHARDS  *= 3,' $(WORKLOAD3_DIR)/phyllite_lru.sv
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
 	  -MAKEFLAGS OPT_FAST=-O1 --top-module phyllite_lru_tb -GSHARDS=3 -Mdir $(WORKLOAD3_DIR)/obj \
-	  $(WORKLOAD3_DIR)/cells.v tests/icg_model.v tests/sram_models.v $(RTL_FILES) model/lru_model.sv tb/phyllite_lru_tb.sv > $(WORKLOAD3_DIR)/build.log 2>&1
+	  $(WORKLOAD3_DIR)/cells.v tests/icg_model.v tests/sram_models.v $(WORKLOAD3_RTL) model/lru_model.sv tb/phyllite_lru_tb.sv > $(WORKLOAD3_DIR)/build.log 2>&1
 	@echo "workload-three-shards: running the sustained workload"
 	timeout 600 $(WORKLOAD3_DIR)/obj/Vphyllite_lru_tb +test=workload 2>&1 | tee $(WORKLOAD3_DIR)/run.log
 	grep -q 'shard enables 7' $(WORKLOAD3_DIR)/run.log

@@ -3,6 +3,7 @@
 `timescale 1ns/1ps
 
 module phyllite_lru_tb #(
+  // Shards of the build under test, which the design's own default sets
   parameter int SHARDS = 4
 );
 
@@ -117,9 +118,7 @@ module phyllite_lru_tb #(
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
-  phyllite_lru #(
-    .SHARDS (SHARDS)
-  ) dut (
+  phyllite_lru dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
