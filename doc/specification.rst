@@ -340,9 +340,11 @@ Floorplan
 ---------
 
 The die is a 1.25:1 rectangle fixed at RTL freeze, sized from the placed
-cell area so that cells, taps and macros fill 56% of the core. With
-macros of 35,000 um\ :sup:`2` and an estimated 8,000 um\ :sup:`2` of
-cells, the core is about 310 by 248 um.
+cell area so that cells, taps and macros fill 56% of the core. The macros
+take 35,406 um\ :sup:`2` and the placed cells and taps about 7,100, so the
+core is 310.014 by 247.86 um (76,840 um\ :sup:`2`). A ring of 2.592 um at
+the sides and 2.16 um at the top and bottom holds the pins and makes the
+die 315.198 by 252.18 um (79,487 um\ :sup:`2`).
 
 The 84-um macros stand against the north and south edges, shards 0 and 2
 in the north row and 1 and 3 in the south row, with the south row mirrored
@@ -350,7 +352,11 @@ about x. In each shard, from the outer edge to the centre, stand key store
 0, key store 1, the high bucket macro, a column with the low bucket macro
 over the free-list macro, and the recency macro. Pins face each other in
 pairs across channels of at least 20 um between the key stores and 12 um
-elsewhere. Backs abut where no pins face. Each shard's logic sits in the
+elsewhere. Backs abut where no pins face. The channels keep their rows,
+which global placement leaves free, so that the hold and repair buffers of
+the macro inputs stand beside the pins. Without rows in the 12-um
+channels, those buffers stood in the key-store channel and their nets
+crossed a key store on M6. Each shard's logic sits in the
 band below or above its macros. The hash unit and dispatcher face the
 request pins on the west edge, the merges face the response and eviction
 pins on the east edge, and the ring node sits in the centre under the
