@@ -1268,6 +1268,43 @@ module phyllite_lru_tb #(
     send(spare[3], LOOKUP);
     wait_idle();
 
+    // Forty deletes push both free-list stacks past their cache, so rows
+    // spill to the macro, and forty inserts then take them back through
+    // fills; every handle is checked against the model
+    $display("%t free-list spills and fills in a full shard", $realtime);
+    keys.delete();
+    for (int j = 20; j < 60; j++) begin
+      send(spare[j], DELETE);
+      keys.push_back(key_in(shard, int'(model.bucket_of(spare[j]))));
+    end
+    wait_idle();
+    $display("%t %0d indices free in shard %0d", $realtime, model.free_indices(shard), shard);
+    foreach (keys[j]) begin
+      send(keys[j], INSERT);
+    end
+    wait_idle();
+
+    // In each other shard, indices taken through fills are given back in a
+    // random order, so the spilled rows differ from the rows first read
+    for (int k = 1; k < 4; k++) begin
+      $display("%t free-list spills and fills in shard %0d", $realtime, k);
+      keys.delete();
+      for (int j = 0; j < 48; j++) begin
+        keys.push_back(key_in(k, -1));
+        send(keys[j], INSERT);
+      end
+      wait_idle();
+      keys.shuffle();
+      foreach (keys[j]) begin
+        send(keys[j], DELETE, DELETED);
+      end
+      wait_idle();
+      for (int j = 0; j < 48; j++) begin
+        send(key_in(k, -1), INSERT);
+      end
+      wait_idle();
+    end
+
     check_counters();
   endtask
 
