@@ -95,7 +95,9 @@ their ``+test`` value.
      - The top level connects from its bump layer over the block, and the
        block's 3% is its share of the drop. The integration notes also
        give the drop with end feeds.
-     - sign-off's drop check, end-fed drop in the integration notes
+     - sign-off's drop check (0.62% fed along the straps);
+       ``make ir-end-fed`` gives 60.7 mV (8.7%) fed at the ends, which the
+       integration notes report
    * - R10
      - 1.05 times the insertion delay plus clock to output must fit in
        470 ps if the output budget counts from the clock port.

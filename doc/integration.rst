@@ -90,6 +90,31 @@ whole block. Connect them from the bump layer above the block along their
 length. The block's static drop is judged with the straps fed that way, and
 its share of the 3% limit is its own drop from those pins.
 
+Feeding the straps only where they meet the block's north and south edges
+is not enough. ``make ir-end-fed`` solves the grid both ways at the
+typical corner under the sustained workload, with the SRAMs at the power
+that the specification gives them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed
+     - VDD
+     - VSS
+   * - both ends of each strap (58 sources a rail)
+     - 60.7 mV, 8.7%
+     - 60.7 mV, 8.7%
+   * - along each strap every 10.8 um (696 sources a rail)
+     - 5.9 mV, 0.84%
+     - 5.8 mV, 0.83%
+
+The worst point of the end-fed grid lies in the logic band near the west
+edge, about 60 um in from it, where the straps are longest from both ends.
+The figures come from the layout tool's grid solver with activity measured
+on the RTL workload; OpenROAD's solver gave 38 mV for the end-fed case on
+the same layout and agreed on the other. The sign-off's own analysis, fed
+along the straps, gives 4.4 mV (0.62%).
+
 Clocks and resets
 -----------------
 
