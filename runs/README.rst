@@ -61,3 +61,43 @@ something.
      - 0
      - 7,827
      - `first routed design <route-1.rst>`_
+   * - place-3
+     - d7130a1
+     - global route
+     - +46.2
+     - 0
+     - n/a
+     - 0 edges
+     - not run
+     - n/a
+     - `overflow-free routing <route-2.rst>`_
+   * - route-2
+     - e652610
+     - GDS, timing groups of sign-off
+     - +78.9
+     - 0
+     - +2.6 (FF)
+     - 0 edges (both global routes)
+     - 0
+     - n/a
+     - `overflow-free routing <route-2.rst>`_
+   * - signoff-1
+     - 2172490
+     - GDS, whole sign-off from a clean checkout
+     - +78.3
+     - 0
+     - +2.6 (FF)
+     - 0 edges (both global routes)
+     - 0
+     - 7,799 (without taps)
+     - `whole sign-off <signoff-1.rst>`_
+
+RTL freeze
+----------
+
+The RTL is frozen with the layout of signoff-1. The RTL files last changed
+in commit cf1a10b. The die outline is fixed with it: 315.198 by 252.18 um
+(1.25:1, 79,487 um2) around a core of 310.014 by 247.86 um (76,840 um2),
+which cells, taps and macros fill to 56.01% when routed. From here on an
+RTL change needs, in its commit message, the report, review finding or
+failing test that calls for it.
