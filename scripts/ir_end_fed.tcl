@@ -192,70 +192,34 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # Set the activity of the sustained workload
-# The rates were measured once on the RTL testbench's sustained workload
-# (+test=workload, seed 1) over its measured window of 10,001 core cycles,
-# and are typed in here; make does not measure them again, so they must be
-# measured anew after an RTL change.
-# Each row gives the mean transitions per core cycle of a group of flops and
-# the share of the window in which they were high. Register names survive
+# The rates come from scripts/workload_activity.tcl, which make ir-activity
+# generates from the RTL testbench's sustained workload (+test=workload,
+# seed 1) over its measured window. This script does not measure them, so
+# they must be generated anew after an RTL change.
+# Each flop row gives the mean transitions per core cycle of a group of flops
+# and the share of the window in which they were high. Register names survive
 # synthesis, so a flop is matched by its name with the indices and the
 # synthesis suffix taken off, and the first matching row wins. The timer
 # carries these rates through the logic as if its inputs were independent,
 # which overstates the XOR trees of the hash unit.
-puts "ir: setting the activity of the sustained workload"
-set flop_rates {
-  {g_shard.u_shard.s1_bucket_row g_shard.u_shard.wb_bucket_row} 0.092 0.32
-  {g_shard.u_shard.wb_key_row}                                  0.076 0.39
-  {g_shard.u_shard.wb_evict_key}                                0.038 0.28
-  {g_shard.u_shard.*recency*}                                   0.094 0.47
-  {g_shard.u_shard.read_cycle}                                  1.000 0.50
-  {g_shard.u_shard.s[01]_* g_shard.u_shard.wb_*}                0.093 0.39
-  {g_shard.u_shard.u_queue.g_entry.*}                           0.029 0.49
-  {g_shard.u_shard.u_queue.*}                                   0.154 0.44
-  {g_shard.u_shard.u_rsp_fifo.g_entry.*}                        0.020 0.41
-  {g_shard.u_shard.u_evict_fifo.g_entry.*}                      0.006 0.50
-  {g_shard.u_shard.u_free_list.store_addr}                      0.938 0.50
-  {g_shard.u_shard.u_free_list.store_wdata}                     0.140 0.38
-  {g_shard.u_shard.u_hazard.*}                                  0.161 0.27
-  {g_shard.u_shard.*}                                           0.012 0.45
-  {u_req_stage.head_key}                                        0.496 0.50
-  {u_hash_unit.hash_*}                                          0.456 0.49
-  {u_rsp_merge.rsp_handle}                                      0.503 0.42
-  {u_rsp_merge.*}                                               0.217 0.44
-  {u_evict_merge.*}                                             0.053 0.50
-  {u_ring_node.*}                                               0.029 0.70
-  {*}                                                           0.006 0.41
-}
-
 # A gated clock makes two transitions in each cycle in which its gate is
 # open and is high for half of that cycle, so its duty is a quarter of its
-# rate. A gate that no row names is taken as always open.
-set gate_rates {
-  {g_shard.u_shard.u_s1_gate.u_icg g_shard.u_shard.u_s1_key_gate.u_icg} 0.496 0.124
-  {g_shard.u_shard.u_wb_gate.u_icg}                                     0.496 0.124
-  {g_shard.u_shard.u_queue.g_entry.u_gate.u_icg}                        0.124 0.031
-  {g_shard.u_shard.u_rsp_fifo.g_entry.u_gate.u_icg}                     0.124 0.031
-  {g_shard.u_shard.u_evict_fifo.g_entry.u_gate.u_icg}                   0.026 0.007
-  {*}                                                                   2.000 0.500
+# rate. A gate that no row names is taken as always open. Inputs that no row
+# names hold their level.
+# Each macro row gives the rate and high share of the read data and the
+# share of cycles with the chip enable up. The free-list macros stay idle in
+# the sustained workload, since the free list's own registers hold the
+# indices that it takes and returns.
+puts "ir: setting the activity of the sustained workload"
+set activity_file [file join [file dirname [info script]] workload_activity.tcl]
+if {![file exists $activity_file]} {
+  give_up "$activity_file does not exist"
 }
-
-# Inputs that move in the workload; the others hold their level
-set input_rates {
-  req_key*   0.496 0.50
-  req_tag*   0.124 0.45
-  req_op*    0.180 0.11
-  ring_in_*  0.050 0.50
-}
-
-# Read data of each macro, and the share of cycles with its chip enable up
-# The free-list macros stay idle in the sustained workload, since the free
-# list's own registers hold the indices that it takes and returns.
-set macro_rates {
-  {\.u_key[01]\.u_ram$}                 0.004 0.06 0.12
-  {\.u_bucket_hi\.u_ram$}               0.025 0.13 0.32
-  {\.u_bucket_lo\.u_ram$}               0.011 0.04 0.32
-  {\.u_recency\.u_ram$}                 0.043 0.10 0.48
-  {\.u_free_list\.u_store\.u_ram$}      0.0   0.0  0.0
+source $activity_file
+foreach table {flop_rates gate_rates input_rates macro_rates} {
+  if {![info exists $table]} {
+    give_up "$activity_file defines no $table"
+  }
 }
 
 # Sort the outputs of the flops and clock gates by their row
