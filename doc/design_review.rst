@@ -96,7 +96,7 @@ their ``+test`` value.
        block's 3% is its share of the drop. The integration notes also
        give the drop with end feeds.
      - sign-off's drop check (0.62% fed along the straps);
-       ``make ir-end-fed`` gives 60.7 mV (8.7%) fed at the ends, which the
+       ``make ir-end-fed`` gives 62.1 mV (8.9%) fed at the ends, which the
        integration notes report
    * - R10
      - 1.05 times the insertion delay plus clock to output must fit in

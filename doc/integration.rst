@@ -102,17 +102,18 @@ that the specification gives them:
      - VDD
      - VSS
    * - both ends of each strap (58 sources a rail)
-     - 60.7 mV, 8.7%
-     - 60.7 mV, 8.7%
+     - 62.1 mV, 8.9%
+     - 62.0 mV, 8.9%
    * - along each strap every 10.8 um (696 sources a rail)
      - 5.9 mV, 0.84%
      - 5.8 mV, 0.83%
 
 The worst point of the end-fed grid lies in the logic band near the west
 edge, about 60 um in from it, where the straps are longest from both ends.
-The figures come from the layout tool's grid solver with activity measured
-on the RTL workload; OpenROAD's solver gave 38 mV for the end-fed case on
-the same layout and agreed on the other. The sign-off's own analysis, fed
+The figures come from the layout tool's grid solver, with the activity that
+``make ir-activity`` measures on the RTL workload. OpenROAD's solver gave
+38 mV for the end-fed case on the same layout, with an earlier activity
+table, and agreed on the other case. The sign-off's own analysis, fed
 along the straps, gives 4.4 mV (0.62%).
 
 Clocks and resets

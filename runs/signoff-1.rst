@@ -39,7 +39,10 @@ each spoiled copy failed as it must::
 The end-fed drop (``make ir-end-fed``) was added to ``make signoff`` after
 this run. It was run on its own on the same layout: 60.7 mV (8.7%) on
 each rail with the straps fed at their ends, 5.9 mV (0.84%) fed along
-them.
+them, with an activity table typed in from one measurement. With the
+table that ``make ir-activity`` now generates, the end-fed drop is
+62.1 mV (8.9%) on VDD and 62.0 mV on VSS, and the drop fed along the straps
+is unchanged.
 
 Figures
 -------

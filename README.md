@@ -32,7 +32,7 @@ timing and power rest on the macros' typical-only views and are estimates.
 | utilization (cells, taps, macros) | 56% | 56.01% | signoff-1, `make check-layout` |
 | SLVT cells | at most 32% | 0% | `make check-layout` |
 | static IR drop, straps fed along their length | at most 3% | 0.62% (4.4 mV) | signoff-1 |
-| static IR drop, straps fed at their ends | reported (review row R9) | see *Status* | `make ir-end-fed` |
+| static IR drop, straps fed at their ends | reported (review row R9) | 62.1 mV (8.9%); the top level must feed along the straps | `make ir-end-fed` |
 | shapes above M7 | none | none | `make check-gds` |
 | M6 and M7 tracks under straps | at most 25% | 14.3%, 11.7% | `make check-layout` |
 | DRC, LVS, router violations | none | 0, pass, 0 | signoff-1 |
