@@ -91,11 +91,21 @@ something.
      - 0
      - 7,799 (without taps)
      - `whole sign-off <signoff-1.rst>`_
+   * - signoff-2
+     - 939bc62
+     - GDS, whole sign-off from a clean checkout, SIGNOFF PASS
+     - +78.3
+     - 0
+     - +2.6 (FF)
+     - 0 edges (both global routes)
+     - 0
+     - 7,799 (without taps)
+     - `signed off <signoff-2.rst>`_
 
 RTL freeze
 ----------
 
-The RTL is frozen with the layout of signoff-1. The RTL files last changed
+The RTL is frozen with the layout of signoff-1 and signoff-2. The RTL files last changed
 in commit cf1a10b. The die outline is fixed with it: 315.198 by 252.18 um
 (1.25:1, 79,487 um2) around a core of 310.014 by 247.86 um (76,840 um2),
 which cells, taps and macros fill to 56.01% when routed. From here on an

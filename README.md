@@ -8,16 +8,17 @@ seven-layer stack (M1 to M7) with 24 SRAM macros.
 
 ![Routed layout, M5 to M7 and cells](doc/images/layout.png)
 
-The block is **not signed off** yet. `make signoff` from a clean checkout
-ran the whole sign-off on the routed design, and every check passed except
-`record`, because the recorded figures in `runs/signoff.csv` were those of
-the earlier layout (see *Status*).
+The block is **signed off**: `make signoff` on a clean checkout of commit
+939bc62 rebuilt it from the RTL to GDS, the sign-off command gave SIGNOFF
+PASS, and every own check passed (record [signoff-2](runs/signoff-2.rst)).
 
 ## Targets and results
 
-Figures from `make signoff` on a clean checkout of commit 2172490 (record
-[signoff-1](runs/signoff-1.rst)), unless the row names another run. SRAM
-timing and power rest on the macros' typical-only views and are estimates.
+Figures from `make signoff` on clean checkouts of commits 2172490 and
+939bc62, which built the same layout (records [signoff-1](runs/signoff-1.rst)
+and [signoff-2](runs/signoff-2.rst)), unless the row names another run.
+SRAM timing and power rest on the macros' typical-only views and are
+estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -95,18 +96,29 @@ changes, and `THREADS` (default 8) sets the thread count.
 
 ## Status
 
-The whole sign-off of signoff-1 failed only its `record` check: setup
-slack, wire length and the count of excepted endpoints had moved more than
-2% from the figures recorded for route-1. The figures were recorded again
-with `signoff run --record` on the same layout and committed.
+The whole sign-off of signoff-1 failed only its `record` check, because
+setup slack, wire length and the count of excepted endpoints had moved more
+than 2% from the figures recorded for the earlier layout. They were
+recorded again with `signoff run --record` on the same layout, and
+signoff-2 passed. [signoff/pending](signoff/pending) is empty.
 
-Open items are listed in [signoff/pending](signoff/pending) with their
-figures. Two mutants survive the bench and are kept as listed weaknesses:
-a stuck stack bit in the rows that the free list spills to its macro,
-which is never read back, and a stuck acknowledge in the seed transfer's
-load condition, which only delays a transfer by a ring cycle. The
+With the M7 straps fed only at their north and south ends, the static drop
+is 8.9% of the supply, so the top level must connect the straps along their
+length, as [doc/integration.rst](doc/integration.rst) says. The end-fed
+figure rests on activity measured on the RTL workload and on the layout
+tool's grid solver; OpenROAD's solver gave a lower figure for the same
+case.
+
+Two mutants survive the bench and are kept as listed weaknesses: a stuck
+stack bit in the rows that the free list spills to its macro, which is
+never read back, and a stuck acknowledge in the seed transfer's load
+condition, which only delays a transfer by a ring cycle. The
 interface's Timing section states that about half of the inserts of a key
 already present take an extra pass. The four-state simulation rests on a
 clock-gate model that keeps a gate shut while its enable is unknown, and
 `scan_en` and `scan_mode` have no port buffers, because both are constant
-in every mode.
+in every mode (`scan_en` drives a tree of 473 buffers). Sign-off's
+RTL-to-netlist check rests 29 of its 38,411 compare points, bits of the
+hash unit's bucket select, on 20,000 random cycles rather than a proof.
+The hand-off views have not been read by a top-level flow, and the shift
+mode has no timing view of its own.
