@@ -89,3 +89,13 @@ min = 0.95
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 10
+
+[[goal]]
+figure = "bench_ops_per_cycle_three_shards"   # one shard disabled
+min = 0.95
+
+# Outline fixed at RTL freeze: die 315.198 x 252.18 um, 1.25:1, for 56% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 79480
+max = 79490
