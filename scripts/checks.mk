@@ -127,7 +127,9 @@ pictures:
 	mkdir -p $(BUILD)/pictures doc/images
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS)/6_final.def OUT=$(BUILD)/pictures \
 	  openroad -gui -exit -no_init -no_splash scripts/pictures.tcl
-	convert $(BUILD)/pictures/layout_full.png -resize 500x -colors 64 doc/images/layout.png
+	convert $(BUILD)/pictures/placement.png -bordercolor black -border 140 \
+	  -font /usr/share/fonts/truetype/dejavu/DejaVuSans.ttf -fill white -draw "$$(cat $(BUILD)/pictures/pin_marks.mvg)" \
+	  -resize 640x -colors 64 doc/images/layout.png
 	convert $(REPORTS)/3_7_grt_congestion.png -resize 500x -colors 64 doc/images/congestion.png
 
 # Own checks of the routed layout: utilization, SLVT and strap shares, layers
