@@ -1,10 +1,11 @@
 // Integrated clock gate models
 
 // The models written from the Liberty leave these cells out, since a latch
-// and a state function describe them. An unknown latched enable keeps the
-// gate shut, because a four-state simulator would take the edges of an
-// unknown clock as real ones, and a flop must take its reset at power-up
-// only through a gate known to be open.
+// and a state function describe them. The latch follows ENA | SE while CLK
+// is low and holds while it is high, as the cell's state table gives, and
+// GCLK is CLK & latch. An unknown latched enable therefore gives an unknown
+// gated clock while CLK is high, as the cell would.
+// An unknown CLK turns the latch unknown unless it would keep its value.
 `define ICG_MODEL(NAME) \
 module NAME (GCLK, ENA, SE, CLK); \
   output GCLK; \
@@ -13,9 +14,11 @@ module NAME (GCLK, ENA, SE, CLK); \
   input  CLK; \
   reg    enable_latched; \
   always @(CLK or ENA or SE) \
-    if (!CLK) \
+    if (CLK === 1'b0) \
       enable_latched = ENA | SE; \
-  assign GCLK = CLK & (enable_latched === 1'b1); \
+    else if (CLK !== 1'b1 && enable_latched !== (ENA | SE)) \
+      enable_latched = 1'bx; \
+  assign GCLK = CLK & enable_latched; \
 endmodule
 
 `ICG_MODEL(ICGx1_ASAP7_75t_L)

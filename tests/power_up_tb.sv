@@ -13,7 +13,6 @@ module power_up_tb;
   localparam int RING_SETTLE = 4;
   localparam int START_LIMIT = 2000;
   localparam int TRAFFIC_CYCLES = 300;
-  localparam int REPORT_LIMIT = 20;
   localparam int REQUESTS = 7;
 
   localparam logic [1:0] LOOKUP = 2'd0;
@@ -101,85 +100,193 @@ module power_up_tb;
     ring_in_data = $urandom();
   end
 
-  // Unknown values
+  // Unknown values, each signal reported at its first unknown sample
   int    core_edges;
   int    ring_edges;
+  logic  core_armed = 1'b0;
+  logic  gates_armed = 1'b0;
   int    unknowns;
   int    checks;
+  int    gates;
+  int    gate_samples;
   string first_unknown;
+  bit    reported [string];
 
   function automatic void check(input string name, input logic unknown);
     checks++;
     if (unknown) begin
       unknowns++;
       if (first_unknown == "") begin
-        first_unknown = $sformatf("%s at %0t", name, $time);
+        first_unknown = $sformatf("%s at %0t", name, $realtime);
       end
-      if (unknowns <= REPORT_LIMIT) begin
-        $display("power-up: %s is unknown at %0t", name, $time);
+      if (!reported.exists(name)) begin
+        reported[name] = 1'b1;
+        $display("power-up: %s is unknown at %0t", name, $realtime);
       end
     end
   endfunction
 
-  // Core domain, checked once the reset has reached every flop
+  function automatic void watch_gate();
+    gates++;
+  endfunction
+
+  function automatic void check_gate(input string name, input logic gated_clk);
+    gate_samples++;
+    check($sformatf("gated clock of %s", name), $isunknown(gated_clk));
+  endfunction
+
+  // Core domain, checked after four cycles of the reset, once it has
+  // reached every flop, and gated clocks from the first falling edge with
+  // the synchronized reset asserted
   always @(negedge clk) begin
     core_edges++;
-    if (core_edges > CORE_SETTLE) begin
+    core_armed = core_edges > CORE_SETTLE;
+    gates_armed = gates_armed || (dut.u_core_reset.rst === 1'b1);
+  end
+
+  // Core outputs and the request path
+  always @(negedge clk) begin
+    if (core_armed) begin
       check("req_ready", $isunknown(req_ready));
       check("rsp_valid", $isunknown(rsp_valid));
       check("evict_valid", $isunknown(evict_valid));
+      if (rsp_valid === 1'b1) begin
+        check("response fields", $isunknown({rsp_handle, rsp_status, rsp_tag}));
+      end
+      if (evict_valid === 1'b1) begin
+        check("eviction fields", $isunknown({evict_handle, evict_key}));
+      end
+      check("core reset synchronizer", $isunknown({dut.u_core_reset.meta, dut.u_core_reset.rst}));
       check("run", $isunknown(dut.u_core_start.run));
+      check("shard table", $isunknown({dut.u_core_start.shard_table, dut.u_core_start.shard_count}));
+      if (dut.u_core_start.run === 1'b1) begin
+        check("seed", $isunknown(dut.u_core_start.seed));
+      end
+      check("request ready_q", $isunknown(dut.u_req_stage.ready_q));
       check("request head_valid", $isunknown(dut.u_req_stage.head_valid));
       check("request spare_valid", $isunknown(dut.u_req_stage.spare_valid));
       check("hash_valid", $isunknown(dut.u_hash_unit.hash_valid));
+      check("dispatch", $isunknown({dut.hash_take, dut.push_valid, dut.push_ready}));
+      check("shard init_done", $isunknown(dut.shard_init_done));
+      check("shard responses", $isunknown({dut.shard_rsp_valid, dut.shard_rsp_pop}));
+      check("shard evictions", $isunknown({dut.shard_evict_valid, dut.shard_evict_pop, dut.shard_evict_held}));
       check("response merge valid", $isunknown(dut.u_rsp_merge.valid_q));
+      check("response merge last", $isunknown(dut.u_rsp_merge.last));
       check("eviction merge valid", $isunknown(dut.u_evict_merge.valid_q));
-      check("config transfer valid", $isunknown(dut.u_config_cdc.dst_valid));
-      check("config acknowledge", $isunknown(dut.u_config_cdc.acknowledge));
-      check("counter request", $isunknown(dut.u_counter_cdc.request));
+      check("eviction merge last", $isunknown(dut.u_evict_merge.last));
     end
   end
 
+  // Core sides of both transfers
+  always @(negedge clk) begin
+    if (core_armed) begin
+      check("config request synchronizer",
+            $isunknown({dut.u_config_cdc.u_request_sync.meta, dut.u_config_cdc.u_request_sync.q}));
+      check("config acknowledge", $isunknown(dut.u_config_cdc.acknowledge));
+      check("config transfer valid", $isunknown(dut.u_config_cdc.dst_valid));
+      check("config transfer data", $isunknown(dut.u_config_cdc.dst_data));
+      check("counter request", $isunknown(dut.u_counter_cdc.request));
+      check("counter acknowledge_seen", $isunknown(dut.u_counter_cdc.acknowledge_seen));
+      check("counter acknowledge synchronizer",
+            $isunknown({dut.u_counter_cdc.u_acknowledge_sync.meta, dut.u_counter_cdc.u_acknowledge_sync.q}));
+    end
+  end
+
+  // Shards: sweep, queue, stage valids, write-back enables, FIFOs, credits
+  // and macro enables
   for (genvar k = 0; k < SHARDS; k++) begin : g_shard_watch
     always @(negedge clk) begin
-      if (core_edges > CORE_SETTLE) begin
+      if (core_armed) begin
         check($sformatf("shard %0d sweep_count", k), $isunknown(dut.g_shard[k].u_shard.sweep_count));
         check($sformatf("shard %0d read_cycle", k), $isunknown(dut.g_shard[k].u_shard.read_cycle));
+        check($sformatf("shard %0d occupancy and eviction counters", k),
+              $isunknown({dut.g_shard[k].u_shard.occupancy, dut.g_shard[k].u_shard.evictions}));
         check($sformatf("shard %0d queue count", k), $isunknown(dut.g_shard[k].u_shard.u_queue.count));
+        check($sformatf("shard %0d queue pointers", k),
+              $isunknown({dut.g_shard[k].u_shard.u_queue.write_slot, dut.g_shard[k].u_shard.u_queue.head_slot}));
         check($sformatf("shard %0d queue head_valid", k), $isunknown(dut.g_shard[k].u_shard.head_valid));
-        check($sformatf("shard %0d s0_valid", k), $isunknown(dut.g_shard[k].u_shard.s0_valid));
-        check($sformatf("shard %0d s1_valid", k), $isunknown(dut.g_shard[k].u_shard.s1_valid));
-        check($sformatf("shard %0d wb_valid", k), $isunknown(dut.g_shard[k].u_shard.wb_valid));
         check($sformatf("shard %0d replay_valid", k), $isunknown(dut.g_shard[k].u_shard.replay_valid));
+        check($sformatf("shard %0d issue", k), $isunknown(dut.g_shard[k].u_shard.u_hazard.issue));
+        check($sformatf("shard %0d s0_valid", k), $isunknown(dut.g_shard[k].u_shard.s0_valid));
+        check($sformatf("shard %0d S0 replay and op", k),
+              $isunknown({dut.g_shard[k].u_shard.s0_replay, dut.g_shard[k].u_shard.s0_op}));
+        check($sformatf("shard %0d s1_valid", k), $isunknown(dut.g_shard[k].u_shard.s1_valid));
+        check($sformatf("shard %0d S1 pass and reads", k),
+              $isunknown({dut.g_shard[k].u_shard.s1_more_pass, dut.g_shard[k].u_shard.s1_read0,
+                          dut.g_shard[k].u_shard.s1_read1}));
+        check($sformatf("shard %0d wb_valid", k), $isunknown(dut.g_shard[k].u_shard.wb_valid));
+        check($sformatf("shard %0d write-back enables", k),
+              $isunknown({dut.g_shard[k].u_shard.wb_bucket_write, dut.g_shard[k].u_shard.wb_recency_write,
+                          dut.g_shard[k].u_shard.wb_key_write0, dut.g_shard[k].u_shard.wb_key_write1,
+                          dut.g_shard[k].u_shard.wb_push, dut.g_shard[k].u_shard.wb_inserted,
+                          dut.g_shard[k].u_shard.wb_replaced, dut.g_shard[k].u_shard.wb_deleted,
+                          dut.g_shard[k].u_shard.wb_evict_release}));
         check($sformatf("shard %0d response FIFO count", k), $isunknown(dut.g_shard[k].u_shard.u_rsp_fifo.count));
+        check($sformatf("shard %0d response FIFO pointers", k),
+              $isunknown({dut.g_shard[k].u_shard.u_rsp_fifo.write_slot, dut.g_shard[k].u_shard.u_rsp_fifo.read_slot}));
         check($sformatf("shard %0d eviction FIFO count", k),
               $isunknown(dut.g_shard[k].u_shard.u_evict_fifo.count));
+        check($sformatf("shard %0d eviction FIFO pointers", k),
+              $isunknown({dut.g_shard[k].u_shard.u_evict_fifo.write_slot,
+                          dut.g_shard[k].u_shard.u_evict_fifo.read_slot}));
         check($sformatf("shard %0d response credit", k), $isunknown(dut.g_shard[k].u_shard.u_hazard.rsp_credit));
         check($sformatf("shard %0d eviction credit", k),
               $isunknown(dut.g_shard[k].u_shard.u_hazard.evict_credit));
-        check($sformatf("shard %0d free stack 0 count", k),
-              $isunknown(dut.g_shard[k].u_shard.u_free_list.count[0]));
-        check($sformatf("shard %0d free stack 1 count", k),
-              $isunknown(dut.g_shard[k].u_shard.u_free_list.count[1]));
-        check($sformatf("shard %0d free stack 0 size", k),
-              $isunknown(dut.g_shard[k].u_shard.u_free_list.size[0]));
-        check($sformatf("shard %0d free stack 1 size", k),
-              $isunknown(dut.g_shard[k].u_shard.u_free_list.size[1]));
+        check($sformatf("shard %0d bucket and recency enables", k),
+              $isunknown({dut.g_shard[k].u_shard.bucket_ce, dut.g_shard[k].u_shard.bucket_we,
+                          dut.g_shard[k].u_shard.recency_ce, dut.g_shard[k].u_shard.recency_we}));
+        check($sformatf("shard %0d key store enables", k),
+              $isunknown({dut.g_shard[k].u_shard.u_key0.ce, dut.g_shard[k].u_shard.u_key0.we,
+                          dut.g_shard[k].u_shard.u_key1.ce, dut.g_shard[k].u_shard.u_key1.we}));
+        check($sformatf("shard %0d rsp_valid", k), $isunknown(dut.g_shard[k].u_shard.rsp_valid));
+        check($sformatf("shard %0d evict_valid", k), $isunknown(dut.g_shard[k].u_shard.evict_valid));
+      end
+    end
+
+    // Free list
+    always @(negedge clk) begin
+      if (core_armed) begin
+        for (int s = 0; s < 2; s++) begin
+          check($sformatf("shard %0d free stack %0d count", k, s),
+                $isunknown(dut.g_shard[k].u_shard.u_free_list.count[s]));
+          check($sformatf("shard %0d free stack %0d size", k, s),
+                $isunknown(dut.g_shard[k].u_shard.u_free_list.size[s]));
+          check($sformatf("shard %0d free stack %0d rows", k, s),
+                $isunknown(dut.g_shard[k].u_shard.u_free_list.rows[s]));
+        end
+        check($sformatf("shard %0d free list turn", k), $isunknown(dut.g_shard[k].u_shard.u_free_list.turn));
+        check($sformatf("shard %0d free list fill and spill", k),
+              $isunknown({dut.g_shard[k].u_shard.u_free_list.spill_due, dut.g_shard[k].u_shard.u_free_list.spill_stack,
+                          dut.g_shard[k].u_shard.u_free_list.fill_due, dut.g_shard[k].u_shard.u_free_list.fill_stack}));
+        check($sformatf("shard %0d free list macro access", k),
+              $isunknown({dut.g_shard[k].u_shard.u_free_list.store_ce, dut.g_shard[k].u_shard.u_free_list.store_we,
+                          dut.g_shard[k].u_shard.u_free_list.store_addr}));
       end
     end
   end
 
-  // Ring domain
+  // Ring domain, its node, and the ring sides of both transfers
   always @(negedge ring_clk) begin
     ring_edges++;
     if (ring_edges > RING_SETTLE) begin
       check("ring_out_valid", $isunknown(ring_out_valid));
       check("ring_out_ack", $isunknown(ring_out_ack));
       check("ring_out_write", $isunknown(ring_out_write));
-      check("ring running", $isunknown(dut.u_running_sync.q));
+      check("ring_out_addr", $isunknown(ring_out_addr));
+      check("ring_out_data", $isunknown(ring_out_data));
+      check("ring reset synchronizer", $isunknown({dut.u_ring_reset.meta, dut.u_ring_reset.rst}));
+      check("ring node registers",
+            $isunknown({dut.u_ring_node.seed, dut.u_ring_node.shard_enable, dut.u_ring_node.snapshot_seen}));
+      check("ring running", $isunknown({dut.u_running_sync.meta, dut.u_running_sync.q}));
       check("config request", $isunknown(dut.u_config_cdc.request));
+      check("config acknowledge_seen", $isunknown(dut.u_config_cdc.acknowledge_seen));
+      check("config acknowledge synchronizer",
+            $isunknown({dut.u_config_cdc.u_acknowledge_sync.meta, dut.u_config_cdc.u_acknowledge_sync.q}));
+      check("counter request synchronizer",
+            $isunknown({dut.u_counter_cdc.u_request_sync.meta, dut.u_counter_cdc.u_request_sync.q}));
       check("counter acknowledge", $isunknown(dut.u_counter_cdc.acknowledge));
       check("snapshot valid", $isunknown(dut.u_counter_cdc.dst_valid));
+      check("snapshot data", $isunknown(dut.u_counter_cdc.dst_data));
     end
   end
 
@@ -222,6 +329,7 @@ module power_up_tb;
 
     // Hold both resets from power-up for several cycles of each clock
     $display("power-up: both resets asserted for %0d ring cycles", RESET_RING_CYCLES);
+    #0 $display("power-up: watching the gated clocks of %0d clock gates", gates);
     repeat (RESET_RING_CYCLES) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     @(negedge clk);
@@ -252,17 +360,68 @@ module power_up_tb;
     send(LOOKUP, second_key);
     repeat (TRAFFIC_CYCLES) @(negedge clk);
 
-    $display("power-up: %0d core and %0d ring cycles watched, %0d signal samples", core_edges, ring_edges, checks);
+    $display("power-up: %0d core and %0d ring cycles watched, %0d signal samples, %0d of them gated clocks",
+             core_edges, ring_edges, checks, gate_samples);
     if (unknowns != 0) begin
-      $display("power-up: FAIL, %0d unknown samples, the first %s", unknowns, first_unknown);
+      $display("power-up: FAIL, %0d unknown samples of %0d signals, the first %s", unknowns, reported.num(),
+               first_unknown);
       $error("unknown control values after reset");
+    end else if (gates == 0 || gate_samples == 0) begin
+      $display("power-up: FAIL, no gated clock was watched");
+      $error("gated clocks unchecked");
     end else if (responses != REQUESTS) begin
       $display("power-up: FAIL, %0d responses to %0d requests", responses, REQUESTS);
       $error("responses missing");
     end else begin
-      $display("power-up: PASS, no control signal unknown after reset");
+      $display("power-up: PASS, no control signal or gated clock unknown after reset");
     end
     $finish;
   end
 
 endmodule
+
+// Gated clock watch
+// An unknown gated clock fails the run at its gate, from the first falling
+// clock edge at which the synchronized core reset is asserted. Before that
+// the reset term of each enable is itself unknown, and the edges the reset
+// gives afterwards load every gated flop again. The simulator takes a change
+// from 0 to X or from X to 1 as a rising edge, so the flops behind the gate
+// would load as if clocked, whereas the cell may or may not pulse and leave
+// them holding either value. Their contents would then look clean, so the
+// gate's output is checked instead, which covers every flop behind it. The
+// gate model passes an unknown latched enable to its output while the clock
+// is high, and holds it at 0 while the clock is low, so every unknown
+// gated clock begins with a change that is sampled here.
+module gated_clock_watch (
+  input logic clk,
+  input logic gated_clk
+);
+
+  string name;
+
+  initial begin
+    name = $sformatf("%m");
+    name = name.substr(0, name.len() - 9);
+    power_up_tb.watch_gate();
+  end
+
+  // Sample every change, and each rising clock edge once the gate has settled
+  always @(gated_clk) begin
+    if (power_up_tb.gates_armed) begin
+      power_up_tb.check_gate(name, gated_clk);
+    end
+  end
+
+  always @(posedge clk) begin
+    #0;
+    if (power_up_tb.gates_armed) begin
+      power_up_tb.check_gate(name, gated_clk);
+    end
+  end
+
+endmodule
+
+bind clock_gate gated_clock_watch u_watch (
+  .clk       (clk),
+  .gated_clk (gated_clk)
+);
