@@ -13,7 +13,9 @@ XCHECK_SIM = timeout $(XCHECK_TIMEOUT_S) $(XCHECK_EXE) sim -f $(XCHECK_DIR)/libr
 
 .PHONY: xcheck
 
-# Run the bench on the RTL, then on a copy whose clock gates stay shut in reset, which must fail
+# Run the bench on the RTL, then on two copies that must fail: one whose clock
+# gates stay shut in reset, and one whose FIFO gates see an enable that reset
+# leaves unknown
 xcheck:
 	rm -rf $(XCHECK_DIR)
 	mkdir -p $(XCHECK_DIR)/macros
@@ -44,6 +46,14 @@ xcheck:
 	! $(XCHECK_SIM) -f $(XCHECK_DIR)/shut_gates/files.f tests/power_up_tb.sv 2>&1 \
 	  | tee $(XCHECK_DIR)/shut_gates.log | grep '^power-up:'
 	grep -q '^power-up: FAIL' $(XCHECK_DIR)/shut_gates.log
-	grep -q 'wb_valid is unknown' $(XCHECK_DIR)/shut_gates.log
+	grep -q 'gated clock of .*u_wb_gate is unknown' $(XCHECK_DIR)/shut_gates.log
 	@echo "xcheck: the copy with shut clock gates failed as it must"
+
+	@echo "xcheck: simulating a copy whose FIFO clock gates see an enable left unknown by reset"
+	python3 tests/cases/unset_gate_enable.py $(XCHECK_DIR)/unset_enable
+	! $(XCHECK_SIM) -f $(XCHECK_DIR)/unset_enable/files.f tests/power_up_tb.sv 2>&1 \
+	  | tee $(XCHECK_DIR)/unset_enable.log | grep '^power-up:'
+	grep -q '^power-up: FAIL' $(XCHECK_DIR)/unset_enable.log
+	grep -q 'gated clock of .*u_rsp_fifo.g_entry.*is unknown' $(XCHECK_DIR)/unset_enable.log
+	@echo "xcheck: the copy with an unknown gate enable failed as it must"
 	@grep '^power-up: PASS' $(XCHECK_DIR)/power_up.log
