@@ -41,7 +41,7 @@ estimates.
 | instances | about 50,000 | 47,522 placed | signoff-1 |
 | coverage, mutants | 90%, bars | 100% lines and branches, 29 of 30 and 19 of 20 killed | signoff-1 |
 | scan shift, eight chains | all flops | 11,574 flops in 8 chains of 1,446 to 1,447 | `make scan-shift` on the routed netlist |
-| power-up four-state simulation | no unknown control | pass | `make xcheck` |
+| power-up four-state simulation | no unknown control or gated clock | pass | `make xcheck` |
 
 Run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds
 the recorded sign-off figures.
@@ -112,13 +112,15 @@ case.
 Two mutants survive the bench and are kept as listed weaknesses: a stuck
 stack bit in the rows that the free list spills to its macro, which is
 never read back, and a stuck acknowledge in the seed transfer's load
-condition, which only delays a transfer by a ring cycle. The
-interface's Timing section states that about half of the inserts of a key
-already present take an extra pass. The four-state simulation rests on a
-clock-gate model that keeps a gate shut while its enable is unknown, and
-`scan_en` and `scan_mode` have no port buffers, because both are constant
-in every mode (`scan_en` drives a tree of 473 buffers). Sign-off's
-RTL-to-netlist check rests 29 of its 38,411 compare points, bits of the
-hash unit's bucket select, on 20,000 random cycles rather than a proof.
-The hand-off views have not been read by a top-level flow, and the shift
-mode has no timing view of its own.
+condition, which only delays a transfer by a ring cycle. The interface's
+Timing section states that about half of the inserts of a key already
+present take an extra pass. The four-state simulation models each clock
+gate as the cell's latch and AND, without timing, and fails on an unknown
+gated clock rather than showing what it does to the flops behind the gate.
+It covers power-up with both resets held for six ring cycles, not a reset
+applied during traffic. `scan_en` and `scan_mode` have no port buffers,
+because both are constant in every mode (`scan_en` drives a tree of 473
+buffers). Sign-off's RTL-to-netlist check rests 29 of its 38,411 compare
+points, bits of the hash unit's bucket select, on 20,000 random cycles
+rather than a proof. The hand-off views have not been read by a top-level
+flow, and the shift mode has no timing view of its own.
