@@ -66,6 +66,8 @@
       "+test=hazard",
       "+test=core_reset",
       "+test=ring_reset",
+      "+test=start +ring_offset_ns=2.6",
+      "+test=start +ring_offset_ns=3.95",
       "+test=ring",
       "+test=three_shards",
       "+test=order",

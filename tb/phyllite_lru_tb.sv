@@ -12,7 +12,6 @@ module phyllite_lru_tb #(
   localparam logic [31:0] ID_VALUE = 32'h4C52_0104;
   localparam logic [127:0] POLYNOMIAL_KEY = 128'h1_04C1_1DB7;
   localparam real RING_PERIOD = 10.0;
-  localparam real RING_OFFSET = 3.3;
   localparam int SWEEP_CYCLES = 256;
   localparam int SNAPSHOT_AGE_NS = 170;
 
@@ -170,8 +169,15 @@ module phyllite_lru_tb #(
   end
 
   // Ring clock, off the core's edges
+  // Keep the ring edges off the core's rising and falling edges, with an
+  // offset that is no multiple of half a core period. Coinciding edges
+  // leave the order of the samplers, and of the drivers that share the
+  // random stream, to the simulator.
+  real ring_offset = 3.3;
+
   initial begin
-    #(RING_OFFSET);
+    void'($value$plusargs("ring_offset_ns=%f", ring_offset));
+    #(ring_offset);
     forever begin
       #(RING_PERIOD / 2.0);
       ring_clk = ~ring_clk;
@@ -212,6 +218,8 @@ module phyllite_lru_tb #(
   bit     core_starting = 1'b0;
   longint release_edge = -1;
   longint start_edge = -1;
+  longint model_start_edge = -1;
+  realtime start_time = 0;
 
   bit     presenting = 1'b0;
   bit     head_loaded = 1'b0;
@@ -317,6 +325,7 @@ module phyllite_lru_tb #(
     monitor_on = 1'b1;
     core_starting = 1'b1;
     release_edge = -1;
+    model_start_edge = -1;
     rsp_hold = 1'b0;
     evict_hold = 1'b0;
   endfunction
@@ -336,6 +345,7 @@ module phyllite_lru_tb #(
     end
     core_starting = 1'b0;
     start_edge = cycle;
+    start_time = $realtime;
     model.reset(register_seed, built_enable(register_enable));
     for (int k = 0; k < 4; k++) begin
       occupancy_history[k].delete();
@@ -570,6 +580,74 @@ module phyllite_lru_tb #(
     evict_hold_payload = {evict_handle, evict_key};
   endfunction
 
+  // Start-up model
+  // Follows both resets through their sampling flops, the four-phase
+  // transfer of the seed and enables, the sweep and the start, so that the
+  // edge at which req_ready first rises is known exactly. The transfer
+  // repeats every seven ring cycles while nothing disturbs it.
+  logic [1:0] model_core_reset = 2'b11;
+  logic [1:0] model_ring_reset = 2'b11;
+  logic       model_request = 1'b0;
+  logic [1:0] model_acknowledge_sync = 2'b00;
+  logic       model_acknowledge_seen = 1'b0;
+  logic [1:0] model_request_sync = 2'b00;
+  logic       model_acknowledge = 1'b0;
+  logic       model_offer = 1'b0;
+  int         model_sweep = 0;
+  logic       model_run = 1'b0;
+  logic       model_ready = 1'b0;
+
+  always @(posedge ring_clk) begin
+    model_ring_reset <= {model_ring_reset[0], ring_rst_n !== 1'b1};
+    if (model_ring_reset[1]) begin
+      model_request <= 1'b0;
+      model_acknowledge_sync <= 2'b00;
+      model_acknowledge_seen <= 1'b0;
+    end else begin
+      model_request <= !model_acknowledge_sync[1] && (model_request || !model_acknowledge_seen);
+      model_acknowledge_sync <= {model_acknowledge_sync[0], model_acknowledge};
+      model_acknowledge_seen <= model_acknowledge_sync[1];
+    end
+  end
+
+  always @(posedge clk) begin
+    model_core_reset <= {model_core_reset[0], rst_n !== 1'b1};
+    if (model_core_reset[1]) begin
+      model_request_sync <= 2'b00;
+      model_acknowledge <= 1'b0;
+      model_offer <= 1'b0;
+      model_sweep <= 0;
+      model_run <= 1'b0;
+      model_ready <= 1'b0;
+    end else begin
+      model_request_sync <= {model_request_sync[0], model_request};
+      model_acknowledge <= model_request_sync[1];
+      model_offer <= model_request_sync[1] && !model_acknowledge;
+      if (model_sweep < SWEEP_CYCLES) begin
+        model_sweep <= model_sweep + 1;
+      end
+      if (model_sweep == SWEEP_CYCLES && model_offer) begin
+        model_run <= 1'b1;
+      end
+      model_ready <= model_run;
+    end
+  end
+
+  // Rise of req_ready against the model
+  function automatic void check_start_edge();
+    if (model_start_edge < 0 && model_ready && !model_core_reset[1]) begin
+      model_start_edge = cycle;
+    end
+    if (req_ready === 1'b1 && model_start_edge != cycle) begin
+      if (model_start_edge < 0) begin
+        fail("req_ready rose earlier than the transfer of the seed and enables allows");
+      end else begin
+        fail($sformatf("req_ready rose %0d cycles after the edge that the transfer of the seed and enables gives",
+                       cycle - model_start_edge));
+      end
+    end
+  endfunction
+
   // Core port monitor
   always @(posedge clk) begin
     cycle++;
@@ -595,6 +673,7 @@ module phyllite_lru_tb #(
         if (rsp_valid !== 1'b0 || evict_valid !== 1'b0) begin
           fail("rsp_valid or evict_valid high before the core started");
         end
+        check_start_edge();
         if (req_ready === 1'b1) begin
           enter_core_start();
         end else if (req_ready !== 1'b0) begin
@@ -1638,7 +1717,7 @@ module phyllite_lru_tb #(
     @(negedge ring_clk);
     #(1.7);
     ring_rst_n = 1'b1;
-    wait_running();
+    wait_ring_last_start();
     crowded_keys(keys);
     small_traffic(100, keys, 0);
     wait_idle();
@@ -1697,6 +1776,83 @@ module phyllite_lru_tb #(
     small_traffic(300, keys, 0);
     drain();
     check_counters();
+  endtask
+
+  // Start with ring_rst_n released last
+  // The node leaves its reset at G3 and sends the seed and enables at once.
+  // The core captures them at the third clk edge after G3 and starts at the
+  // fourth, and req_ready is high from the fifth, so the first request is
+  // accepted at the sixth.
+  localparam int RING_LAST_EDGES = 6;
+
+  task automatic wait_ring_last_start();
+    realtime release_time;
+    longint g3_cycle;
+    release_time = $realtime;
+    repeat (3) @(posedge ring_clk);
+    g3_cycle = cycle;
+    if (!core_starting || release_edge < 0 || g3_cycle < release_edge + SWEEP_CYCLES + 2) begin
+      fail("ring_rst_n not released last, after the sweep");
+    end
+    wait_running();
+    $display("%t req_ready first high at clk edge %0d after G3, %.1f ns after ring_rst_n rose",
+             $realtime, start_edge - g3_cycle, start_time - release_time);
+    if (start_edge - g3_cycle != RING_LAST_EDGES) begin
+      fail($sformatf("req_ready first high at clk edge %0d after G3, expected edge %0d",
+                     start_edge - g3_cycle, RING_LAST_EDGES));
+    end
+  endtask
+
+  // Start-up with the ring reset released last, then short core resets
+  task automatic test_start();
+    logic [127:0] keys [$];
+    real release_delays [3];
+    request_t request;
+
+    release_delays = '{0.4, 5.0, 9.6};
+    $display("%t ring clock offset %.2f ns", $realtime, ring_offset);
+    power_up(1'b0);
+
+    for (int round = 0; round < 3; round++) begin
+      repeat (SWEEP_CYCLES + 40) @(negedge clk);
+      if (!core_starting || req_ready !== 1'b0) begin
+        fail("the core started while the ring was in reset");
+      end
+
+      // Hold a request at the port through the release, to be taken first
+      request = make_request(random_key(), INSERT);
+      request.first_after_start = 1'b1;
+      stimulus.push_back(request);
+      @(posedge ring_clk);
+      #(release_delays[round]);
+      $display("%t ring_rst_n released %.1f ns after a ring edge", $realtime, release_delays[round]);
+      ring_rst_n = 1'b1;
+      wait_ring_last_start();
+      crowded_keys(keys);
+      small_traffic(40, keys, 0);
+      wait_idle();
+
+      // Put the ring back into reset, then restart the core under it
+      if (round < 2) begin
+        @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        repeat (4) @(posedge ring_clk);
+        core_reset(0.5, 0.5, 8);
+      end
+    end
+
+    // Short core resets that hide one ring sample of the acknowledge. The
+    // sample after the first must not start a new transfer.
+    for (int hidden = 1; hidden <= 3; hidden++) begin
+      $display("%t core reset over ring edge %0d of a transfer", $realtime, hidden);
+      @(posedge model_request);
+      #(RING_PERIOD * hidden - 7.0);
+      core_reset(0.5, 0.5, 5);
+      wait_running();
+      crowded_keys(keys);
+      small_traffic(40, keys, 0);
+      wait_idle();
+    end
   endtask
 
   // Register access
@@ -2009,6 +2165,7 @@ module phyllite_lru_tb #(
       "hazard":       begin watchdog_limit = 200000.0; test_hazard(); end
       "core_reset":   begin watchdog_limit = 200000.0; test_core_reset(); end
       "ring_reset":   begin watchdog_limit = 200000.0; test_ring_reset(); end
+      "start":        begin watchdog_limit = 200000.0; test_start(); end
       "ring":         begin watchdog_limit = 200000.0; test_ring(); end
       "three_shards": begin watchdog_limit = 200000.0; test_three_shards(); end
       "order":        begin watchdog_limit = 200000.0; test_order(); end
