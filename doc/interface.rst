@@ -402,6 +402,71 @@ The core starts only when the ring node can hand it the seed and enables,
 so ``ring_clk`` must run and ``ring_rst_n`` must be high for the core to
 leave its reset.
 
+Start-up
+~~~~~~~~
+
+After both resets, ``req_ready`` rises once the core has cleared the table
+and has taken the seed and enables from the ring node. The node starts
+sending them at G3, the first edge at which it executes frames again, and
+sends them again every seven ``ring_clk`` cycles (70 ns) for as long as
+``ring_rst_n`` stays high. Each transfer is captured by the core at the
+third ``clk`` edge after it starts, since the core samples it through two
+flops. The core takes the first transfer that it captures after the
+sweep, starts at the next edge, and has ``req_ready`` high from the edge
+after that. Counting the first ``clk`` edge at which ``rst_n`` is sampled
+high as edge 1, the sweep is over from edge 259 on.
+
+When ``ring_rst_n`` is released last, 240 ns or more after ``rst_n``, the
+sweep is over before the first transfer arrives, and that transfer sets
+the rise. The table gives its timing with ``ring_clk`` at 10 ns and ``clk``
+at 1 ns, both running. Times count from the rise of ``ring_rst_n``, and
+the ranges come from the phase of the two clocks. The figures in
+parentheses apply when a synchronizer flop resolves one cycle late, once
+in each clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - event
+     - edge
+     - ``ring_clk`` cycles
+     - ``clk`` cycles (ns)
+   * - ``ring_rst_n`` sampled high (G1)
+     - first ``ring_clk`` edge after the rise (second)
+     - 0 to 1 (2)
+     - 0 to 10 (20)
+   * - node leaves its reset, transfer starts (G3)
+     - G1 + 2
+     - 2 to 3 (4)
+     - 20 to 30 (40)
+   * - transfer captured by the core
+     - third ``clk`` edge after G3 (fourth)
+     - 2.2 to 3.3 (4.4)
+     - 22 to 33 (44)
+   * - ``req_ready`` high
+     - from the fifth ``clk`` edge after G3 (sixth)
+     - 2.4 to 3.5 (4.6)
+     - 24 to 35 (46)
+   * - first request accepted
+     - sixth ``clk`` edge after G3 (seventh)
+     - 2.5 to 3.6 (4.7)
+     - 25 to 36 (47)
+
+A request that you hold at the port from before the release
+is accepted at the first edge with ``req_ready`` high, and never earlier.
+In the testbench's runs at three clock phases the first request was
+accepted 26.0 to 35.5 ns after the release, at the sixth edge after G3
+every time (run record *Start-up window of req_ready*).
+
+When the sweep ends later than the first transfer, the sweep sets the
+rise. The core then waits for the next repeat of the transfer, for up to
+one repeat period, so the first request is accepted at an edge from 261 to
+330, counted as above. Where the synchronizers resolve late the period
+grows to 90 ns, and the last edge to 350. A core reset shorter than a
+``ring_clk`` cycle can move the later repeats by one ``ring_clk`` cycle
+either way.
+
 Ring node
 ---------
 

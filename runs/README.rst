@@ -102,6 +102,13 @@ something.
      - 7,799 (without taps)
      - `signed off <signoff-2.rst>`_
 
+Bench runs
+----------
+
+* `Start-up window of req_ready <bench-start-1.rst>`_: commit c98ed3b,
+  the first rise of ``req_ready`` after a ring-last release, and the
+  mutant check before and after.
+
 RTL freeze
 ----------
 
