@@ -192,3 +192,70 @@ workload-three-shards:
 	grep -q 'shard enables 7' $(WORKLOAD3_DIR)/run.log
 	grep -q '^BENCH PASS' $(WORKLOAD3_DIR)/run.log
 	@grep '^FIGURE ops_per_cycle' $(WORKLOAD3_DIR)/run.log
+
+# Worst paths and timing exceptions of a signed-off layout
+# Each mode and corner is timed in a session of its own, on the netlist and
+# parasitics that the sign-off wrote, so the record follows the layout that
+# was signed off. Set RECORD_SIGNOFF to the folder of another sign-off run.
+RECORD_DIR := $(CHECKS)/timing_record
+RECORD_SIGNOFF ?= $(BUILD)/signoff/full
+RECORD_NETLIST ?= $(RECORD_SIGNOFF)/layout/final.v
+RECORD_MODES := func shift
+RECORD_CORNERS := SS TT FF
+RECORD_LIB_GROUPS := AO:211120 INVBUF:220122 OA:211120 SEQ:220123 SIMPLE:211120
+record_libs = $(foreach vt,RVT LVT,$(foreach group,$(RECORD_LIB_GROUPS),$(wildcard \
+  $(KIT)/lib/NLDM/asap7sc7p5t_$(word 1,$(subst :, ,$(group)))_$(vt)_$(1)_nldm_$(word 2,$(subst :, ,$(group))).lib*))) \
+  $(foreach macro,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'), \
+  $(KIT)/lib/NLDM/$(macro).lib)
+export RECORD_LIBS_SS = $(call record_libs,SS)
+export RECORD_LIBS_TT = $(call record_libs,TT)
+export RECORD_LIBS_FF = $(call record_libs,FF)
+RECORD_RUN = NETLIST=$(RECORD_NETLIST) OUT=$(RECORD_DIR) sta -threads 1 -no_splash -exit scripts/timing_record.tcl
+
+# Clock gates without the condition on their first falling clock arc
+# Each of the kit's clock gates has two falling CLK to GCLK arcs, one under
+# (ENA) + (!ENA * SE) and one under (!ENA * !SE). With scan_en held at 1 the
+# timer disables the falling arc of all 52 gates, and the hold checks on the
+# D pins of the registers behind them drop out of shift mode, where sign-off
+# times them. The copy read here has no condition on the first arc, and a
+# copy that the edit leaves unchanged stops the run.
+RECORD_LIBERTY := $(RECORD_DIR)/liberty
+record_gates = for lib in $${!libraries}; do \
+    case $$lib in \
+      *_SEQ_*) copy=$(RECORD_LIBERTY)/$$(basename $$lib); \
+        sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $$lib > $$copy; \
+        ! cmp -s $$lib $$copy || exit 1; \
+        echo $$copy;; \
+      *) echo $$lib;; \
+    esac; \
+  done
+
+# Time every mode at every corner, then a copy of the functional constraints
+# with a hold cut inside the ring clock, which must fail
+.PHONY: timing-record
+timing-record:
+	rm -rf $(RECORD_DIR)
+	mkdir -p $(RECORD_LIBERTY)
+	@status=0; \
+	for corner in $(RECORD_CORNERS); do \
+	  libraries=RECORD_LIBS_$$corner; \
+	  libs="$$($(record_gates))" || { echo "timing-record FAIL: the clock gates of $$corner were not edited"; exit 1; }; \
+	  for mode in $(RECORD_MODES); do \
+	    echo "timing-record: timing $$mode at $$corner"; \
+	    LIBS="$$libs" SPEF=$(RECORD_SIGNOFF)/parasitics/$$corner.spef SDC=constraints/$$mode.sdc \
+	      MODE=$$mode CORNER=$$corner $(RECORD_RUN) > $(RECORD_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^timing-record: (setup|hold|excepted)|FAIL' $(RECORD_DIR)/$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	echo $$status > $(RECORD_DIR)/status
+
+	@echo "timing-record: timing the functional mode with a hold cut inside the ring clock"
+	! LIBS="$$(libraries=RECORD_LIBS_FF; $(record_gates))" SPEF=$(RECORD_SIGNOFF)/parasitics/FF.spef \
+	  SDC=tests/cases/hold_cut_inside.sdc MODE=spoiled CORNER=FF $(RECORD_RUN) > $(RECORD_DIR)/spoiled.log 2>&1
+	grep -q 'INSIDE ONE CLOCK spoiled FF' $(RECORD_DIR)/spoiled.log
+	grep -q 'timing-record FAIL: 1 excepted endpoints are inside one clock' $(RECORD_DIR)/spoiled.log
+	@echo "timing-record: the spoiled copy failed as it must"
+
+	@grep -h '^timing-record: excepted endpoints' $(RECORD_DIR)/*_SS.log | awk \
+	  '{ total += $$6 } END { print "timing-record: excepted endpoints at SS, both modes: " total }'
+	@test "$$(cat $(RECORD_DIR)/status)" = 0
