@@ -251,18 +251,32 @@ if {$pin_faults == 0} {
 
 # Trace the scan chains
 # Each chain runs from scan_in[i] through the SI pins of scan flops to
-# scan_out[i]. Buffers and inverters on the way are followed.
+# scan_out[i]. Buffers and inverters on the way are followed, and so are
+# lock-up latches, from Q back to D.
 puts "Scan chains"
 set flops {}
+set latches {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+  if {[regexp {^(DHL|DLL)} $master]} {
+    dict set latches [$inst getName] $master
+  } elseif {[regexp {^(DFF|SDF)} $master]} {
     dict set flops [$inst getName] $master
   }
 }
-# Find the source of each scan input
-# Each SI is followed back through buffers and inverters to a flop or a port,
-# since forward from a flop the chain shares buffers with functional loads.
+
+# Find the clock tree and the clock gate of each clock pin
+# A clock net is followed back through buffers and inverters to its gate, a
+# clock gate, the ring clock mux or the clk port, and through clock gates to
+# the root of its tree. In shift mode the ring tree hangs below the mux.
+set core_root [[$block findBTerm clk] getNet]
+set ring_mux [$block findInst u_ring_clock_mux.u_mux]
+if {$ring_mux eq "NULL"} {
+  fail "no ring clock mux u_ring_clock_mux.u_mux"
+  set ring_root "NULL"
+} else {
+  set ring_root [[$ring_mux findITerm Y] getNet]
+}
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -271,58 +285,88 @@ proc driver_of {net} {
   }
   return "NULL"
 }
+proc clock_of {inst} {
+  global core_root ring_root
+  set net [[$inst findITerm CLK] getNet]
+  set gate ""
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {$net eq $core_root} {
+      return [list core [expr {$gate eq "" ? "clk" : $gate}]]
+    }
+    if {$net eq $ring_root} {
+      return [list ring [expr {$gate eq "" ? "u_ring_clock_mux.u_mux" : $gate}]]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {$gate eq ""} {
+        set gate [$cell getName]
+      }
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|CKBUF|INV|CKINV|HB)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [list none ""]
+}
+
+# Find the source of each scan input
+# Each SI is followed back through buffers, inverters and latches to a flop
+# or a port, since forward from a flop the chain shares buffers with
+# functional loads.
 proc source_of {net} {
+  set passed {}
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName]]
+        return [list port [$bterm getName] $passed]
       }
     }
     set iterm [driver_of $net]
     if {$iterm eq "NULL"} {
-      return [list open [$net getName]]
+      return [list open [$net getName] $passed]
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master] && [[$iterm getMTerm] getName] in {QN Q}} {
-      return [list flop [$inst getName]]
+      return [list flop [$inst getName] $passed]
     }
-    if {![regexp {^(BUF|INV|HB|CKBUF|CKINV)} $master]} {
-      return [list cell [$inst getName]]
-    }
-    set net "NULL"
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal]} {
-        set net [$input getNet]
-      }
+    if {[regexp {^(DHL|DLL)} $master]} {
+      lappend passed [$inst getName]
+      set net [[$inst findITerm D] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKBUF|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list cell [$inst getName] $passed]
     }
     if {$net eq "NULL"} {
-      return [list open [$inst getName]]
+      return [list open [$inst getName] $passed]
     }
   }
-  return [list open [$net getName]]
+  return [list open [$net getName] $passed]
 }
 set following [dict create]
 dict for {name master} $flops {
   if {![string match SDF* $master]} {
     continue
   }
-  set si "NULL"
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      set si [$iterm getNet]
-    }
-  }
+  set si [[[$block findInst $name] findITerm SI] getNet]
   if {$si eq "NULL"} {
     fail "SI of $name is open"
     continue
   }
-  lassign [source_of $si] kind what
+  lassign [source_of $si] kind what passed
   if {$kind in {open cell}} {
     fail "SI of $name comes from $kind $what"
     continue
   }
-  dict lappend following "$kind $what" $name
+  dict lappend following "$kind $what" [list $name $passed]
 }
 dict for {source targets} $following {
   if {[llength $targets] > 1} {
@@ -330,33 +374,107 @@ dict for {source targets} $following {
   }
 }
 
+# Check one link of a chain
+# Where the chain passes from one tree to the other, exactly one lock-up
+# latch must sit in the link, transparent while its clock is low and on the
+# launching flop's clock gate, so that it holds the bit through the high
+# phase in which the later tree captures.
+set latched [dict create]
+set link_faults 0
+proc link_fault {message} {
+  global link_faults
+  fail $message
+  incr link_faults
+}
+proc check_link {chain launcher from to passed} {
+  global block latches latched
+  foreach latch $passed {
+    if {[dict exists $latched $latch]} {
+      link_fault "lock-up latch $latch lies on chain [dict get $latched $latch] and chain $chain"
+    }
+    dict set latched $latch $chain
+    if {![string match DLL* [dict get $latches $latch]]} {
+      link_fault "lock-up latch $latch ([dict get $latches $latch]) is not transparent while its clock is low"
+    }
+  }
+  if {[lindex $from 0] eq [lindex $to 0]} {
+    if {[llength $passed]} {
+      link_fault "chain $chain has lock-up latch [lindex $passed 0] after $launcher, where it stays on the [lindex $from 0] tree"
+    }
+    return 0
+  }
+  if {[llength $passed] == 0} {
+    link_fault "chain $chain passes from the [lindex $from 0] to the [lindex $to 0] tree after $launcher with no lock-up latch"
+    return 1
+  }
+  if {[llength $passed] > 1} {
+    link_fault "chain $chain passes from the [lindex $from 0] to the [lindex $to 0] tree after $launcher through [llength $passed] lock-up latches"
+    return 1
+  }
+  set latch [lindex $passed 0]
+  set clock [clock_of [$block findInst $latch]]
+  if {$clock ne $from} {
+    link_fault [format "lock-up latch %s of chain %d is clocked from the %s tree (%s), not from the launching %s tree (%s)" \
+      $latch $chain {*}$clock {*}$from]
+  }
+  return 1
+}
+
 # Walk each chain from its scan_in to its scan_out
+# The scan ports are timed on clk, so both ends count as the core tree.
 set stitched [dict create]
 set lengths {}
+set entries {}
+set ends {}
+set port_clock [list core clk]
 for {set chain 0} {$chain < 8} {incr chain} {
   set source "port scan_in\[$chain\]"
+  set clock $port_clock
+  set launcher "scan_in\[$chain\]"
   set length 0
+  set changes 0
+  set members {}
   while {[dict exists $following $source]} {
-    set name [lindex [dict get $following $source] 0]
+    lassign [lindex [dict get $following $source] 0] name passed
     if {[dict exists $stitched $name]} {
       fail "chain $chain meets $name twice"
       break
     }
     dict set stitched $name $chain
     incr length
+    lappend members $name
+    set next [clock_of [$block findInst $name]]
+    if {[lindex $next 0] eq "none"} {
+      fail "clock of $name reaches neither clk nor the ring clock mux"
+    }
+    incr changes [check_link $chain $launcher $clock $next $passed]
+    set clock $next
+    set launcher $name
     set source "flop $name"
   }
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set end "none"
   if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-    lassign [source_of [$bterm getNet]] kind what
+    lassign [source_of [$bterm getNet]] kind what passed
     set end "$kind $what"
+    if {$end eq $source} {
+      incr changes [check_link $chain $launcher $clock $port_clock $passed]
+    }
   }
   if {$length == 0 || $end ne $source} {
     fail "chain $chain ends in no port after $length flops"
   }
+  if {$changes > 2} {
+    fail "chain $chain changes tree $changes times, so it enters the ring tree more than once"
+  }
   lappend lengths $length
+  lappend entries [expr {$changes / 2}]
+  if {$length > 0} {
+    lappend ends $chain [lindex $members 0] [lindex $members end]
+  }
 }
+
+# Every flop on a chain, and every latch a lock-up latch of one
 set unstitched 0
 dict for {name master} $flops {
   if {![dict exists $stitched $name]} {
@@ -369,6 +487,19 @@ dict for {name master} $flops {
 if {$unstitched > 5} {
   fail "[expr {$unstitched - 5}] more flops are on no chain"
 }
+dict for {name master} $latches {
+  if {![dict exists $latched $name]} {
+    link_fault "latch $name ($master) is no lock-up latch of a chain"
+  }
+}
+if {$link_faults == 0} {
+  pass "[dict size $latches] lock-up latches, one at each change of tree, each on the launching clock gate"
+}
+if {[llength $entries] == 8 && [tcl::mathfunc::max {*}$entries] <= 1} {
+  pass "each chain enters the ring tree at most once (entries $entries)"
+}
+
+# Chains balanced to within one flop, latches aside
 if {[llength $lengths] == 8} {
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   if {$spread > 1} {
@@ -376,6 +507,31 @@ if {[llength $lengths] == 8} {
   } else {
     pass "8 chains of $lengths flops, [dict size $flops] flops in all"
   }
+}
+
+# Both ends of each chain at the south edge, where the scan pins are
+# The south macro row stands against the edge, so an end may lie in the
+# first rows above it.
+set end_band 0.0
+foreach macro $macros {
+  lassign $macro name left bottom right top
+  if {$bottom < $middle} {
+    set end_band [expr {max($end_band, $top - $core_bottom)}]
+  }
+}
+set end_band [expr {$end_band + 10.0}]
+set highest 0.0
+foreach {chain first last} $ends {
+  foreach name [list $first $last] {
+    set height [expr {[um [[[$block findInst $name] getBBox] yMin]] - $core_bottom}]
+    set highest [expr {max($highest, $height)}]
+    if {$height > $end_band} {
+      fail [format "chain %d ends at %s, %.1f um above the south edge, beyond %.1f" $chain $name $height $end_band]
+    }
+  }
+}
+if {[llength $ends] == 24 && $highest <= $end_band} {
+  pass [format "chain ends at most %.1f um above the south edge, within %.1f" $highest $end_band]
 }
 
 # Give the verdict

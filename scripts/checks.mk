@@ -40,6 +40,8 @@ check-floorplan: placed-def
 	grep -q 'MAX_ROUTING_LAYER is M8' $(CHECKS)/spoiled.log
 	grep -q 'is not mirrored about x' $(CHECKS)/spoiled.log
 	grep -q 'chain 3 ends in no port' $(CHECKS)/spoiled.log
+	grep -q 'passes from the core to the ring tree after .* with no lock-up latch' $(CHECKS)/spoiled.log
+	grep -q 'is clocked from the core tree .* not from the launching ring tree' $(CHECKS)/spoiled.log
 	@echo "check-floorplan: the spoiled copy failed as it must"
 
 # Each step runs even when an earlier one failed, and the count closes the log

@@ -45,4 +45,38 @@ for {set depth 0} {$depth < 4 && !$cut} {incr depth} {
   set net $next
 }
 
+# Take out the first lock-up latch, and clock the next from the capturing flop
+set lockups {}
+foreach inst [$block getInsts] {
+  if {[string match DLL* [[$inst getMaster] getName]]} {
+    lappend lockups $inst
+  }
+}
+if {[llength $lockups] < 2} {
+  puts "spoiled: only [llength $lockups] lock-up latches, so none is taken out"
+} else {
+  set latch [lindex $lockups 0]
+  set input [[$latch findITerm D] getNet]
+  set output [[$latch findITerm Q] getNet]
+  foreach load [$output getITerms] {
+    if {[$load getInst] ne $latch} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  puts "spoiled: lock-up latch [$latch getName] taken out"
+  odb::dbInst_destroy $latch
+  odb::dbNet_destroy $output
+
+  set latch [lindex $lockups 1]
+  foreach load [[[$latch findITerm Q] getNet] getITerms] {
+    if {[[$load getMTerm] getName] eq "SI"} {
+      set clock [$latch findITerm CLK]
+      $clock disconnect
+      $clock connect [[[$load getInst] findITerm CLK] getNet]
+      puts "spoiled: lock-up latch [$latch getName] clocked from [[$load getInst] getName]"
+    }
+  }
+}
+
 write_def $::env(OUT)
