@@ -81,10 +81,12 @@ SCAN_VERILATOR := verilator --binary --timing --timescale 1ns/1ps --x-initial un
 # Trace, build and run one netlist: name, netlist, and "!" where it must fail
 define scan_simulate
 	@echo "scan-shift: tracing the chains of $(2)"
-	$(3) python3 scripts/scan_shift.py $(2) --args $(SCAN_DIR)/$(1).args 2>&1 | tee $(SCAN_DIR)/$(1)_trace.log
+	mkdir -p $(SCAN_DIR)/$(1)_include
+	$(3) python3 scripts/scan_shift.py $(2) --args $(SCAN_DIR)/$(1).args \
+	  --lockups $(SCAN_DIR)/$(1)_include/scan_lockups.svh 2>&1 | tee $(SCAN_DIR)/$(1)_trace.log
 	@echo "scan-shift: building the simulation of $(2)"
-	timeout $(SCAN_TIMEOUT_S) $(SCAN_VERILATOR) -Mdir $(SCAN_DIR)/$(1) $(SCAN_DIR)/cells.v tests/icg_model.v \
-	  $(SCAN_MACROS) $(2) scripts/scan_shift.sv > $(SCAN_DIR)/$(1)_build.log 2>&1
+	timeout $(SCAN_TIMEOUT_S) $(SCAN_VERILATOR) -Mdir $(SCAN_DIR)/$(1) -I$(SCAN_DIR)/$(1)_include $(SCAN_DIR)/cells.v \
+	  tests/icg_model.v $(SCAN_MACROS) $(2) scripts/scan_shift.sv > $(SCAN_DIR)/$(1)_build.log 2>&1
 	@echo "scan-shift: shifting through $(2)"
 	$(3) timeout $(SCAN_TIMEOUT_S) $(SCAN_DIR)/$(1)/Vscan_shift_tb $$(cat $(SCAN_DIR)/$(1).args) \
 	  +seed=$(SCAN_SEED) +verilator+rand+reset+2 +verilator+seed+$(SCAN_SEED) 2>&1 | tee $(SCAN_DIR)/$(1)_run.log
@@ -96,7 +98,7 @@ $(CHECKS)/placed.v: $(SCAN_PLACED_DB)
 	mkdir -p $(CHECKS)
 	ODB=$< NETLIST=$@ $(OPENROAD_EXE) -no_init -no_splash -exit flow/write_netlist.tcl
 
-# Shift the placed netlist, then two broken copies, which must fail
+# Shift the placed netlist, then three broken copies, which must fail
 scan-shift: $(SCAN_NETLIST)
 	rm -rf $(SCAN_DIR)
 	mkdir -p $(SCAN_DIR)
@@ -120,7 +122,14 @@ scan-shift: $(SCAN_NETLIST)
 	grep -q 'scan flops are on no chain' $(SCAN_DIR)/skip_trace.log
 	grep -q 'flops of' $(SCAN_DIR)/skip_run.log
 	grep -q '^scan-shift: FAIL' $(SCAN_DIR)/skip_run.log
-	@echo "scan-shift: both broken copies failed as they must"
+
+	python3 tests/cases/break_scan_chain.py $(SCAN_DIR)/placed.v $(SCAN_DIR)/open_high.v --mode open-high
+	$(call scan_simulate,open_high,$(SCAN_DIR)/open_high.v,!)
+	grep -q 'trace FAIL' $(SCAN_DIR)/open_high_trace.log
+	grep -q 'is not transparent while its clock is low' $(SCAN_DIR)/open_high_trace.log
+	grep -q 'while its clock was high' $(SCAN_DIR)/open_high_run.log
+	grep -q '^scan-shift: FAIL' $(SCAN_DIR)/open_high_run.log
+	@echo "scan-shift: the three broken copies failed as they must"
 	@grep '^scan-shift: PASS' $(SCAN_DIR)/placed_run.log
 
 # Pictures for the documents, from the routed layout and the trial global route

@@ -50,6 +50,26 @@ module scan_shift_tb;
 
   always #(PERIOD / 2) clk = ~clk;
 
+  // Watch the lock-up latches
+  // Each must pass bits, and only while its clock is low: the launching flop
+  // changes its D just after the rising edge, so a latch that is open then,
+  // or a plain buffer, changes its Q while the clock is high.
+  `include "scan_lockups.svh"
+  logic watching = 1'b0;
+  int   lockup_changes [LOCKUPS > 0 ? LOCKUPS : 1];
+  int   lockup_open_high [LOCKUPS > 0 ? LOCKUPS : 1];
+
+  for (genvar index = 0; index < LOCKUPS; index++) begin : g_lockup
+    always @(lockup_out[index]) begin
+      if (watching) begin
+        lockup_changes[index]++;
+        if (lockup_clock[index] !== 1'b0) begin
+          lockup_open_high[index]++;
+        end
+      end
+    end
+  end
+
   int flops;
   int traced_length [CHAINS];
   int traced_parity [CHAINS];
@@ -140,6 +160,7 @@ module scan_shift_tb;
     for (int cycle = 0; cycle < span; cycle++) begin
       shift(cycle, '0);
     end
+    watching = 1'b1;
 
     // Walk a one into each chain, a few cycles apart
     $display("scan-shift: walking a one into each chain");
@@ -183,6 +204,19 @@ module scan_shift_tb;
       end
       if (traced_parity[chain] >= 0 && traced_parity[chain] != parity[chain]) begin
         fail($sformatf("chain %0d: inversion differs from the netlist trace", chain));
+      end
+    end
+
+    // Every lock-up latch passed bits, and only while its clock was low
+    for (int index = 0; index < LOCKUPS; index++) begin
+      if (lockup_changes[index] == 0) begin
+        fail($sformatf("lock-up latch %0s passed no bit", lockup_name[index]));
+      end else if (lockup_open_high[index] != 0) begin
+        fail($sformatf("lock-up latch %0s changed %0d of %0d times while its clock was high",
+                       lockup_name[index], lockup_open_high[index], lockup_changes[index]));
+      end else begin
+        $display("scan-shift: lock-up latch %0s changed %0d times, each while its clock was low",
+                 lockup_name[index], lockup_changes[index]);
       end
     end
 

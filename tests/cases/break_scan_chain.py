@@ -6,6 +6,7 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r'^(\s*SDF[HL]x\d+_ASAP7_75t_\w+\s+)(\\\S+|[A-Za-z_][\w$]*)(\s*\()', re.M)
+LOCKUP = re.compile(r'^(\s*)DLL(x\d+_ASAP7_75t_\w+)(\s+)(\\\S+|[A-Za-z_][\w$]*)', re.M)
 SCAN_IN = re.compile(r'\.SI\(\s*(\\\S+\s|[^()]*?)\s*\)')
 
 
@@ -13,10 +14,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('netlist')
     parser.add_argument('copy')
-    parser.add_argument('--mode', choices=['cut', 'skip'], required=True)
+    parser.add_argument('--mode', choices=['cut', 'skip', 'open-high'], required=True)
     options = parser.parse_args()
 
     text = open(options.netlist).read()
+
+    # Swap the first lock-up latch for one that is open while its clock is high
+    if options.mode == 'open-high':
+        latch = LOCKUP.search(text)
+        if not latch:
+            sys.exit('broken chain: the netlist has no lock-up latch')
+        swapped = latch.expand(r'\1DHL\2\3\4')
+        open(options.copy, 'w').write(text[:latch.start()] + swapped + text[latch.end():])
+        print(f'broken chain: swapped lock-up latch {latch.group(4)} for DHL{latch.group(2)}, in {options.copy}')
+        return
+
     flops = list(SCAN_FLOP.finditer(text))
     if not flops:
         sys.exit('broken chain: the netlist has no scan flops')
