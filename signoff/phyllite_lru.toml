@@ -97,6 +97,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes between the core and ring clock trees, added with the chains after global placement; they hold the shifted bit through the high phase of the launching clock and feed only scan inputs"
+
 # Seed and shard enables, ring to core
 [[crossing]]
 scheme = "synchroniser"
