@@ -172,7 +172,7 @@ check-gds:
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
-	for check in check-layout check-gds xcheck workload-three-shards ir-end-fed; do \
+	for check in timing-record check-layout check-gds xcheck workload-three-shards ir-end-fed; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \

@@ -86,7 +86,7 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 | `make groute` | global route of the placement with congestion maps |
 | `make final` | clock tree, routing, the shift-mode hold repair, fill and GDS |
 | `make handoff` | the views for the top level: GDS, abstract, timing views by corner, netlist, parasitics, constraints |
-| `make signoff` | the flow to GDS, the sign-off command, then the project's own checks (utilization, SLVT and strap shares, layers above M7, power-up four-state simulation, three-shard workload, end-fed IR drop, scan shift through all eight chains of the routed netlist) |
+| `make signoff` | the flow to GDS, the sign-off command, then the project's own checks (worst paths and excepted endpoints, utilization, SLVT and strap shares, layers above M7, power-up four-state simulation, three-shard workload, end-fed IR drop, scan shift through all eight chains of the routed netlist) |
 | `make model` | the two Murphi models (outside CI, needs Debian's `rumur`) |
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`.
