@@ -101,11 +101,21 @@ something.
      - 0
      - 7,799 (without taps)
      - `signed off <signoff-2.rst>`_
+   * - scan-1
+     - ce5f180
+     - GDS, logic and timing groups of sign-off
+     - +58.7
+     - 0
+     - +3.5 (FF)
+     - 0 edges (both global routes)
+     - 0
+     - n/a
+     - `scan chains by clock tree <scan-1.rst>`_
 
 Bench runs
 ----------
 
-* `Start-up window of req_ready <bench-start-1.rst>`_: commit c98ed3b,
+* `Start-up window of req_ready <bench-start-1.rst>`_: commit 6599405,
   the first rise of ``req_ready`` after a ring-last release, and the
   mutant check before and after.
 

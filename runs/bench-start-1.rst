@@ -26,7 +26,7 @@ checks its own ring-last start at the third phase (3.3 ns).
 Measured start after a ring-last release
 ----------------------------------------
 
-Verilator, commit c98ed3b, ``+period_ns=1``. The time runs from the rise
+Verilator, commit 6599405, ``+period_ns=1``. The time runs from the rise
 of ``ring_rst_n`` to the first edge with ``req_ready`` high, at which the
 held request was accepted.
 
@@ -68,7 +68,7 @@ Mutants
 -------
 
 ``signoff run signoff/phyllite_lru.toml --only mutants -j 4``, before on
-commit c1cc240 and after on c98ed3b. The bars are 26 of 30 and 14 of 20.
+commit c1cc240 and after on 6599405. The bars are 26 of 30 and 14 of 20.
 
 .. list-table::
    :header-rows: 1

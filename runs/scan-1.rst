@@ -1,7 +1,7 @@
 Scan chains by clock tree, with lock-up latches
 ===============================================
 
-The routed design of commit c943aed stitches the scan chains by clock tree.
+The routed design of commit ce5f180 stitches the scan chains by clock tree.
 No scan link from the core tree to the ring tree is left without a lock-up
 latch. The shift-mode hold stage now pads 8 links instead of 222. It was
 judged with ``signoff run --only slack,electrical,clocks`` and
@@ -72,7 +72,7 @@ Figures
 
    * - figure
      - route-2 stitch (2172490)
-     - by clock tree (c943aed)
+     - by clock tree (ce5f180)
    * - changes of tree in the chains
      - 326, no latch
      - 2, each with a latch
