@@ -305,7 +305,11 @@ Clocks and modes
 In mode ``func`` ``scan_mode`` and ``scan_en`` are 0. In mode ``shift``
 both are 1, ``clk`` runs at 10 ns, and ``clock_mux`` puts the ring domain on
 ``clk``, so that all flops shift on one clock. Eight chains hold every flop,
-balanced to within one flop. Each shard pipeline has its own clock gates,
+balanced to within one flop. Because the ring domain's tree hangs below
+the clock mux, it clocks later than the core tree in ``shift``. The ring
+flops therefore form one contiguous segment of one chain, with a lock-up
+latch (low-transparent, clocked by the launching flop's clock) at each of
+its two ends. Each shard pipeline has its own clock gates,
 whose test enable is ``scan_en``. Both four-phase handshakes cross only in
 ``func``.
 
