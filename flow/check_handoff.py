@@ -151,18 +151,18 @@ def check_liberty(path, ports):
     return delays
 
 
-def check_corner_order(corners, delays):
+def check_corner_order(mode, corners, delays):
     """Each corner's clock-to-output must lie below that of the corner before it."""
     common = set.intersection(*(set(delays[corner]) for corner in corners))
     if not common:
-        report(False, "no output has a clock-to-output arc at every corner")
+        report(False, f"no output has a clock-to-output arc at every corner in {mode}")
         return
     medians = ", ".join(f"{corner} {statistics.median(delays[corner][pin] for pin in common):.1f} ps"
                         for corner in corners)
-    print(f"handoff: median clock-to-output of {len(common)} outputs: {medians}", flush=True)
+    print(f"handoff: median clock-to-output of {len(common)} outputs in {mode}: {medians}", flush=True)
     for slower, faster in zip(corners, corners[1:]):
         wrong = sorted(pin for pin in common if delays[faster][pin] >= delays[slower][pin])
-        report(not wrong, f"{faster} clock-to-output below {slower} on {len(common) - len(wrong)} "
+        report(not wrong, f"{mode} {faster} clock-to-output below {slower} on {len(common) - len(wrong)} "
                f"of {len(common)} outputs{', not on ' + wrong[0] if wrong else ''}")
 
 
@@ -178,7 +178,7 @@ def main():
 
     # Look for every view
     views = [f"{DESIGN}{suffix}" for suffix in (".gds", ".v", ".lef", ".spef")]
-    views += [f"{DESIGN}_{corner}.lib" for corner in args.corners]
+    views += [f"{DESIGN}_{mode}_{corner}.lib" for mode in args.modes for corner in args.corners]
     views += [f"{DESIGN}_{mode}.sdc" for mode in args.modes]
     present = set()
     for view in views:
@@ -218,17 +218,18 @@ def main():
         report(f'*DESIGN "{DESIGN}"' in head, f"{DESIGN}.spef describes {DESIGN}")
 
     # Check the timing views and the order of their corners
-    delays = {}
-    for corner in args.corners:
-        view = f"{DESIGN}_{corner}.lib"
-        if view in present and ports is not None:
-            delays[corner] = check_liberty(folder / view, ports)
-    if len(args.corners) == 1:
-        print("handoff: one corner, so no order of corners to check", flush=True)
-    elif len(delays) == len(args.corners):
-        check_corner_order(args.corners, delays)
-    else:
-        report(False, "the corners can't be compared without every timing view")
+    for mode in args.modes:
+        delays = {}
+        for corner in args.corners:
+            view = f"{DESIGN}_{mode}_{corner}.lib"
+            if view in present and ports is not None:
+                delays[corner] = check_liberty(folder / view, ports)
+        if len(args.corners) == 1:
+            print(f"handoff: one corner, so no order of corners to check in {mode}", flush=True)
+        elif len(delays) == len(args.corners):
+            check_corner_order(mode, args.corners, delays)
+        else:
+            report(False, f"the corners of {mode} can't be compared without every timing view")
 
     # Check that each mode's constraints stand alone
     for mode in args.modes:
