@@ -1,7 +1,7 @@
 Hand-off views read back at a top level
 =======================================
 
-``make handoff THREADS=4`` ran at commit eb0bf5b on the routed design that
+``make handoff THREADS=4`` ran at commit a8337ae on the routed design that
 the flow had built at commit c1cc240, from an empty ``build/handoff``. It wrote
 the views and passed every check, and each of the six spoiled copies failed
 the read-back with the line that the make target looks for. The whole
