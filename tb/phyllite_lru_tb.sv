@@ -172,7 +172,9 @@ module phyllite_lru_tb #(
   // Keep the ring edges off the core's rising and falling edges, with an
   // offset that is no multiple of half a core period. Coinciding edges
   // leave the order of the samplers, and of the drivers that share the
-  // random stream, to the simulator.
+  // random stream, to the simulator. Every other delay in the bench also
+  // ends off both clocks' edges, because Verilator 5.046 misses an edge in
+  // the processes waiting for it when a delay ends in the same time step.
   real ring_offset = 3.3;
 
   initial begin
@@ -198,8 +200,15 @@ module phyllite_lru_tb #(
     return int'(random_word() % 32'(limit));
   endfunction
 
+  // Draw one word per statement here and below, because simulators evaluate
+  // the operands of a concatenation or the arguments of a call in different
+  // orders
   function automatic logic [127:0] random_key();
-    return {random_word(), random_word(), random_word(), random_word()};
+    logic [127:0] key;
+    for (int n = 0; n < 4; n++) begin
+      key = {key[95:0], random_word()};
+    end
+    return key;
   endfunction
 
   // Bench state
@@ -686,8 +695,15 @@ module phyllite_lru_tb #(
     end
   end
 
-  // Request driver
+  // Core input drivers
+  // Drive the request and both readies from one process, and step the test
+  // tasks on inputs_driven rather than on the falling edge. Processes woken
+  // by one edge run in an order that the simulator chooses, and these share
+  // the random stream, the stimulus queue and the ready modes.
+  event inputs_driven;
+
   always @(negedge clk) begin
+    // Present the head request
     if (stimulus.size() == 0) begin
       req_valid = 1'b0;
     end else if (!presenting) begin
@@ -713,10 +729,8 @@ module phyllite_lru_tb #(
       req_op = random_word()[1:0];
       req_tag = random_word()[15:0];
     end
-  end
 
-  // Ready drivers
-  always @(negedge clk) begin
+    // Set the readies
     case (rsp_mode)
       READY_HIGH: rsp_ready = 1'b1;
       READY_LOW:  rsp_ready = 1'b0;
@@ -727,6 +741,8 @@ module phyllite_lru_tb #(
       READY_LOW:  evict_ready = 1'b0;
       default:    evict_ready = random_below(100) < evict_percent;
     endcase
+
+    -> inputs_driven;
   end
 
   // Ring registers
@@ -971,7 +987,7 @@ module phyllite_lru_tb #(
     int waited;
     waited = 0;
     while (stimulus.size() > 0 || outstanding() > 0) begin
-      @(negedge clk);
+      @(inputs_driven);
       waited++;
       if (waited > limit) begin
         fail($sformatf("no progress: %0d requests unsent, %0d responses or evictions outstanding:%s",
@@ -985,7 +1001,7 @@ module phyllite_lru_tb #(
     int waited;
     waited = 0;
     while (stimulus.size() > depth) begin
-      @(negedge clk);
+      @(inputs_driven);
       waited++;
       if (waited > limit) begin
         fail($sformatf("requests not accepted for %0d cycles, %0d queued", limit, stimulus.size()));
@@ -998,7 +1014,7 @@ module phyllite_lru_tb #(
     rsp_mode = READY_HIGH;
     evict_mode = READY_HIGH;
     wait_idle();
-    repeat (30) @(negedge clk);
+    repeat (30) @(inputs_driven);
     if (outstanding() > 0) begin
       fail("responses outstanding after the drain");
     end
@@ -1007,9 +1023,9 @@ module phyllite_lru_tb #(
   task automatic wait_running(int limit = 5000);
     int waited;
     waited = 0;
-    @(negedge clk);
+    @(inputs_driven);
     while (core_starting || rst_n !== 1'b1) begin
-      @(negedge clk);
+      @(inputs_driven);
       waited++;
       if (waited > limit) begin
         fail("the core did not start");
@@ -1019,15 +1035,16 @@ module phyllite_lru_tb #(
   endtask
 
   // Drop rst_n at a fraction of a cycle after an edge
+  // Let held records go at the edge before the fall, so that the next
+  // falling edge raises their ready for E1 whatever the fall point.
   task automatic core_reset(real fall_point, real rise_point, int low_cycles, bit take_eviction_late = 1'b0);
     @(posedge clk);
-    #(fall_point * period);
-    rst_n = 1'b0;
-    $display("%t rst_n low", $realtime);
-    // Let a held eviction record go at E1 or E2
     if (take_eviction_late) begin
       evict_mode = READY_HIGH;
     end
+    #(fall_point * period);
+    rst_n = 1'b0;
+    $display("%t rst_n low", $realtime);
     repeat (low_cycles) @(posedge clk);
     #(rise_point * period);
     rst_n = 1'b1;
@@ -1138,10 +1155,17 @@ module phyllite_lru_tb #(
   task automatic small_traffic(int count, logic [127:0] keys [$], int max_gap, int lookups = 40, int inserts = 35);
     int r;
     logic [1:0] op;
+    logic [127:0] key;
+    int gap;
     for (int n = 0; n < count; n++) begin
       r = random_below(100);
       op = (r < lookups) ? LOOKUP : (r < lookups + inserts) ? INSERT : (r < 96) ? DELETE : RESERVED;
-      send(keys[random_below(keys.size())], op, -1, -1, (max_gap > 0) ? random_below(max_gap + 1) : 0);
+      key = keys[random_below(keys.size())];
+      gap = 0;
+      if (max_gap > 0) begin
+        gap = random_below(max_gap + 1);
+      end
+      send(key, op, -1, -1, gap);
       wait_stimulus(6);
     end
   endtask
@@ -1234,7 +1258,7 @@ module phyllite_lru_tb #(
     for (int n = 0; n < 8; n++) begin
       send_mixed();
     end
-    @(negedge clk);
+    @(inputs_driven);
     first_cycle = cycle;
     first_count = accepted_total;
     $display("%t measuring %0d cycles", $realtime, cycles);
@@ -1242,7 +1266,7 @@ module phyllite_lru_tb #(
       while (stimulus.size() < 8) begin
         send_mixed();
       end
-      @(negedge clk);
+      @(inputs_driven);
       if (n % 2000 == 1999) begin
         $display("%t %0d cycles, %0d operations", $realtime, cycle - first_cycle, accepted_total - first_count);
       end
@@ -1285,12 +1309,18 @@ module phyllite_lru_tb #(
 
     $display("%t uncontended lookups", $realtime);
     for (int n = 0; n < 16; n++) begin
-      repeat (random_below(4)) @(negedge clk);
-      request = make_request((n % 3 == 0) ? key : key_in(n % 4, -1), LOOKUP);
+      repeat (random_below(4)) @(inputs_driven);
+      // Keep the draw out of a conditional operator, since Verilator also
+      // evaluates a call in its unselected branch
+      if (n % 3 == 0) begin
+        request = make_request(key, LOOKUP);
+      end else begin
+        request = make_request(key_in(n % 4, -1), LOOKUP);
+      end
       request.timed = 1'b1;
       stimulus.push_back(request);
       wait_idle();
-      repeat (12 + n % 2) @(negedge clk);
+      repeat (12 + n % 2) @(inputs_driven);
     end
     $display("FIGURE lookup_latency_cycles %0d", max_timed_latency);
 
@@ -1391,6 +1421,7 @@ module phyllite_lru_tb #(
   task automatic test_random();
     logic [127:0] keys [$];
     logic [127:0] twins [$];
+    int shard;
     power_up();
     wait_running();
     crowded_keys(keys);
@@ -1419,7 +1450,8 @@ module phyllite_lru_tb #(
 
     // Two signatures of one bucket, many keys each, so that most operations need extra passes
     $display("%t random traffic on keys of equal hash", $realtime);
-    bucket_keys(random_below(4), random_below(256), 2, twins);
+    shard = random_below(4);
+    bucket_keys(shard, random_below(256), 2, twins);
     for (int j = 0; j < 2; j++) begin
       for (int shift = 0; shift < 8; shift++) begin
         twins.push_back(twin_key(twins[j], 11 * shift + 2));
@@ -1469,7 +1501,8 @@ module phyllite_lru_tb #(
     send(keys[1], INSERT, INSERTED);
     wait_idle();
     for (int n = 0; n < 300; n++) begin
-      send(keys[random_below(keys.size())], 2'(random_below(3)));
+      key = keys[random_below(keys.size())];
+      send(key, 2'(random_below(3)));
     end
     wait_idle();
 
@@ -1579,7 +1612,8 @@ module phyllite_lru_tb #(
     send(key, LOOKUP, HIT);
     wait_idle();
     for (int n = 0; n < 200; n++) begin
-      send(filled[random_below(filled.size())], 2'(random_below(3)));
+      key = filled[random_below(filled.size())];
+      send(key, 2'(random_below(3)));
       if (n % 4 == 0) begin
         send(key_in(shard, -1), INSERT);
       end
@@ -1616,7 +1650,7 @@ module phyllite_lru_tb #(
     request_t request;
     logic [127:0] key;
 
-    fall_points = '{0.1, 0.5, 0.9};
+    fall_points = '{0.1, 0.45, 0.9};
     rise_points = '{0.3, 0.7, 0.95};
     low_cycles = '{5, 7, 5};
 
@@ -1640,7 +1674,7 @@ module phyllite_lru_tb #(
       end
       evict_mode = READY_LOW;
       for (int n = 0; n < 200 && evict_valid !== 1'b1; n++) begin
-        @(negedge clk);
+        @(inputs_driven);
       end
 
       if (round == 1) begin
@@ -1707,7 +1741,7 @@ module phyllite_lru_tb #(
 
     $display("%t core reset released while the ring stays in reset", $realtime);
     power_up(1'b0);
-    repeat (700) @(negedge clk);
+    repeat (700) @(inputs_driven);
     if (!core_starting) begin
       fail("the core started while the ring was in reset");
     end
@@ -1715,7 +1749,7 @@ module phyllite_lru_tb #(
       fail("req_ready high while the ring is in reset");
     end
     @(negedge ring_clk);
-    #(1.7);
+    #(1.8);
     ring_rst_n = 1'b1;
     wait_ring_last_start();
     crowded_keys(keys);
@@ -1809,12 +1843,12 @@ module phyllite_lru_tb #(
     real release_delays [3];
     request_t request;
 
-    release_delays = '{0.4, 5.0, 9.6};
+    release_delays = '{0.3, 5.1, 9.6};
     $display("%t ring clock offset %.2f ns", $realtime, ring_offset);
     power_up(1'b0);
 
     for (int round = 0; round < 3; round++) begin
-      repeat (SWEEP_CYCLES + 40) @(negedge clk);
+      repeat (SWEEP_CYCLES + 40) @(inputs_driven);
       if (!core_starting || req_ready !== 1'b0) begin
         fail("the core started while the ring was in reset");
       end
@@ -1837,7 +1871,7 @@ module phyllite_lru_tb #(
         @(negedge ring_clk);
         ring_rst_n = 1'b0;
         repeat (4) @(posedge ring_clk);
-        core_reset(0.5, 0.5, 8);
+        core_reset(0.45, 0.55, 8);
       end
     end
 
@@ -1847,7 +1881,7 @@ module phyllite_lru_tb #(
       $display("%t core reset over ring edge %0d of a transfer", $realtime, hidden);
       @(posedge model_request);
       #(RING_PERIOD * hidden - 7.0);
-      core_reset(0.5, 0.5, 5);
+      core_reset(0.45, 0.55, 5);
       wait_running();
       crowded_keys(keys);
       small_traffic(40, keys, 0);
@@ -1908,14 +1942,14 @@ module phyllite_lru_tb #(
     evict_mode = READY_RANDOM;
     rsp_percent = 80;
     evict_percent = 50;
+    // Queue the reads before the fork, whose branches start in an order that
+    // the simulator chooses and would both draw from the random stream
+    for (int n = 0; n < 96; n++) begin
+      ring_read_window(8'(4 + n % 8));
+    end
     fork
       small_traffic(1200, keys, 0);
-      begin
-        for (int n = 0; n < 96; n++) begin
-          ring_read_window(8'(4 + n % 8));
-        end
-        ring_wait();
-      end
+      ring_wait();
     join
     drain();
     check_counters();
@@ -1968,7 +2002,7 @@ module phyllite_lru_tb #(
     ring_read(8'h02);
     ring_wait();
     repeat (10) @(posedge ring_clk);
-    core_reset(0.5, 0.5, 8);
+    core_reset(0.45, 0.55, 8);
     wait_running();
     if (model.shard_enable != 4'hF) begin
       fail("zero enables not taken as all enabled");
@@ -1988,7 +2022,7 @@ module phyllite_lru_tb #(
     ring_read(8'h02);
     ring_wait();
     repeat (10) @(posedge ring_clk);
-    core_reset(0.5, 0.5, 6);
+    core_reset(0.45, 0.55, 6);
     wait_running();
     if (model.shard_enable != 4'h7) begin
       fail("the model did not take the three-shard enables");
@@ -2010,6 +2044,7 @@ module phyllite_lru_tb #(
   task automatic test_order();
     logic [127:0] keys [$];
     logic [127:0] others [$];
+    logic [127:0] key;
     int held_shard;
     int answered_before [4];
 
@@ -2030,7 +2065,7 @@ module phyllite_lru_tb #(
       wait_idle();
 
       evict_mode = READY_LOW;
-      repeat (3) @(negedge clk);
+      repeat (3) @(inputs_driven);
       send(keys[8], INSERT, REPLACED);
       send(keys[1], LOOKUP);
       send(key_in(held_shard, -1), INSERT);
@@ -2040,7 +2075,7 @@ module phyllite_lru_tb #(
       for (int k = 0; k < 4; k++) begin
         answered_before[k] = answered_by_shard_window[k];
       end
-      repeat (150) @(negedge clk);
+      repeat (150) @(inputs_driven);
       if (stimulus.size() != 0) begin
         fail("requests of other shards held behind the eviction");
       end
@@ -2072,7 +2107,7 @@ module phyllite_lru_tb #(
       end
     end
     wait_stimulus(0);
-    repeat (60) @(negedge clk);
+    repeat (60) @(inputs_driven);
     for (int k = 0; k < 4; k++) begin
       passed_over[k] = 0;
     end
@@ -2094,7 +2129,8 @@ module phyllite_lru_tb #(
     rsp_percent = 50;
     evict_percent = 15;
     for (int n = 0; n < 600; n++) begin
-      send(keys[random_below(keys.size())], (random_below(4) == 0) ? LOOKUP : INSERT);
+      key = keys[random_below(keys.size())];
+      send(key, (random_below(4) == 0) ? LOOKUP : INSERT);
       wait_stimulus(6);
     end
     drain();
@@ -2122,6 +2158,7 @@ module phyllite_lru_tb #(
   realtime watchdog_limit = 2000000.0;
 
   initial begin
+    #(0.25);
     forever begin
       #(10000.0);
       if ($realtime > watchdog_limit) begin
