@@ -1037,10 +1037,14 @@ module phyllite_lru_tb #(
   // Drop rst_n at a fraction of a cycle after an edge
   // Let held records go at the edge before the fall, so that the next
   // falling edge raises their ready for E1 whatever the fall point.
-  task automatic core_reset(real fall_point, real rise_point, int low_cycles, bit take_eviction_late = 1'b0);
+  task automatic core_reset(real fall_point, real rise_point, int low_cycles, bit take_eviction_late = 1'b0,
+                            bit take_response_late = 1'b0);
     @(posedge clk);
     if (take_eviction_late) begin
       evict_mode = READY_HIGH;
+    end
+    if (take_response_late) begin
+      rsp_mode = READY_HIGH;
     end
     #(fall_point * period);
     rst_n = 1'b0;
@@ -1644,39 +1648,58 @@ module phyllite_lru_tb #(
   // Core reset in mid-traffic
   task automatic test_core_reset();
     logic [127:0] keys [$];
-    real fall_points [3];
-    real rise_points [3];
-    int low_cycles [3];
+    real fall_points [4];
+    real rise_points [4];
+    int low_cycles [4];
+    int response_percents [4];
+    int requests_before;
+    int responses_before;
     request_t request;
     logic [127:0] key;
 
-    fall_points = '{0.1, 0.45, 0.9};
-    rise_points = '{0.3, 0.7, 0.95};
-    low_cycles = '{5, 7, 5};
+    fall_points = '{0.1, 0.45, 0.9, 0.2};
+    rise_points = '{0.3, 0.7, 0.95, 0.4};
+    low_cycles = '{5, 7, 5, 6};
+    response_percents = '{60, 75, 90, 75};
 
     power_up();
     wait_running();
     crowded_keys(keys);
 
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       $display("%t traffic before reset %0d", $realtime, round);
       rsp_mode = READY_RANDOM;
       evict_mode = READY_RANDOM;
-      rsp_percent = 60 + 15 * round;
+      rsp_percent = response_percents[round];
       evict_percent = 40;
       small_traffic(250, keys, 0, 25, 55);
-      if (round == 1) begin
-        wait_stimulus(0);
+      if (round == 3) begin
+        // Hold one response, then queue lookups in three shards to go in back to back over E1 and E2
+        drain();
+        rsp_mode = READY_LOW;
+        send(keys[0], LOOKUP);
+        for (int n = 0; n < 40 && rsp_valid !== 1'b1; n++) begin
+          @(inputs_driven);
+        end
+        for (int n = 0; n < 3; n++) begin
+          send(key_in(int'(model.enabled_shard[n % model.enabled_count]), -1), LOOKUP);
+        end
       end else begin
-        for (int n = 0; n < 40; n++) begin
-          send(keys[random_below(keys.size())], (n % 3 == 0) ? LOOKUP : INSERT);
+        if (round == 1) begin
+          wait_stimulus(0);
+        end else begin
+          for (int n = 0; n < 40; n++) begin
+            send(keys[random_below(keys.size())], (n % 3 == 0) ? LOOKUP : INSERT);
+          end
+        end
+        evict_mode = READY_LOW;
+        for (int n = 0; n < 200 && evict_valid !== 1'b1; n++) begin
+          @(inputs_driven);
         end
       end
-      evict_mode = READY_LOW;
-      for (int n = 0; n < 200 && evict_valid !== 1'b1; n++) begin
-        @(inputs_driven);
-      end
 
+      requests_before = edge_transfers[0];
+      responses_before = edge_transfers[1];
       if (round == 1) begin
         // Reset with the port idle and responses in flight, then present the first request once req_ready is high
         core_reset(fall_points[round], rise_points[round], low_cycles[round], 1'b1);
@@ -1689,10 +1712,16 @@ module phyllite_lru_tb #(
         stimulus.push_back(request);
       end else begin
         // Reset with a request held at the port, which goes first after the reset
-        core_reset(fall_points[round], rise_points[round], low_cycles[round], 1'b1);
+        core_reset(fall_points[round], rise_points[round], low_cycles[round], 1'b1, round == 3);
         if (stimulus.size() > 0) begin
           stimulus[0].first_after_start = 1'b1;
         end
+      end
+
+      // Check the round with every port ready
+      if (round == 3 && (edge_transfers[0] - requests_before != 2 || edge_transfers[1] - responses_before != 1)) begin
+        fail($sformatf("reset of the idle block took %0d requests and %0d responses at E1 and E2, expected 2 and 1",
+                       edge_transfers[0] - requests_before, edge_transfers[1] - responses_before));
       end
       wait_running();
       wait_idle();
