@@ -118,6 +118,10 @@ Bench runs
 * `Start-up window of req_ready <bench-start-1.rst>`_: commit 6599405,
   the first rise of ``req_ready`` after a ring-last release, and the
   mutant check before and after.
+* `Transfers at E1 and E2 in both simulators <bench-reset-1.rst>`_:
+  commit 5b52f4e, one order of events in the bench for every simulator, a
+  core-reset round with transfers at E1 and E2 by construction, and every
+  run in both simulators.
 
 RTL freeze
 ----------
