@@ -119,7 +119,7 @@ Bench runs
   the first rise of ``req_ready`` after a ring-last release, and the
   mutant check before and after.
 * `Transfers at E1 and E2 in both simulators <bench-reset-1.rst>`_:
-  commit 5b52f4e, one order of events in the bench for every simulator, a
+  commit a49d8f1, one order of events in the bench for every simulator, a
   core-reset round with transfers at E1 and E2 by construction, and every
   run in both simulators.
 

@@ -58,7 +58,7 @@ run's closing check are unchanged.
 Results
 -------
 
-Commit 5b52f4e, both simulators, every run of the bench, ``+period_ns=1``
+Commit a49d8f1, both simulators, every run of the bench, ``+period_ns=1``
 in Verilator as sign-off runs it. All twelve logs are equal line for line
 between the two simulators.
 
@@ -97,7 +97,7 @@ Transfers at E1 and E2 in the core-reset run, summed over its resets:
      - 4
      - 3
      - 3
-   * - both, 5b52f4e
+   * - both, a49d8f1
      - 6
      - 5
      - 3
@@ -121,7 +121,7 @@ the four-state simulator and passes the closing check::
    5094.9 ns ERROR reset of the idle block took 1 requests and 1 responses at E1 and E2, expected 2 and 1
    5395.0 ns transfers at E1 and E2 so far: 3 requests, 2 responses, 2 evictions
 
-Sign-off's bench and mutant groups on commit 5b52f4e::
+Sign-off's bench and mutant groups on commit a49d8f1::
 
    PASS  design       14 of 14 items passed, 4 s
    PASS  bench        16 of 16 items passed, 35 s
