@@ -1,23 +1,20 @@
 Phyllite-LRU integration notes
 ==============================
 
-Phyllite-LRU is delivered as a hard block for the top level of the NIC. This
-page says what you receive, how you connect it, and what the block assumes
-of its surroundings. The ports and their behaviour are in
-*Phyllite-LRU interface*.
+Phyllite-LRU is delivered as a hard block for the top level of the NIC. It
+is one level, ``phyllite_lru``, 315.198 by 252.18 um, built on the
+seven-layer stack (M1 to M7) that ends where the NIC's back end ends. This
+page says what you receive, how you place, connect, clock and test it, and
+what it draws. The ports and their behaviour are in *Phyllite-LRU
+interface*.
 
 Views
 -----
 
-``make handoff`` runs the flow through its final stage and writes the views
-into ``build/handoff/`` from the routed database. It then checks that each
-view exists and holds data, that the abstract names no layer above M7 and
-has the VDD and VSS pins, that each timing view has every port of the
-netlist, and that the clock-to-output times fall from the slow view to the
-fast one. To take the views from another routed design, such as a
-saved copy of the results, set ``HANDOFF_RESULTS`` to its folder, which must
-hold ``6_final.odb``, ``6_final.gds`` and ``6_final.v``. The final stage
-then does not run.
+``make handoff`` runs the flow through its final stage, writes the views
+into ``build/handoff/`` from the routed database and checks them. Each view
+is written again when the content of its inputs changes (the routed
+database, its scripts or the constraints), as the flow's stages are.
 
 .. list-table::
    :header-rows: 1
@@ -30,18 +27,21 @@ then does not run.
        SRAM macros are empty cells in it, because the kit's memories have
        no layout.
    * - ``phyllite_lru.lef``
-     - abstract of the block, 315.198 by 252.18 um. The signal pins lie on
-       M4 at the east and west edges and on M5 at the north and south
-       edges. VDD and VSS are pins on the 30 M7 straps of each. Every layer
-       from M1 to M7 is an obstruction over the whole block, so the top
-       routes across it on M8 and above only.
-   * - ``phyllite_lru_slow.lib``, ``phyllite_lru_typical.lib``,
-       ``phyllite_lru_fast.lib``
-     - timing views in the functional mode, each written in a session of
-       its own corner, with the clocks propagated and the extracted
-       parasitics
+     - abstract of the block, 315.198 by 252.18 um, with the signal pins,
+       the VDD and VSS straps on M7, and obstructions on M1 to M7
+   * - ``phyllite_lru_func_slow.lib``, ``phyllite_lru_func_typical.lib``,
+       ``phyllite_lru_func_fast.lib``
+     - timing views in mode ``func``, each written in a session of its own
+       corner from the routed design and its extracted parasitics, with the
+       clocks propagated
+   * - ``phyllite_lru_shift_slow.lib``, ``phyllite_lru_shift_typical.lib``,
+       ``phyllite_lru_shift_fast.lib``
+     - timing views in mode ``shift``, written the same way. They hold the
+       setup and hold checks of ``scan_in`` and the clock-to-output arcs of
+       ``scan_out``, all on ``clk``, and no arc on ``ring_clk``.
    * - ``phyllite_lru.v``
-     - final netlist with the scan chains, without filler and tap cells
+     - final netlist with the scan chains and their two lock-up latches,
+       without filler and tap cells
    * - ``phyllite_lru.spef``
      - extracted parasitics. The kit has a single set of RC rules, so this
        one file serves every corner.
@@ -52,7 +52,8 @@ then does not run.
        files can be read on their own.
 
 The corners are those of the kit's cell libraries. The SRAM macros have a
-typical view only, which is used at every corner.
+typical view only, which is used at every corner, so every figure that
+involves their timing or power is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -75,20 +76,101 @@ typical view only, which is used at every corner.
      - 0.77 V
      - 0 C
 
-The timing views are written from the functional constraints without their
+The timing views are written from the block's constraints without their
 input drivers, so that your own drivers set the slews at the ports. They
 already hold the block's on-chip variation derates, so you must not derate
-the ``phyllite_lru`` cell again at the top. ``scan_mode`` and ``scan_en``
-are held at 0 in them and have no arcs. Time the shift mode with the netlist,
-the parasitics and ``phyllite_lru_shift.sdc``.
+the ``phyllite_lru`` cell again at the top. The layout tool writes the
+clock-to-output arcs without those derates, so ``make handoff`` scales them
+by the constraints' late and early derates (1.05 and 0.95) after each view
+is written.
+
+``make handoff`` also reads the views back as a top level would, in
+OpenROAD. A small top instantiates ``phyllite_lru`` in a die 17.28 um
+larger on every side, with each of the 447 port bits on a top port. The
+check reads the seven-layer technology LEF, the abstract and the timing
+views, routes the 447 nets to the block's pins, and fails unless every
+pin stands on its edge on a layer from M2 to M7, the obstructions cover
+M1 to M7, VDD and VSS are M7 pins over the straps, and the abstract, the
+views and the netlist have the same ports and directions. It then times
+the top in both modes at each corner with the specification's port budgets
+(400 ps on the request port, 500 ps on the response and eviction ports,
+4.5 ns on the ring, 3.0 ns on the scan ports in ``shift``) and compares the
+input setup and hold and the clock-to-output at every port with the
+block's own timing. A spoiled copy of each kind of view must fail it.
+On the layout of record *signoff-3* the check passed in both modes at all
+three corners. The top's router reached all 447 pins with no violation.
+Every port met its budget at the top, and the views' input setup and hold
+and clock-to-output agreed with the block's own timing within 13.6 ps at
+the slow corner, 9.0 ps at typical and 6.1 ps at fast (the check allows
+15 ps). Most of the gap comes from the clock port's driver, which sees the
+port's whole wire capacitance at the top. The top was routed but not
+extracted, so its figures have no top-level wire between the ports and
+the block (run record *Hand-off views read back at a top level*).
+
+Placement and routing
+---------------------
+
+The block uses every layer from M1 to M7, and the abstract obstructs all
+seven over its whole area apart from the pin openings. Because the NIC's
+stack also ends at M7, no top-level wire can cross the block. Nets between
+blocks to its west and east must go round its north or south edge, so plan
+your channels for them. Keep top-level cells and wires outside the block's
+outline. The block's cells stand 2.592 um inside it on every side, so no
+further keep-out is needed, and the pins stand on the outline itself, so
+your wires reach them on their own layer from outside. The read-back check
+above left 17.28 um between the block and the die edge on every side and
+routed all 447 signal nets to the pins in that channel.
+
+Pins
+----
+
+Every signal pin is 0.024 um wide and 0.084 um deep, on the outline.
+The pin groups are placed near the middle of their edges, facing the units
+that the floorplan puts behind them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 8 22 48
+
+   * - edge
+     - layer
+     - pins
+     - span (um)
+     - ports
+   * - west
+     - M4
+     - 148
+     - y 121.06 to 138.07
+     - ``req_valid``, ``req_ready``, ``req_key``, ``req_op``, ``req_tag``
+   * - east
+     - M4
+     - 175
+     - y 116.54 to 133.27
+     - ``rsp_*``, ``evict_*``
+   * - north
+     - M5
+     - 104
+     - x 112.61 to 137.50
+     - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``
+   * - south
+     - M5
+     - 20
+     - x 127.68 to 187.61
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``,
+       ``scan_out``
+
+VDD and VSS are not on the outline: they are the block's M7 straps, 29 of
+each, 0.544 um wide and 247.88 um long, which run north to south over the
+whole core on a 10.8 um pitch.
 
 Supplies
 --------
 
-VDD and VSS are the block's M7 straps, which run north to south over the
-whole block. Connect them from the bump layer above the block along their
-length. The block's static drop is judged with the straps fed that way, and
-its share of the 3% limit is its own drop from those pins.
+Connect VDD and VSS from your bump layer above the block along the length
+of its M7 straps. The block's static drop is judged with the straps fed
+that way, and its share of the specification's 3% is its own drop from
+those pins. Sign-off's analysis under the sustained workload, fed along the
+straps, gives 4.8 mV (0.69%) on VSS and 4.5 mV (0.64%) on VDD.
 
 Feeding the straps only where they meet the block's north and south edges
 is not enough. ``make ir-end-fed`` solves the grid both ways at the
@@ -102,38 +184,150 @@ that the specification gives them:
      - VDD
      - VSS
    * - both ends of each strap (58 sources a rail)
-     - 62.1 mV, 8.9%
-     - 62.0 mV, 8.9%
+     - 61.6 mV, 8.8%
+     - 61.8 mV, 8.8%
    * - along each strap every 10.8 um (696 sources a rail)
-     - 5.9 mV, 0.84%
-     - 5.8 mV, 0.83%
+     - 5.7 mV, 0.81%
+     - 6.2 mV, 0.89%
 
-The worst point of the end-fed grid lies in the logic band near the west
-edge, about 60 um in from it, where the straps are longest from both ends.
-The figures come from the layout tool's grid solver, with the activity that
-``make ir-activity`` measures on the RTL workload. OpenROAD's solver gave
-38 mV for the end-fed case on the same layout, with an earlier activity
-table, and agreed on the other case. The sign-off's own analysis, fed
-along the straps, gives 4.4 mV (0.62%).
+The worst point of the end-fed grid lies in the logic band about 57 um
+from the west edge, where the straps are longest from both ends. The
+figures come from the layout tool's grid solver, with the activity that
+``make ir-activity`` measures on the RTL workload, and the SRAMs drawing
+the specification's power (40.5 mW for the 20 that are active).
+
+OpenROAD's grid solver, run with the same script, layer resistances,
+sources and activity, gave 39.0 mV for the end-fed case and agreed within
+6% on the other. With the M5 straps made a hundred times more resistive,
+both solvers gave 112 to 132 mV end-fed, so they treat the M7 straps alike
+and differ in how much current the M5 straps and the rails and macro pins
+below them carry. The cause within the solvers was not found (run record
+*End-fed drop from two grid solvers*), so budget with the higher figure.
 
 Clocks and resets
 -----------------
 
 ``clk`` enters at the south edge and ``ring_clk`` at the north edge. The
 port budgets count from the mean clock arrival at the block's registers,
-so you can treat the block's insertion delay as part of your own clock
-tree's balance.
+which the SDC names with ``-reference_pin`` (a register nearest that mean).
+Balance your tree to the arrival at the block's registers, not to its clock
+pin: the insertion delay from the pin to the registers is
 
-``rst_n`` must stay low for at least four ``clk`` cycles with the clock
-running. ``ring_clk`` must run and ``ring_rst_n`` must be high for the core
-to leave its reset, because the core takes the seed and shard enables from
-the ring node when it starts. The ring clock must stay at most a tenth of
-the core clock.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk``, mean arrival at the registers
+     - 373 ps
+     - 267 ps
+     - 206 ps
+   * - ``ring_clk``, mean arrival at the registers
+     - 264 ps
+     - 186 ps
+     - 140 ps
+
+The skew at the core registers is 31 ps, and in mode ``func`` every port
+register lies within 11 ps of the mean at each corner (sign-off of record *signoff-3*).
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. ``rst_n``
+must stay low for at least four ``clk`` cycles with the clock running.
+``ring_clk`` must run and ``ring_rst_n`` must be high for the core to leave
+its reset, because the core takes the seed and shard enables from the ring
+node when it starts. The ring clock must stay at most a tenth of the core
+clock.
+
+The start-up window after both resets is derived in *Phyllite-LRU
+interface*, section "Start-up". In short, with ``clk`` at 1 ns and
+``ring_clk`` at 10 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - release order
+     - first request accepted
+   * - ``ring_rst_n`` last, 240 ns or more after ``rst_n``
+     - 25 to 36 ns after ``ring_rst_n`` rises (47 ns if a synchronizer
+       resolves late)
+   * - ``rst_n`` last, or ``ring_rst_n`` less than 240 ns after it
+     - at ``clk`` edge 261 to 330 after ``rst_n`` is sampled high (350 if a
+       synchronizer resolves late)
+
+``req_ready`` is low until then, so a request that you hold at the port is
+accepted at the first edge with ``req_ready`` high.
 
 Test
 ----
 
 In mode ``shift`` hold ``scan_mode`` and ``scan_en`` at 1 and run ``clk``
-at 10 ns. The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and
-are balanced to within one flop. Every flop of the block is on a chain,
-the ring domain's too, since ``scan_mode`` puts it on ``clk``.
+at 10 ns. ``scan_mode`` puts the ring domain on ``clk`` through the
+block's clock mux, so ``ring_clk`` is not used. In mode ``func`` hold both
+at 0. The scan ports' budget in ``shift`` is 3.0 ns in and out of the 10 ns
+period.
+
+Eight chains hold all 11,574 flops. Chain ``i`` runs from ``scan_in[i]``
+to ``scan_out[i]``, and both ends of every chain are at the south edge. The
+``SDFH`` scan flops of the kit have only an inverted output, so a chain may
+invert the bits that it shifts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - lock-up latches
+   * - 0, 1, 3, 4, 5
+     - 1,447
+     - none
+   * - 2
+     - 1,447, with the ring domain's 308 flops as one segment
+     - two
+   * - 6, 7
+     - 1,446
+     - none
+
+The ring domain's tree hangs below the clock mux, so in ``shift`` it
+clocks later than the core tree. Chain 2 enters and leaves it once, and a
+lock-up latch (``scan_lockup_2_0`` and ``scan_lockup_2_1``,
+``DLLx1_ASAP7_75t_R``, transparent while its clock is low) stands at each
+change of tree, clocked from the launching side. The bit therefore crosses
+half a shift period after it is launched. ``make scan-shift`` shifts a
+pattern through every chain of the routed netlist and checks that each
+latch changes only while its clock is low.
+
+Time the scan ports at the top with the shift views, whose arcs are all on
+``clk``.
+
+Power
+-----
+
+Sign-off's power analysis of the routed block at the typical corner, with
+the activity of the sustained workload (``+test=workload`` of the
+testbench, 0.99 operations a cycle), gives 129.3 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power
+   * - SRAM macros (estimate)
+     - 112.7 mW
+   * - clock tree
+     - 3.6 mW
+   * - registers
+     - 6.5 mW
+   * - logic
+     - 6.5 mW
+   * - leakage, included above
+     - 3.1 mW
+
+The SRAM figure is an estimate. It rests on the macros' typical Liberty
+and the specification's power of an active macro (3 mW for a 256x256,
+2 mW for a 256x128, 1 mW for the smaller ones), since the kit's memories
+have no characterized power. The static drop above uses the
+specification's figures alone, 40.5 mW for the 20 macros that the workload
+keeps active. Leakage at the slow corner is several times that at
+typical.
