@@ -111,6 +111,26 @@ something.
      - 0
      - n/a
      - `scan chains by clock tree <scan-1.rst>`_
+   * - signoff-3
+     - bcec514
+     - GDS, whole sign-off in the working build, then recorded again
+     - +58.7
+     - 0
+     - +3.5 (FF)
+     - 0 edges (both global routes)
+     - 0
+     - 7,815 (without taps)
+     - `scan chains signed off <signoff-3.rst>`_
+
+Other records
+-------------
+
+* `End-fed drop from two grid solvers <ir-1.rst>`_: the layout of
+  939bc62 solved by the layout tool and by OpenROAD with the same inputs.
+* `Worst paths and exceptions <timing-1.rst>`_ of the layout of 939bc62,
+  and `of the layout of signoff-3 <timing-2.rst>`_.
+* `Hand-off views read back at a top level <handoff-1.rst>`_: commit
+  a8337ae on the layout of c1cc240.
 
 Bench runs
 ----------
@@ -126,7 +146,7 @@ Bench runs
 RTL freeze
 ----------
 
-The RTL is frozen with the layout of signoff-1 and signoff-2. The RTL files last changed
+The RTL was frozen with the layout of signoff-1 and signoff-2. The RTL files last changed
 in commit cf1a10b. The die outline is fixed with it: 315.198 by 252.18 um
 (1.25:1, 79,487 um2) around a core of 310.014 by 247.86 um (76,840 um2),
 which cells, taps and macros fill to 56.01% when routed. From here on an

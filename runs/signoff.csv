@@ -1,9 +1,9 @@
 name,figure,value
 phyllite_lru,bench_lookup_latency_cycles,10
-phyllite_lru,bench_measure_end_ns,15624
-phyllite_lru,bench_measure_start_ns,5623
-phyllite_lru,bench_ops_per_cycle,0.9935
-phyllite_lru,bench_ops_per_cycle_three_shards,0.968
+phyllite_lru,bench_measure_end_ns,15832
+phyllite_lru,bench_measure_start_ns,5831
+phyllite_lru,bench_ops_per_cycle,0.9917
+phyllite_lru,bench_ops_per_cycle_three_shards,0.9765
 phyllite_lru,cell_area_um2,7815.04
 phyllite_lru,core_area_um2,76840.1
 phyllite_lru,die_area_um2,79486.6
@@ -12,7 +12,7 @@ phyllite_lru,exceptions,12
 phyllite_lru,hold_slack_ns,0.003525
 phyllite_lru,max_delays_ns,1
 phyllite_lru,period_ns,1
-phyllite_lru,power_mw,129.313
+phyllite_lru,power_mw,129.362
 phyllite_lru,setup_slack_ns,0.058707
 phyllite_lru,synth_cells,37168
 phyllite_lru,timed_endpoints,53598
