@@ -1,6 +1,9 @@
 Worst paths and timing exceptions of the signed-off layout
 ==========================================================
 
+This record describes the earlier layout, whose scan chains ran by strips
+of the die, and `timing-2 <timing-2.rst>`_ describes the current one.
+
 This record gives the worst setup and hold paths of the layout signed off
 in `signoff-2 <signoff-2.rst>`_ (commit 939bc62), in both modes and at the
 three corners, and accounts for every endpoint that an exception covers.
