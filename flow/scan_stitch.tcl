@@ -275,5 +275,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend counts [llength $members]
   incr latch_count $changes
 }
+# Tie the latches' supply pins
+# The floorplan's global connection rules ran before the latches existed.
+global_connect
+
 puts "Scan: stitched $flop_count flops into $chain_count chains of [join $counts {, }] flops"
 puts "Scan: [llength $ring_flops] ring-tree flops in chain $ring_chain, $latch_count lock-up latches"
