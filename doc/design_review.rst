@@ -59,7 +59,8 @@ their ``+test`` value.
        bucket macro during the sweep.
      - serious
      - Every clock gate is forced open while its domain's reset is applied.
-     - four-state simulation from power-up
+     - four-state simulation from power-up (``make xcheck``), with a clock
+       gate model that passes an unknown gated clock, which fails the run
    * - R6
      - With ``rst_n`` released while ``ring_rst_n`` is low, the seed
        transfer never completes, and a late transfer after traffic starts
@@ -70,7 +71,9 @@ their ``+test`` value.
        data come from a holding register without reset that loads only
        while request and acknowledge are low. The core samples once, when
        it starts.
-     - handshake model, ``ring_reset`` (late release, pulse in traffic)
+     - handshake model, ``ring_reset`` (late release, pulse in traffic),
+       ``start`` (ring reset released last, first ``req_ready`` checked
+       against the start-up window)
    * - R7
      - With a two-bit shard field and three shards, or one disabled, one
        shard gets 0.475 operations a cycle of its 0.5, and a cycle model
