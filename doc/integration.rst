@@ -97,7 +97,7 @@ the top in both modes at each corner with the specification's port budgets
 4.5 ns on the ring, 3.0 ns on the scan ports in ``shift``) and compares the
 input setup and hold and the clock-to-output at every port with the
 block's own timing. A spoiled copy of each kind of view must fail it.
-On the layout of record *signoff-3* the check passed in both modes at all
+In release 1.0 the check passed in both modes at all
 three corners. The top's router reached all 447 pins with no violation.
 Every port met its budget at the top, and the views' input setup and hold
 and clock-to-output agreed with the block's own timing within 13.6 ps at
@@ -230,7 +230,7 @@ pin: the insertion delay from the pin to the registers is
      - 140 ps
 
 The skew at the core registers is 31 ps, and in mode ``func`` every port
-register lies within 11 ps of the mean at each corner (sign-off of record *signoff-3*).
+register lies within 11 ps of the mean at each corner (sign-off of release 1.0).
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. ``rst_n``
 must stay low for at least four ``clk`` cycles with the clock running.
@@ -306,7 +306,7 @@ Power
 
 Sign-off's power analysis of the routed block at the typical corner, with
 the activity of the sustained workload (``+test=workload`` of the
-testbench, 0.99 operations a cycle), gives 129.3 mW:
+testbench, 0.9917 operations a cycle), gives 129.4 mW:
 
 .. list-table::
    :header-rows: 1

@@ -121,6 +121,16 @@ something.
      - 0
      - 7,815 (without taps)
      - `scan chains signed off <signoff-3.rst>`_
+   * - release-1.0
+     - a18c3bd
+     - GDS, whole sign-off, release run and hand-off from a clean checkout
+     - +58.7
+     - 0
+     - +3.5 (FF)
+     - 0 edges (both global routes)
+     - 0
+     - 7,815 (without taps)
+     - `release 1.0 <release-1.0.rst>`_
 
 Other records
 -------------
