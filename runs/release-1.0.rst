@@ -94,6 +94,10 @@ Every figure of the sign-off equals the one recorded in
 ``runs/signoff.csv``, which was recorded on the same layout built in the
 working folder (record `signoff-3 <signoff-3.rst>`_).
 
+CI (``.ci/run`` with an empty HOME) passed 6 of 6 steps on a clean clone
+of b94d9c3, the commit that adds this record, which differs from the
+release only in documents.
+
 Candidate before this one
 -------------------------
 
