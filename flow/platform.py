@@ -26,8 +26,14 @@ KIT_RC_VIAS = ["V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 KIT_RC_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 KIT_TRACK_LAYERS = ["Pad", "M9", "M8", "M7", "M6", "M5", "M4", "M3", "M2", "M1"]
 
+# Sequential libraries whose clock gates are edited (see derive_clock_gates)
+SEQ_LIBS = [os.path.join("lib", "NLDM", f"asap7sc7p5t_SEQ_{vt}_{corner}_nldm_220123.lib")
+            for vt in ["LVT", "RVT", "SLVT", "SRAM"] for corner in ["FF", "SS", "TT"]]
+KIT_CLOCK_GATES = 10
+
 # Files and folders written here; everything else is linked to the kit.
 WRITTEN = {os.path.join("lef", TECH_LEF), "setRC.tcl", os.path.join("openRoad", "make_tracks.tcl")}
+WRITTEN |= set(SEQ_LIBS)
 
 
 def fail(message):
@@ -104,6 +110,24 @@ def derive_lines(text, pattern, kit_names, removed, what):
     return "".join(kept), dropped
 
 
+def derive_clock_gates(text, name):
+    """Drop the condition of each clock gate's first falling CLK to GCLK arc.
+
+    Each of the kit's clock gates has two falling arcs, one under
+    (ENA) + (!ENA * SE) and one under (!ENA * !SE). With the scan enable held
+    at 1 (shift mode) the timer disables the first although its condition is
+    then always true, so the registers behind every gate lose their hold
+    checks, which sign-off times. Without the condition the arc is the same
+    wherever the condition is not a constant, as in the functional mode.
+    """
+    pattern = re.compile(r'(timing_type : combinational_fall;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n')
+    edited, count = pattern.subn(r"\1", text)
+    gates = len(re.findall(r"^\s*cell \(ICG", text, re.M))
+    expect(f"clock gates in {name}", gates, KIT_CLOCK_GATES)
+    expect(f"conditioned falling arcs of the clock gates in {name}", count, KIT_CLOCK_GATES)
+    return edited
+
+
 def check_cell_lefs():
     """Cell and macro views must not use a removed layer."""
     for name in sorted(os.listdir(os.path.join(KIT, "lef"))):
@@ -156,6 +180,7 @@ def main():
                                           r"make_tracks (\S+)", KIT_TRACK_LAYERS,
                                           REMOVED_LAYERS, "routing tracks")
     check_cell_lefs()
+    seq = {path: derive_clock_gates(read(path), os.path.basename(path)) for path in SEQ_LIBS}
 
     # Build the platform in a fresh folder.
     if os.path.lexists(target):
@@ -171,6 +196,8 @@ def main():
     write(target, os.path.join("lef", TECH_LEF), tech)
     write(target, "setRC.tcl", rc)
     write(target, os.path.join("openRoad", "make_tracks.tcl"), tracks)
+    for path, text in seq.items():
+        write(target, path, text)
     link_tree(target)
 
     # Report what was removed.
@@ -181,7 +208,10 @@ def main():
     report += [f"  removed {line}" for line in tracks_removed]
     report += ["everything else is linked to the kit unchanged"]
     write(target, "removed.txt", "\n".join(report) + "\n")
-    for line in report:
+    edited = ["sequential libraries: the first falling arc of each clock gate has no condition"]
+    edited += [f"  {path}" for path in SEQ_LIBS]
+    write(target, "edited.txt", "\n".join(edited) + "\n")
+    for line in report + edited:
         print(f"platform: {line}")
 
 
