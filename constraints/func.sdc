@@ -69,6 +69,27 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring -max 4500 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
+# Scan inputs of the flops
+# The case analysis above holds scan_en at 0, and scan_en reaches the SE pin
+# of every scan flop through buffers alone, so every scan flop captures D and
+# none ever samples SI in this mode. The flops' Liberty still carries a hold
+# check on SI that no condition on SE qualifies, and timed here it would pad
+# every scan link like a data path, the ring segment's against the ring
+# clock's hold uncertainty. Shift mode times the links' hold where they carry
+# data. The cut covers the paths from registers only, so that the scan_in
+# ports keep both their checks, and hold only, so that the setup checks on SI
+# stay, and with them the bound on the two links that cross between the
+# clocks through a lock-up latch. The timing record (make timing-record)
+# proves the premise on the routed netlist: it finds SE held at 0 on the flop
+# of every endpoint that this exception covers inside one clock, and fails on
+# any endpoint that is not such an SI pin. Before the scan flops are swapped
+# in, no SI pin exists and nothing is cut.
+set scan_data_inputs [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_data_inputs]} {
+  # Cut the hold checks on SI from registers, which this mode never samples (see above)
+  set_false_path -hold -from [all_registers] -to $scan_data_inputs
+}
+
 # Scan ports
 # The chains carry no data in this mode, but their ends stay timed on the
 # core clock, with the share of the period that they have in shift.

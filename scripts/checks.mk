@@ -221,7 +221,9 @@ record_libs = $(foreach vt,RVT LVT,$(foreach group,$(RECORD_LIB_GROUPS),$(wildca
 export RECORD_LIBS_SS = $(call record_libs,SS)
 export RECORD_LIBS_TT = $(call record_libs,TT)
 export RECORD_LIBS_FF = $(call record_libs,FF)
-RECORD_RUN = NETLIST=$(RECORD_NETLIST) OUT=$(RECORD_DIR) sta -threads 1 -no_splash -exit scripts/timing_record.tcl
+RECORD_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+RECORD_RUN = NETLIST=$(RECORD_NETLIST) OUT=$(RECORD_DIR) MACROS="$(RECORD_MACROS)" \
+  sta -threads 1 -no_splash -exit scripts/timing_record.tcl
 
 # Clock gates without the condition on their first falling clock arc
 # Each of the kit's clock gates has two falling CLK to GCLK arcs, one under
@@ -241,8 +243,9 @@ record_gates = for lib in $${!libraries}; do \
     esac; \
   done
 
-# Time every mode at every corner, then a copy of the functional constraints
-# with a hold cut inside the ring clock, which must fail
+# Time every mode at every corner, then two copies of the functional
+# constraints that must fail: one with a hold cut inside the ring clock, and
+# one with scan_en free, where the cut on the scan inputs has no proof
 .PHONY: timing-record
 timing-record:
 	rm -rf $(RECORD_DIR)
@@ -255,7 +258,7 @@ timing-record:
 	    echo "timing-record: timing $$mode at $$corner"; \
 	    LIBS="$$libs" SPEF=$(RECORD_SIGNOFF)/parasitics/$$corner.spef SDC=constraints/$$mode.sdc \
 	      MODE=$$mode CORNER=$$corner $(RECORD_RUN) > $(RECORD_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep -E '^timing-record: (setup|hold|excepted)|FAIL' $(RECORD_DIR)/$${mode}_$$corner.log; \
+	    grep -E '^timing-record: (setup|hold|excepted|proof)|FAIL' $(RECORD_DIR)/$${mode}_$$corner.log; \
 	  done; \
 	done; \
 	echo $$status > $(RECORD_DIR)/status
@@ -267,6 +270,14 @@ timing-record:
 	grep -q 'timing-record FAIL: 1 excepted endpoints are inside one clock' $(RECORD_DIR)/spoiled.log
 	@echo "timing-record: the spoiled copy failed as it must"
 
+	@echo "timing-record: timing the functional mode with scan_en free, under the cut on the scan inputs"
+	! LIBS="$$(libraries=RECORD_LIBS_FF; $(record_gates))" SPEF=$(RECORD_SIGNOFF)/parasitics/FF.spef \
+	  SDC=tests/cases/si_cut_scan_en_free.sdc MODE=unproven CORNER=FF $(RECORD_RUN) > $(RECORD_DIR)/unproven.log 2>&1
+	grep -q 'INSIDE ONE CLOCK unproven FF: set_false_path covers .*/SI ' $(RECORD_DIR)/unproven.log
+	grep -Eq 'timing-record FAIL: [0-9]+ excepted endpoints are inside one clock' $(RECORD_DIR)/unproven.log
+	@echo "timing-record: the copy with scan_en free failed as it must"
+
 	@grep -h '^timing-record: excepted endpoints' $(RECORD_DIR)/*_SS.log | awk \
 	  '{ total += $$6 } END { print "timing-record: excepted endpoints at SS, both modes: " total }'
 	@test "$$(cat $(RECORD_DIR)/status)" = 0
+

@@ -42,6 +42,30 @@ proc read_parasitics {} {
 }
 read_parasitics
 
+# Leave the macros out of the mean clock arrival, as sign-off does
+# The helper that the SDC sources finds the macros through the layout
+# database, which this session does not load, and would count their clock
+# pins in the mean that the port budgets count from. Once the SDC has sourced
+# it, the helper is given the macros' cell names from MACROS.
+if {![info exists ::env(MACROS)] || [llength $::env(MACROS)] == 0} {
+  give_up "MACROS is not set"
+}
+foreach macro $::env(MACROS) {
+  if {![llength [get_lib_cells -quiet */$macro]]} {
+    give_up "macro $macro has no Liberty cell"
+  }
+}
+rename source ::timing_record_source
+proc source {args} {
+  set result [uplevel 1 [list ::timing_record_source {*}$args]]
+  if {[info commands ::clock_arrival::macros] ne ""} {
+    proc ::clock_arrival::macros {} {
+      return $::env(MACROS)
+    }
+  }
+  return $result
+}
+
 # Constrain the mode
 # The SDC's port budgets count from the built clock tree, which the helper it
 # sources finds only with clock_tree_built set.
@@ -186,16 +210,51 @@ proc object_names {objects} {
     }
     lappend names $name
   }
+  # A long list is given by the last part of its names
+  if {[llength $names] > 8} {
+    set kinds {}
+    foreach name $names {
+      dict incr kinds [expr {[string match */* $name] ? "*/[lindex [split $name /] end]" : "instances"}]
+    }
+    return "[llength $names] objects ([join [lmap {kind number} $kinds {list $kind $number}] {, }])"
+  }
   join $names ,
+}
+
+# Name the input of a scan flop that the case analysis leaves unselected
+# A scan flop captures SI while its SE pin is 1 and D while it is 0. Where the
+# case analysis holds SE at a constant, the other input is never sampled in
+# this mode, and an exception on it is proven by that constant. Anything else
+# gives an empty answer.
+proc unselected_input {pin} {
+  set inst [get_cells -of_objects $pin]
+  if {![string match SDF* [get_property $inst ref_name]]} {
+    return ""
+  }
+  set name [get_property $pin lib_pin_name]
+  foreach other [get_pins -of_objects $inst] {
+    if {[get_property $other lib_pin_name] eq "SE"} {
+      set enable [sta::pin_sim_logic_value $other]
+      if {$name eq "SI" && $enable eq "0"} {
+        return "SI with SE held at 0"
+      }
+      if {$name eq "D" && $enable eq "1"} {
+        return "D with SE held at 1"
+      }
+    }
+  }
+  return ""
 }
 
 # Count the endpoints that each exception covers
 # The paths are looked up on the side that the exception leaves timed.
 # An endpoint is inside one clock when its path starts and ends on the same
-# clock, which no exception here should cover.
+# clock. No exception here may cover one, unless the endpoint is a scan
+# flop's input that the case analysis leaves unselected.
 set counted 0
 set distinct {}
 set inside 0
+set proven 0
 foreach exception $::exception::found {
   dict with exception {}
   switch -- $command/$cuts {
@@ -218,8 +277,10 @@ foreach exception $::exception::found {
   set pins {}
   set pairs {}
   set own 0
+  set unselected {}
   foreach end [find_timing_paths {*}$query] {
-    set endpoint [get_full_name [get_property $end endpoint]]
+    set endpoint_pin [get_property $end endpoint]
+    set endpoint [get_full_name $endpoint_pin]
     if {[dict exists $ends $endpoint]} continue
     dict set ends $endpoint 1
     set launch [clock_name [get_property $end startpoint_clock]]
@@ -227,8 +288,13 @@ foreach exception $::exception::found {
     dict incr pairs "$launch to $capture"
     dict incr pins [lindex [split $endpoint /] end]
     if {$launch eq $capture && $launch ne "none"} {
-      incr own
-      puts "timing-record: INSIDE ONE CLOCK $tag: $command covers $endpoint ($launch to $capture)"
+      set reason [unselected_input $endpoint_pin]
+      if {$reason ne ""} {
+        dict incr unselected $reason
+      } else {
+        incr own
+        puts "timing-record: INSIDE ONE CLOCK $tag: $command covers $endpoint ($launch to $capture)"
+      }
     }
     lappend distinct $endpoint
   }
@@ -238,7 +304,10 @@ foreach exception $::exception::found {
   }
   incr counted $count
   incr inside $own
-  set name "$command[expr {$cuts eq {both} ? {} : " -$cuts"}] $value"
+  dict for {reason number} $unselected {
+    incr proven $number
+  }
+  set name [string trim "$command[expr {$cuts eq {both} ? {} : " -$cuts"}] $value"]
   set reach "-from [object_names $from] -to [object_names $to]"
   if {[llength $throughs]} {
     append reach " -through ..."
@@ -246,6 +315,9 @@ foreach exception $::exception::found {
   set by_pair [join [lmap {pair number} $pairs {list $pair $number}] {, }]
   set by_pin [join [lmap {pin number} $pins {list $pin $number}] {, }]
   puts "timing-record: exception $tag: $name $reach: $count endpoints; by clocks: $by_pair; by pin: $by_pin"
+  dict for {reason number} $unselected {
+    puts "timing-record: proof $tag: $name covers $number endpoints inside one clock, each a scan flop's $reason, which this mode never samples"
+  }
 
   # List the endpoints of each exception in a file of its own
   set listing [open [file join $::env(OUT) "${mode}_${corner}_exception_[incr listed].txt"] w]
@@ -257,7 +329,7 @@ foreach exception $::exception::found {
 }
 set distinct [llength [lsort -unique $distinct]]
 puts "timing-record: excepted endpoints $tag: $counted over [llength [set ::exception::found]] exceptions,\
-  $distinct distinct, $inside inside one clock"
+  $distinct distinct, $inside inside one clock, $proven more on unselected scan inputs"
 
 if {[info exists uncounted]} {
   give_up "the SDC holds exceptions of a kind that is not counted"
