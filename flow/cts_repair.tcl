@@ -184,6 +184,10 @@ foreach hookup $hookups {
     [[[$first findITerm A] getNet] getName]]
 }
 
+# Order the scan chains by clock leaf
+source [file join [file dirname [info script]] scan_reorder.tcl]
+detailed_placement
+
 # Time the ports from the built tree
 # The port delays count from the register nearest the mean clock arrival, so
 # the constraints are read again now that the tree stands.

@@ -12,6 +12,8 @@ export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 # Hold is repaired after the tree and again after global routing, each time
 # on that step's parasitics. A wider margin pads the same ends twice.
 export HOLD_SLACK_MARGIN = 5
+# Shift-mode hold repair after the tree (shift_hold.tcl)
+export SHIFT_HOLD_MARGIN = 10
 
 # The ring clock passes a mux that scan_mode selects, and a report from its
 # ports may never end there
