@@ -44,6 +44,16 @@ check-floorplan: placed-def
 	grep -q 'is clocked from the core tree .* not from the launching ring tree' $(CHECKS)/spoiled.log
 	@echo "check-floorplan: the spoiled copy failed as it must"
 
+# The same floorplan and scan targets on the routed design
+# The tree step reorders the chains by clock leaf (flow/scan_reorder.tcl),
+# after the placed design that check-floorplan reads.
+.PHONY: check-routed-floorplan
+check-routed-floorplan:
+	mkdir -p $(CHECKS)
+	$(LAYOUT_ENV) DEF=$(RESULTS)/6_final.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
+	  2>&1 | grep -v '^\[INFO' | tee $(CHECKS)/routed_floorplan.log
+	grep -q '^FLOORPLAN PASS' $(CHECKS)/routed_floorplan.log
+
 # Each step runs even when an earlier one failed, and the count closes the log
 CI_STEPS := function place early placed-design check-floorplan equiv
 ci:
@@ -172,7 +182,8 @@ check-gds:
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
-	for check in timing-record check-layout check-gds xcheck workload-three-shards ir-end-fed; do \
+	for check in timing-record hold-buffers check-layout check-routed-floorplan check-gds xcheck \
+	  workload-three-shards ir-end-fed; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
@@ -235,7 +246,7 @@ RECORD_RUN = NETLIST=$(RECORD_NETLIST) OUT=$(RECORD_DIR) MACROS="$(RECORD_MACROS
 RECORD_LIBERTY := $(RECORD_DIR)/liberty
 record_gates = for lib in $${!libraries}; do \
     case $$lib in \
-      *_SEQ_*) copy=$(RECORD_LIBERTY)/$$(basename $$lib); \
+      *_SEQ_*) copy=$${liberty:-$(RECORD_LIBERTY)}/$$(basename $$lib); \
         sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $$lib > $$copy; \
         ! cmp -s $$lib $$copy || exit 1; \
         echo $$copy;; \
@@ -281,3 +292,27 @@ timing-record:
 	  '{ total += $$6 } END { print "timing-record: excepted endpoints at SS, both modes: " total }'
 	@test "$$(cat $(RECORD_DIR)/status)" = 0
 
+# Hold buffers by class of path, and the scan links with their clock skew
+# Both modes are timed at the fast corner on the parasitics of a sign-off
+# run (HOLD_SIGNOFF), with the clock gates edited as for the timing record.
+# HOLD_SDC_DIR names another folder of constraints, such as a release's.
+HOLD_DIR := $(CHECKS)/hold_buffers
+HOLD_SIGNOFF ?= $(BUILD)/signoff/full
+HOLD_NETLIST ?= $(HOLD_SIGNOFF)/layout/final.v
+HOLD_SDC_DIR ?= constraints
+.PHONY: hold-buffers
+hold-buffers:
+	rm -rf $(HOLD_DIR)
+	mkdir -p $(HOLD_DIR)/liberty
+	@libs="$$(libraries=RECORD_LIBS_FF; liberty=$(HOLD_DIR)/liberty; $(record_gates))" || \
+	  { echo "hold-buffers FAIL: the clock gates were not edited"; exit 1; }; \
+	status=0; \
+	for mode in func shift; do \
+	  LIBS="$$libs" NETLIST=$(HOLD_NETLIST) SPEF=$(HOLD_SIGNOFF)/parasitics/FF.spef SDC=$(HOLD_SDC_DIR)/$$mode.sdc \
+	    MODE=$$mode CORNER=FF OUT=$(HOLD_DIR) sta -threads 1 -no_splash -exit scripts/hold_buffers.tcl \
+	    > $(HOLD_DIR)/$$mode.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h '^hold-buffers' $(HOLD_DIR)/func.log $(HOLD_DIR)/shift.log; \
+	test $$status = 0
+	python3 scripts/hold_buffers.py $(HOLD_DIR) FF $(HOLD_NETLIST) | tee $(HOLD_DIR)/summary.txt

@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+"""Hold buffers by class of path, and the scan links, from scripts/hold_buffers.tcl.
+
+Usage: hold_buffers.py FOLDER CORNER NETLIST
+
+Reads FOLDER/buffers_MODE_CORNER.txt and FOLDER/links_MODE_CORNER.txt of the
+modes func and shift. A buffer takes its class from the worst hold path
+through it in the functional mode, or, where that mode times no path through
+it, in shift mode. Every hold buffer of NETLIST must be in both files.
+"""
+
+import re
+import statistics
+import sys
+
+
+def fail(message):
+    print(f"hold-buffers FAIL: {message}")
+    sys.exit(1)
+
+
+def read_rows(path, columns):
+    rows = []
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"can't read {path}: {error}")
+    with handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) < columns:
+                fail(f"{path}:{number}: {len(fields)} fields, expected {columns}")
+            rows.append(fields)
+    return rows
+
+
+def main():
+    if len(sys.argv) != 4:
+        fail("usage: hold_buffers.py FOLDER CORNER NETLIST")
+    folder, corner, netlist = sys.argv[1:]
+    with open(netlist) as handle:
+        placed = set(re.findall(r"^\s*\S+\s+(hold\d+)\s*\(", handle.read(), re.M))
+    if not placed:
+        fail(f"{netlist} holds no hold buffer")
+
+    modes = {}
+    for mode in ("func", "shift"):
+        rows = read_rows(f"{folder}/buffers_{mode}_{corner}.txt", 7)
+        modes[mode] = {row[0]: row for row in rows}
+        if set(modes[mode]) != placed:
+            fail(f"the {mode} list has {len(modes[mode])} buffers, the netlist {len(placed)}")
+
+    classes = {}
+    for name in sorted(placed):
+        func = modes["func"][name]
+        shift = modes["shift"][name]
+        if func[1] != "untimed":
+            mode, row = "func", func
+        elif shift[1] != "untimed":
+            mode, row = "shift", shift
+        else:
+            mode, row = "none", func
+        label = row[1].replace("+", " ") if mode != "none" else "untimed in both modes"
+        entry = classes.setdefault((label, mode), {"count": 0, "worst": None})
+        entry["count"] += 1
+        if row[2] != "na" and (entry["worst"] is None or float(row[2]) < float(entry["worst"][2])):
+            entry["worst"] = row
+
+    print(f"Hold buffers at {corner} by class of path ({len(placed)} in the netlist)")
+    print(f"{'count':>6}  {'mode':<5}  class; worst hold path through one (slack ps, from, to)")
+    for (label, mode), entry in sorted(classes.items(), key=lambda item: -item[1]["count"]):
+        worst = entry["worst"]
+        path = f"{worst[2]} ps, {worst[3]} -> {worst[4]}" if worst else "no timed path"
+        print(f"{entry['count']:>6}  {mode:<5}  {label}; {path}")
+    total = sum(entry["count"] for entry in classes.values())
+    if total != len(placed):
+        fail(f"the classes hold {total} buffers, the netlist {len(placed)}")
+
+    print()
+    print(f"Scan links in shift mode at {corner}, by tree (from -> to)")
+    print("links, links on one clock leaf, padded links, hold buffers; clock-pin skew (capture - launch, ps)"
+          " p10/p50/p90/max; SI hold slack min/p10 (ps)")
+    links = read_rows(f"{folder}/links_shift_{corner}.txt", 9)
+    groups = {}
+    for row in links:
+        groups.setdefault(f"{row[3]} -> {row[2]}", []).append(row)
+    for key in sorted(groups):
+        rows = groups[key]
+        skews = sorted(float(row[6]) for row in rows if row[6] != "na")
+        slacks = sorted(float(row[7]) for row in rows if row[7] != "untimed")
+        same = sum(int(row[8]) for row in rows)
+        padded = sum(1 for row in rows if int(row[4]) > 0)
+        buffers = sum(int(row[4]) for row in rows)
+        skew = "/".join(f"{skews[int(q * (len(skews) - 1))]:.1f}" for q in (0.1, 0.5, 0.9, 1.0)) if skews else "n/a"
+        slack = f"{slacks[0]:.1f}/{slacks[len(slacks) // 10]:.1f}" if slacks else "untimed"
+        print(f"  {key}: {len(rows)} links, {same} on one leaf, {padded} padded, {buffers} hold buffers;"
+              f" skew {skew}; slack {slack}")
+        if len(skews) > 1 and padded:
+            padded_skews = [float(row[6]) for row in rows if row[6] != "na" and int(row[4]) > 0]
+            plain_skews = [float(row[6]) for row in rows if row[6] != "na" and int(row[4]) == 0]
+            if padded_skews and plain_skews:
+                print(f"    mean skew {statistics.mean(padded_skews):.1f} ps on padded links,"
+                      f" {statistics.mean(plain_skews):.1f} ps on the others;"
+                      f" {sum(1 for row in rows if int(row[4]) > 0 and int(row[8]))} padded links on one leaf")
+    print("hold-buffers: done")
+
+
+if __name__ == "__main__":
+    main()
