@@ -13,6 +13,17 @@ set_placement_padding -global \
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 
+# Take out the hold buffers that the setup repair added
+# The layout tool's setup repair also pads a few hold ends. With ideal
+# clocks those were SRAM inputs, which the tree then clocks ahead of the
+# registers: their 14 buffers left 54 to 70 ps of hold slack at FF on the
+# routed design. Hold is repaired once the tree stands.
+set placement_hold_buffers [lmap inst [get_cells -quiet hold*] {get_full_name $inst}]
+if {[llength $placement_hold_buffers]} {
+  remove_buffers {*}$placement_hold_buffers
+  puts "Placement: removed [llength $placement_hold_buffers] hold buffers of the setup repair"
+}
+
 # Put back port buffers that timing-driven placement took out
 # Global placement removed the input buffer of evict_ready once, so that
 # the port met logic directly. Each switching port gets a buffer at its pin
