@@ -289,6 +289,11 @@ invert the bits that it shifts.
      - 1,446
      - none
 
+Within each chain, consecutive flops hang on one clock leaf wherever the
+wire allows. In ``func`` the block times no hold check on the scan inputs
+of its flops from registers, since none samples its scan input there, and
+the views carry the scan ports' budgets in both modes.
+
 The ring domain's tree hangs below the clock mux, so in ``shift`` it
 clocks later than the core tree. Chain 2 enters and leaves it once, and a
 lock-up latch (``scan_lockup_2_0`` and ``scan_lockup_2_1``,

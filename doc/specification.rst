@@ -309,7 +309,13 @@ balanced to within one flop. Because the ring domain's tree hangs below
 the clock mux, it clocks later than the core tree in ``shift``. The ring
 flops therefore form one contiguous segment of one chain, with a lock-up
 latch (low-transparent, clocked by the launching flop's clock) at each of
-its two ends. Each shard pipeline has its own clock gates,
+its two ends. Once the clock tree is built, each chain is ordered so that
+consecutive flops hang on one clock leaf wherever the wire allows, since a
+link between leaves carries their skew and the variation of the clock path
+that the two flops do not share. In ``func`` no flop samples its scan
+input, so the hold checks on the scan inputs from registers are cut there,
+and shift times the links' hold where they carry data; the scan ports keep
+their budgets in both modes. Each shard pipeline has its own clock gates,
 whose test enable is ``scan_en``. Both four-phase handshakes cross only in
 ``func``.
 
