@@ -131,6 +131,26 @@ something.
      - 0
      - 7,815 (without taps)
      - `release 1.0 <release-1.0.rst>`_
+   * - hold-4
+     - c5184e2
+     - GDS, whole sign-off in the working build
+     - +81.7
+     - 0
+     - +2.5 (FF)
+     - 0 edges (routing stage)
+     - 0
+     - 7,552 (without taps)
+     - `hold buffers at their cause <hold-1.rst>`_
+   * - hold-5
+     - 1fcd4b1
+     - GDS, whole sign-off in a second working build
+     - +86.2
+     - 0
+     - +3.9 (FF)
+     - 0 edges (routing stage)
+     - 0
+     - see release-1.1
+     - `hold buffers at their cause <hold-1.rst>`_
 
 Other records
 -------------
