@@ -316,3 +316,9 @@ hold-buffers:
 	grep -h '^hold-buffers' $(HOLD_DIR)/func.log $(HOLD_DIR)/shift.log; \
 	test $$status = 0
 	python3 scripts/hold_buffers.py $(HOLD_DIR) FF $(HOLD_NETLIST) | tee $(HOLD_DIR)/summary.txt
+	@echo "hold-buffers: accounting for a netlist with one hold buffer more, which must fail"
+	sed '/^endmodule/i\ HB1xp67_ASAP7_75t_R hold999999 (.A(), .Y());' $(HOLD_NETLIST) > $(HOLD_DIR)/spoiled.v
+	grep -q ' hold999999 (' $(HOLD_DIR)/spoiled.v
+	! python3 scripts/hold_buffers.py $(HOLD_DIR) FF $(HOLD_DIR)/spoiled.v > $(HOLD_DIR)/spoiled.log
+	grep -q 'hold-buffers FAIL: the func list has' $(HOLD_DIR)/spoiled.log
+	@echo "hold-buffers: the spoiled copy failed as it must"
