@@ -113,7 +113,9 @@ their ``+test`` value.
        3,500 hold buffers at SRAM inputs were not in the instance budget.
      - minor
      - Budgets updated.
-     - hold buffer count after the clock tree
+     - hold buffer count after the clock tree; ``make hold-buffers``
+       classes every hold buffer of the routed design by its path, and
+       names those at memory inputs
    * - R12
      - Entries i and i^1 share a key-store row and can sit in different
        buckets. An older insert's key write still in S4 when a younger

@@ -97,12 +97,12 @@ the top in both modes at each corner with the specification's port budgets
 4.5 ns on the ring, 3.0 ns on the scan ports in ``shift``) and compares the
 input setup and hold and the clock-to-output at every port with the
 block's own timing. A spoiled copy of each kind of view must fail it.
-In release 1.0 the check passed in both modes at all
+In release 1.1 the check passed in both modes at all
 three corners. The top's router reached all 447 pins with no violation.
 Every port met its budget at the top, and the views' input setup and hold
-and clock-to-output agreed with the block's own timing within 13.6 ps at
-the slow corner, 9.0 ps at typical and 6.1 ps at fast (the check allows
-15 ps). Most of the gap comes from the clock port's driver, which sees the
+and clock-to-output agreed with the block's own timing within 13.1 ps at
+the slow corner, 8.8 ps at typical and 6.1 ps at fast (the check allows
+15 ps; release 1.0 gave 13.6, 9.0 and 6.1 ps). Most of the gap comes from the clock port's driver, which sees the
 port's whole wire capacitance at the top. The top was routed but not
 extracted, so its figures have no top-level wire between the ports and
 the block (run record *Hand-off views read back at a top level*).
@@ -170,7 +170,8 @@ Connect VDD and VSS from your bump layer above the block along the length
 of its M7 straps. The block's static drop is judged with the straps fed
 that way, and its share of the specification's 3% is its own drop from
 those pins. Sign-off's analysis under the sustained workload, fed along the
-straps, gives 4.8 mV (0.69%) on VSS and 4.5 mV (0.64%) on VDD.
+straps, gives 4.7 mV (0.68%) on VSS and 4.5 mV (0.64%) on VDD (release
+1.1).
 
 Feeding the straps only where they meet the block's north and south edges
 is not enough. ``make ir-end-fed`` solves the grid both ways at the
@@ -184,14 +185,14 @@ that the specification gives them:
      - VDD
      - VSS
    * - both ends of each strap (58 sources a rail)
-     - 61.6 mV, 8.8%
-     - 61.8 mV, 8.8%
+     - 61.5 mV, 8.8%
+     - 61.4 mV, 8.8%
    * - along each strap every 10.8 um (696 sources a rail)
-     - 5.7 mV, 0.81%
+     - 5.9 mV, 0.84%
      - 6.2 mV, 0.89%
 
-The worst point of the end-fed grid lies in the logic band about 57 um
-from the west edge, where the straps are longest from both ends. The
+The worst point of the end-fed grid (release 1.1) lies in the logic band
+about 58 um from the west edge, where the straps are longest from both ends. The
 figures come from the layout tool's grid solver, with the activity that
 ``make ir-activity`` measures on the RTL workload, and the SRAMs drawing
 the specification's power (40.5 mW for the 20 that are active).
@@ -221,16 +222,17 @@ pin: the insertion delay from the pin to the registers is
      - typical
      - fast
    * - ``clk``, mean arrival at the registers
-     - 373 ps
-     - 267 ps
-     - 206 ps
+     - 370 ps
+     - 265 ps
+     - 205 ps
    * - ``ring_clk``, mean arrival at the registers
-     - 264 ps
+     - 265 ps
      - 186 ps
-     - 140 ps
+     - 141 ps
 
 The skew at the core registers is 31 ps, and in mode ``func`` every port
-register lies within 11 ps of the mean at each corner (sign-off of release 1.0).
+register lies within 9.5 ps of the mean at each corner (sign-off of release
+1.1).
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. ``rst_n``
 must stay low for at least four ``clk`` cycles with the clock running.
@@ -311,7 +313,7 @@ Power
 
 Sign-off's power analysis of the routed block at the typical corner, with
 the activity of the sustained workload (``+test=workload`` of the
-testbench, 0.9917 operations a cycle), gives 129.4 mW:
+testbench, 0.9917 operations a cycle), gives 129.3 mW in release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +327,7 @@ testbench, 0.9917 operations a cycle), gives 129.4 mW:
    * - registers
      - 6.5 mW
    * - logic
-     - 6.5 mW
+     - 6.4 mW
    * - leakage, included above
      - 3.1 mW
 

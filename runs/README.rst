@@ -149,8 +149,18 @@ something.
      - +3.9 (FF)
      - 0 edges (routing stage)
      - 0
-     - see release-1.1
+     - 7,551 (without taps)
      - `hold buffers at their cause <hold-1.rst>`_
+   * - release-1.1
+     - 4b9c98a
+     - GDS, whole sign-off, release run, hand-off and models from a clean checkout
+     - +86.2
+     - 0
+     - +3.9 (FF)
+     - 0 edges (routing stage)
+     - 0
+     - 7,551 (without taps)
+     - `release 1.1 <release-1.1.rst>`_
 
 Other records
 -------------
