@@ -59,8 +59,8 @@ a18c3bd), for hold-4 and hold-5 on sign-off runs of their layouts.
 Functional mode: SI timed where it is sampled
 ---------------------------------------------
 
-The kit's ``SDFHx1`` carries three hold checks on SI: two under conditions
-on SE and one with none (and the same on D). ``func`` holds ``scan_en`` at
+The kit's ``SDFHx1`` carries three hold checks on SI: two under the
+conditions (D * SE) and (!D * SE), and one with none (and the same on D). ``func`` holds ``scan_en`` at
 0, so every scan flop captures D, but the unconditioned check stayed in
 force, and the repairs padded every link like a data path. On the ring
 segment that meant the 200 ps hold uncertainty of ``ring_clk``: its 307
@@ -112,9 +112,10 @@ no buffer: the flop's clock to QN (36 to 39 ps) against its SI hold time
 skew of the two leaves and the 5% early and late derates of all the clock
 path that the flops do not share, which the reconvergence credit does not
 return. One unpadded link of release 1.0, ``u_counter_cdc.hold[60]`` to
-``g_shard[0].u_shard.evictions[15]``, parts at the tree's second level:
-its capture clock arrives 33.6 ps after its launch clock, the credit
-returns 22.1 ps, and the slack is 10.1 ps.
+``g_shard[0].u_shard.evictions[15]``, has clock paths that part after
+``clkbuf_4_1_0_clk``, each with two more buffers to its own leaf: with the
+derates its capture clock arrives 33.6 ps after its launch clock, the
+reconvergence credit returns 22.1 ps of that, and the slack is 10.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +153,8 @@ returns 22.1 ps, and the slack is 10.1 ps.
 
 No padded link lay on one leaf in either layout, and the padded links'
 mean skew is only 3 ps, so the unshared clock path's variation set the
-padding, with the skew on top, while the SI hold time and the wire are the
-same on every link. The fix is at that cause: ``flow/scan_reorder.tcl`` runs
+padding, with the skew on top. The SI hold time is the same on every
+link; the wire was not examined link by link. The fix is at that cause: ``flow/scan_reorder.tcl`` runs
 in the tree step, before timing repair. It keeps each chain's flops, its
 lock-up latches and both ends of every run between latches, and reorders
 the inside of each run so that the flops of one leaf follow each other: a
