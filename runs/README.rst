@@ -151,6 +151,16 @@ something.
      - 0
      - 7,551 (without taps)
      - `hold buffers at their cause <hold-1.rst>`_
+   * - hold-6
+     - not committed (1fcd4b1 and a change to the shift step)
+     - GDS, timing groups of sign-off
+     - +87.7
+     - 0
+     - +3.0 (FF)
+     - not read
+     - not run
+     - n/a
+     - `hold buffers at their cause <hold-1.rst>`_
    * - release-1.1
      - 4b9c98a
      - GDS, whole sign-off, release run, hand-off and models from a clean checkout

@@ -55,6 +55,14 @@ a18c3bd), for hold-4 and hold-5 on sign-off runs of their layouts.
      - 2,049
      - slack, clocks, electrical, sdc, exceptions and constrained pass;
        the layout of release 1.1
+   * - hold-6
+     - working tree (not committed)
+     - as hold-5, with the shift step after the tree confined to the scan
+       links (hold cut there on the D pins of scan flops, the memory
+       inputs and the outputs)
+     - 2,055
+     - slack group passes (setup +87.7 ps, hold at FF +3.0 / +7.0 ps);
+       not taken, see What remains
 
 Functional mode: SI timed where it is sampled
 ---------------------------------------------
@@ -233,7 +241,7 @@ on the layout of hold-5::
 
 No buffer is left untimed in both modes, and none on the ring tree's scan
 links, the eviction or response ports, or a memory pin. Each class rests on
-a hold check at FF that the specification sets:
+a hold check at FF that the specification sets, but for one buffer:
 
 - The ring domain (1,600 buffers): ``ring_clk`` has 200 ps of hold
   uncertainty, so every path that ends on a ring register or port needs
@@ -245,11 +253,28 @@ a hold check at FF that the specification sets:
 - Request inputs (150): the port's minimum input delay of 0 counts from
   the mean clock arrival, and a port register that clocks after the mean
   needs that much more delay on its input.
-- One buffer between two registers of ``clk`` has 20.8 ps at FF, placed
-  by the tree step's repair on placement estimates; it was left.
+- One buffer, ``hold8636``, between two registers of ``clk`` has 20.8 ps
+  at FF in both modes, on the path to the D pin of
+  ``g_shard[1].u_shard.wb_bucket_row[148]``. Its name lies among those of
+  the shift step after the tree, so that step placed it for the D pin's
+  hold check in ``shift``, where no flop samples D: a check that is real in
+  neither mode. The same step, with its 10 ps margin, placed 36 of the 150
+  request-input buffers, on ends that the functional repair had left
+  between 5 and 10 ps.
 
 The worst slack of the ring, request and scan classes lies within 11 ps of
-0, so those buffers are needed as placed. On hold-4 14 more buffers stood
+0, so those buffers are needed as placed.
+
+hold-6 took the cause of ``hold8636`` away: the shift step after the tree
+cut hold, in its own session only, on the D pins of scan flops, the memory
+inputs and the outputs, so that it padded the scan links alone (291
+buffers, where hold-5's step padded 327). Global routing's functional
+repair then padded 104 ends where it had padded 73, detailed routing 34
+where 26, and the routed shift stage 6 where 3: the request inputs that
+the shift step had covered with its wider margin fell under the
+functional margin on global-route parasitics instead. hold-6 ended with
+2,055 buffers against 2,049, and it was not taken into release 1.1; the
+one buffer for a D pin in ``shift`` stays on the release layout, listed. On hold-4 14 more buffers stood
 at SRAM write-data inputs with 54 to 70 ps of slack: the setup repair after
 placement had put them there under ideal clocks, before the tree clocked
 the SRAMs ahead of the registers. hold-5 takes them out at placement, and

@@ -141,8 +141,11 @@ Open, and seen but left alone:
 - `shift` still times the D pins of the scan flops, which it never samples
   with `scan_en` at 1; no buffer is placed for them alone
   (`make hold-buffers`), so they were left timed.
-- One hold buffer between two registers of `clk` has 20.8 ps of slack at
-  FF; it was placed on the tree step's estimates and left.
+- One hold buffer between two registers of `clk` (20.8 ps of slack at FF)
+  was placed by the shift step after the tree for a D pin that `shift`
+  never samples. Confining that step to the scan links removed it but gave
+  2,055 buffers in all, so release 1.1 keeps it ([hold-1](runs/hold-1.rst),
+  run hold-6).
 - Routed wire grew 1.2% over release 1.0 (710,808 against 702,684 um)
   although the chains are shorter; the cause was not traced.
 - Sign-off's RTL-to-netlist check rests 29 of its 38,412 compare points,
