@@ -18,6 +18,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 [[macro]]
 name = "fakeram7_256x256"
 
@@ -39,13 +43,24 @@ lef = [
   "build/platform/asap7_m7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
 ]
 
+# The capture mode's clock
+# The specification names only func and shift. Capture is the step between
+# two shifts at the same test clock, so it takes the shift clock's limits.
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 # Port budgets that the specification leaves open
-# In shift the functional ports keep their functional budgets, on the shift
-# clock. In func the scan ports keep the share of the period that they have
-# in shift. Clocks and resets have the same driver as the other inputs.
+# In shift and capture the functional ports keep their functional budgets, on
+# the test clock, and in capture the scan ports, scan_en among them, keep the
+# budget that they have in shift. In func the scan ports keep the share of the
+# period that they have in shift. Clocks and resets have the same driver as
+# the other inputs.
 [[timing.port]]
 name = "req_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_L"
@@ -53,7 +68,7 @@ load_ff = 4
 
 [[timing.port]]
 name = "rsp_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
@@ -61,7 +76,7 @@ load_ff = 8
 
 [[timing.port]]
 name = "evict_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
@@ -69,14 +84,22 @@ load_ff = 8
 
 [[timing.port]]
 name = "ring_in_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "ring_out_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 4.5]
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["capture"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
@@ -153,3 +176,9 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, sampled by two flops for assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "asynchronous resets, held inactive through a scan test and bounded in capture mode as in the other modes; scan_en is free in this mode, so the crossing search reaches them here too"
