@@ -63,7 +63,8 @@ GROUTE_IN := $(call STAMP,groute,$(RESULTS)/3_6_place_repair_timing.odb flow/con
   flow/global_route.tcl flow/route_layers.tcl flow/images.tcl)
 CTS_IN := $(call STAMP,cts,$(RESULTS)/3_6_place_repair_timing.odb flow/config.mk flow/route.mk tools/layout.mk \
   flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_report.tcl flow/port_registers.tcl \
-  flow/scan_reorder.tcl flow/shift_hold.tcl constraints/func.sdc constraints/shift.sdc)
+  flow/scan_reorder.tcl flow/shift_hold.tcl flow/capture_hold.tcl constraints/func.sdc constraints/shift.sdc \
+  constraints/capture.sdc)
 ROUTE_IN := $(call STAMP,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/route.mk \
   tools/layout.mk flow/route_setup.tcl flow/route_layers.tcl tools/route_repair.tcl)
 ECO_IN := $(call STAMP,eco,$(RESULTS)/5_3_fillcell.odb constraints/shift.sdc flow/config.mk flow/route.mk \
@@ -102,8 +103,8 @@ $(STAMPS)/groute.done: $(GROUTE_IN)
 	  openroad -no_init -no_splash -gui -exit flow/images.tcl 2>&1 | tee $(LOGS)/3_7_grt_images.log
 	touch $@
 
-# Clock tree with hold repair at both corners, in the functional mode and
-# then in shift mode
+# Clock tree with hold repair at both corners, in the functional mode, then
+# in shift mode and in capture mode
 # The tree starts from the repaired placement, which the stock step reads
 # under the name 3_place.odb.
 $(STAMPS)/cts.done: $(CTS_IN)
@@ -112,7 +113,10 @@ $(STAMPS)/cts.done: $(CTS_IN)
 	cp constraints/shift.sdc $(RESULTS)/4_2_shift.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 	test -s $(RESULTS)/4_2_shift_hold.odb
-	cp $(RESULTS)/4_2_shift_hold.odb $(RESULTS)/4_cts.odb
+	cp constraints/capture.sdc $(RESULTS)/4_3_capture.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/capture_hold.tcl RUN_LOG_NAME_STEM=4_3_capture_hold
+	test -s $(RESULTS)/4_3_capture_hold.odb
+	cp $(RESULTS)/4_3_capture_hold.odb $(RESULTS)/4_cts.odb
 	touch $@
 
 # Global and detailed routing, then fill
