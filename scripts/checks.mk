@@ -222,7 +222,7 @@ workload-three-shards:
 RECORD_DIR := $(CHECKS)/timing_record
 RECORD_SIGNOFF ?= $(BUILD)/signoff/full
 RECORD_NETLIST ?= $(RECORD_SIGNOFF)/layout/final.v
-RECORD_MODES := func shift
+RECORD_MODES := func shift capture
 RECORD_CORNERS := SS TT FF
 RECORD_LIB_GROUPS := AO:211120 INVBUF:220122 OA:211120 SEQ:220123 SIMPLE:211120
 record_libs = $(foreach vt,RVT LVT,$(foreach group,$(RECORD_LIB_GROUPS),$(wildcard \
@@ -254,9 +254,10 @@ record_gates = for lib in $${!libraries}; do \
     esac; \
   done
 
-# Time every mode at every corner, then two copies of the functional
-# constraints that must fail: one with a hold cut inside the ring clock, and
-# one with scan_en free, where the cut on the scan inputs has no proof
+# Time every mode at every corner, then three copies of the constraints that
+# must fail: the functional mode with a hold cut inside the ring clock, the
+# functional mode with scan_en free, where the cut on the scan inputs has no
+# proof, and the capture mode with one test enable's hold check cut
 .PHONY: timing-record
 timing-record:
 	rm -rf $(RECORD_DIR)
@@ -269,7 +270,7 @@ timing-record:
 	    echo "timing-record: timing $$mode at $$corner"; \
 	    LIBS="$$libs" SPEF=$(RECORD_SIGNOFF)/parasitics/$$corner.spef SDC=constraints/$$mode.sdc \
 	      MODE=$$mode CORNER=$$corner $(RECORD_RUN) > $(RECORD_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep -E '^timing-record: (setup|hold|excepted|proof)|FAIL' $(RECORD_DIR)/$${mode}_$$corner.log; \
+	    grep -E '^timing-record: (setup|hold|excepted|proof|scan_en)|FAIL' $(RECORD_DIR)/$${mode}_$$corner.log; \
 	  done; \
 	done; \
 	echo $$status > $(RECORD_DIR)/status
@@ -288,12 +289,19 @@ timing-record:
 	grep -Eq 'timing-record FAIL: [0-9]+ excepted endpoints are inside one clock' $(RECORD_DIR)/unproven.log
 	@echo "timing-record: the copy with scan_en free failed as it must"
 
+	@echo "timing-record: timing the capture mode with the hold check of one clock gate's test enable cut"
+	! LIBS="$$(libraries=RECORD_LIBS_FF; $(record_gates))" SPEF=$(RECORD_SIGNOFF)/parasitics/FF.spef \
+	  SDC=tests/cases/capture_enable_cut.sdc MODE=enable_cut CORNER=FF $(RECORD_RUN) > $(RECORD_DIR)/enable_cut.log 2>&1
+	grep -Eq 'timing-record FAIL: hold of the rise edge of scan_en is timed at [0-9]+ of [0-9]+ SE pins' \
+	  $(RECORD_DIR)/enable_cut.log
+	@echo "timing-record: the copy with one test enable cut failed as it must"
+
 	@grep -h '^timing-record: excepted endpoints' $(RECORD_DIR)/*_SS.log | awk \
-	  '{ total += $$6 } END { print "timing-record: excepted endpoints at SS, both modes: " total }'
+	  '{ total += $$6 } END { print "timing-record: excepted endpoints at SS, every mode: " total }'
 	@test "$$(cat $(RECORD_DIR)/status)" = 0
 
 # Hold buffers by class of path, and the scan links with their clock skew
-# Both modes are timed at the fast corner on the parasitics of a sign-off
+# Every mode is timed at the fast corner on the parasitics of a sign-off
 # run (HOLD_SIGNOFF), with the clock gates edited as for the timing record.
 # HOLD_SDC_DIR names another folder of constraints, such as a release's.
 HOLD_DIR := $(CHECKS)/hold_buffers
@@ -307,13 +315,13 @@ hold-buffers:
 	@libs="$$(libraries=RECORD_LIBS_FF; liberty=$(HOLD_DIR)/liberty; $(record_gates))" || \
 	  { echo "hold-buffers FAIL: the clock gates were not edited"; exit 1; }; \
 	status=0; \
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	  LIBS="$$libs" NETLIST=$(HOLD_NETLIST) SPEF=$(HOLD_SIGNOFF)/parasitics/FF.spef SDC=$(HOLD_SDC_DIR)/$$mode.sdc \
 	    MODE=$$mode CORNER=FF OUT=$(HOLD_DIR) sta -threads 1 -no_splash -exit scripts/hold_buffers.tcl \
 	    > $(HOLD_DIR)/$$mode.log 2>&1 & \
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	grep -h '^hold-buffers' $(HOLD_DIR)/func.log $(HOLD_DIR)/shift.log; \
+	grep -h '^hold-buffers' $(HOLD_DIR)/func.log $(HOLD_DIR)/shift.log $(HOLD_DIR)/capture.log; \
 	test $$status = 0
 	python3 scripts/hold_buffers.py $(HOLD_DIR) FF $(HOLD_NETLIST) | tee $(HOLD_DIR)/summary.txt
 	@echo "hold-buffers: accounting for a netlist with one hold buffer more, which must fail"

@@ -3,10 +3,10 @@
 
 Usage: hold_buffers.py FOLDER CORNER NETLIST
 
-Reads FOLDER/buffers_MODE_CORNER.txt and FOLDER/links_MODE_CORNER.txt of the
-modes func and shift. A buffer takes its class from the worst hold path
-through it in the functional mode, or, where that mode times no path through
-it, in shift mode. Every hold buffer of NETLIST must be in both files.
+Reads FOLDER/buffers_MODE_CORNER.txt of the modes func, shift and capture,
+and FOLDER/links_shift_CORNER.txt. A buffer takes its class from the worst
+hold path through it in the first of these modes that times a path through
+it. Every hold buffer of NETLIST must be in each list.
 """
 
 import re
@@ -46,7 +46,8 @@ def main():
         fail(f"{netlist} holds no hold buffer")
 
     modes = {}
-    for mode in ("func", "shift"):
+    order = ("func", "shift", "capture")
+    for mode in order:
         rows = read_rows(f"{folder}/buffers_{mode}_{corner}.txt", 7)
         modes[mode] = {row[0]: row for row in rows}
         if set(modes[mode]) != placed:
@@ -54,26 +55,23 @@ def main():
 
     classes = {}
     for name in sorted(placed):
-        func = modes["func"][name]
-        shift = modes["shift"][name]
-        if func[1] != "untimed":
-            mode, row = "func", func
-        elif shift[1] != "untimed":
-            mode, row = "shift", shift
-        else:
-            mode, row = "none", func
-        label = row[1].replace("+", " ") if mode != "none" else "untimed in both modes"
+        mode, row = "none", modes["func"][name]
+        for candidate in order:
+            if modes[candidate][name][1] != "untimed":
+                mode, row = candidate, modes[candidate][name]
+                break
+        label = row[1].replace("+", " ") if mode != "none" else "untimed in every mode"
         entry = classes.setdefault((label, mode), {"count": 0, "worst": None})
         entry["count"] += 1
         if row[2] != "na" and (entry["worst"] is None or float(row[2]) < float(entry["worst"][2])):
             entry["worst"] = row
 
     print(f"Hold buffers at {corner} by class of path ({len(placed)} in the netlist)")
-    print(f"{'count':>6}  {'mode':<5}  class; worst hold path through one (slack ps, from, to)")
+    print(f"{'count':>6}  {'mode':<7}  class; worst hold path through one (slack ps, from, to)")
     for (label, mode), entry in sorted(classes.items(), key=lambda item: -item[1]["count"]):
         worst = entry["worst"]
         path = f"{worst[2]} ps, {worst[3]} -> {worst[4]}" if worst else "no timed path"
-        print(f"{entry['count']:>6}  {mode:<5}  {label}; {path}")
+        print(f"{entry['count']:>6}  {mode:<7}  {label}; {path}")
     total = sum(entry["count"] for entry in classes.values())
     if total != len(placed):
         fail(f"the classes hold {total} buffers, the netlist {len(placed)}")
