@@ -1,6 +1,7 @@
 """Hand-off view check."""
 
 import argparse
+import fnmatch
 import re
 import statistics
 import sys
@@ -8,6 +9,22 @@ from pathlib import Path
 
 DESIGN = "phyllite_lru"
 GDS_HEADER = b"\x00\x06\x00\x02"
+
+# Clock of each input in each mode
+# None marks an input that the mode holds by case analysis, which must have
+# no input delay and no setup or hold arc. scan_en is held in func and shift
+# but is timed on clk in capture, to every scan flop and clock gate.
+FUNCTIONAL_INPUTS = ("req_valid", "req_key*", "req_op*", "req_tag*", "rsp_ready", "evict_ready")
+INPUT_CLOCKS = {
+    mode: {**dict.fromkeys(FUNCTIONAL_INPUTS, "clk"), "ring_in_*": ring, "scan_in*": "clk",
+           "scan_mode": None, "scan_en": enable}
+    for mode, ring, enable in (("func", "ring_clk", None), ("shift", "clk", None), ("capture", "clk", "clk"))
+}
+CASES = {
+    "func": {"scan_mode": "0", "scan_en": "0"},
+    "shift": {"scan_mode": "1", "scan_en": "1"},
+    "capture": {"scan_mode": "1"},
+}
 
 results = {"passed": 0, "failed": 0}
 
@@ -136,12 +153,60 @@ def clock_to_output(body):
     return None
 
 
-def check_liberty(path, ports):
+def input_clocks(mode, names):
+    """Clock or None of each listed input among NAMES."""
+    clocks = {}
+    for name in names:
+        for pattern, clock in INPUT_CLOCKS[mode].items():
+            if fnmatch.fnmatchcase(name, pattern):
+                clocks[name] = clock
+                break
+    return clocks
+
+
+def check_input_arcs(path, mode, pins):
+    inputs = [name for name, body in pins.items() if re.search(r"direction\s*:\s*input\s*;", body)]
+    clocks = input_clocks(mode, inputs)
+    wrong = []
+    for name, clock in sorted(clocks.items()):
+        arcs = set()
+        for timing in pins[name].split("timing()")[1:]:
+            related = re.search(r'related_pin\s*:\s*"?([^";\s]+)"?\s*;', timing)
+            kind = re.search(r"timing_type\s*:\s*((?:setup|hold)_\w+)\s*;", timing)
+            if related and kind:
+                arcs.add((related.group(1), kind.group(1)))
+        if clock is None:
+            if arcs:
+                wrong.append(f"{name} has {' '.join(sorted(kind for _, kind in arcs))} arcs, "
+                             f"though {mode} holds it constant")
+            continue
+        for kind in ("setup_rising", "hold_rising"):
+            if (clock, kind) not in arcs:
+                wrong.append(f"{name} lacks a {kind} arc to {clock}")
+        others = sorted({related for related, _ in arcs} - {clock})
+        if others:
+            wrong.append(f"{name} has arcs to {' '.join(others)} besides {clock}")
+    for line in wrong[:8]:
+        report(False, f"{path.name}: {line}")
+    if len(wrong) > 8:
+        report(False, f"{path.name}: {len(wrong) - 8} more inputs with wrong arcs")
+    if not clocks:
+        report(False, f"{path.name} has none of the inputs listed for {mode}")
+    elif not wrong:
+        timed = sum(clock is not None for clock in clocks.values())
+        held = " ".join(sorted(name for name, clock in clocks.items() if clock is None))
+        report(True, f"{path.name} has setup and hold arcs at {timed} inputs on "
+               f"{' and '.join(sorted(set(clocks.values()) - {None}))}"
+               f"{', scan_en among them,' if clocks.get('scan_en') else ''} and none at {held}")
+
+
+def check_liberty(path, mode, ports):
     text = path.read_text()
     cells = [name for name, _ in groups(text, "cell")]
     report(cells == [DESIGN], f"{path.name} holds the cells {' '.join(cells) or 'none'}")
     pins = dict(groups(text, "pin"))
     compare_ports(path.name, set(pins), ports)
+    check_input_arcs(path, mode, pins)
     delays = {}
     for name, body in pins.items():
         if re.search(r"direction\s*:\s*output\s*;", body):
@@ -166,6 +231,42 @@ def check_corner_order(mode, corners, delays):
                f"of {len(common)} outputs{', not on ' + wrong[0] if wrong else ''}")
 
 
+PORTS = r"\[get_ports\s+(?:\{([^{}]+)\}|([^\s\]]+))\]\s*$"
+
+
+def check_mode_constraints(path, mode, ports):
+    text = path.read_text()
+    cases = {}
+    for value, braced, bare in re.findall(rf"^\s*set_case_analysis\s+(\S+)\s+{PORTS}", text, re.M):
+        cases.update((port, value) for port in (braced or bare).split())
+    wanted = CASES[mode]
+    shown = {name: " ".join(f"{port}={value}" for port, value in sorted(held.items())) or "nothing"
+             for name, held in (("found", cases), ("wanted", wanted))}
+    report(cases == wanted, f"{path.name} holds {shown['found']} by case analysis"
+           + ("" if cases == wanted else f", not {shown['wanted']}"))
+
+    delays = {}
+    for clock, edge, braced, bare in re.findall(r"^\s*set_input_delay\s.*?-clock\s+\[get_clocks\s+\{?([^\s{}\]]+)\}?\]"
+                                                rf".*?\s-(max|min)\s.*{PORTS}", text, re.M):
+        for name in (braced or bare).split():
+            delays.setdefault(name, set()).add((clock, edge))
+    wrong = []
+    for name, clock in sorted(input_clocks(mode, ports).items()):
+        found = delays.get(name, set())
+        if clock is None and found:
+            wrong.append(f"{name} has an input delay, though {mode} holds it constant")
+        elif clock is not None and found != {(clock, "max"), (clock, "min")}:
+            shown = ", ".join(f"{edge} on {related}" for related, edge in sorted(found)) or "none"
+            wrong.append(f"{name} has input delays {shown} rather than max and min on {clock}")
+    for line in wrong[:8]:
+        report(False, f"{path.name}: {line}")
+    if len(wrong) > 8:
+        report(False, f"{path.name}: {len(wrong) - 8} more inputs with wrong delays")
+    if not wrong:
+        report(True, f"{path.name} gives every timed input a max and min delay on its clock"
+               + (f", scan_en on {INPUT_CLOCKS[mode]['scan_en']}" if INPUT_CLOCKS[mode]["scan_en"] else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=Path)
@@ -175,6 +276,10 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     args = parser.parse_args()
     folder = args.folder
+    unknown = [mode for mode in args.modes if mode not in INPUT_CLOCKS]
+    if unknown:
+        report(False, f"no inputs or case analysis are listed for the modes {' '.join(unknown)}")
+        args.modes = [mode for mode in args.modes if mode in INPUT_CLOCKS]
 
     # Look for every view
     views = [f"{DESIGN}{suffix}" for suffix in (".gds", ".v", ".lef", ".spef")]
@@ -223,7 +328,7 @@ def main():
         for corner in args.corners:
             view = f"{DESIGN}_{mode}_{corner}.lib"
             if view in present and ports is not None:
-                delays[corner] = check_liberty(folder / view, ports)
+                delays[corner] = check_liberty(folder / view, mode, ports)
         if len(args.corners) == 1:
             print(f"handoff: one corner, so no order of corners to check in {mode}", flush=True)
         elif len(delays) == len(args.corners):
@@ -239,6 +344,8 @@ def main():
             report(re.search(r"^\s*create_clock\b", text, re.M) is not None
                    and re.search(r"^\s*source\b", text, re.M) is None,
                    f"{view} creates its clocks and sources no other file")
+            if ports is not None:
+                check_mode_constraints(folder / view, mode, ports)
 
     print(f"{results['passed']} passed, {results['failed']} failed")
     return 1 if results["failed"] else 0

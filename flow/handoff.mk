@@ -7,7 +7,7 @@ HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
 HANDOFF_ODB := $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_SPEF := $(HANDOFF_DIR)/phyllite_lru.spef
 HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
@@ -122,7 +122,8 @@ HANDOFF_SPOILS := 'edge:func:req_valid stands on the north edge instead of the w
   'pin:func:phyllite_lru_func_slow.lib lacks req_valid' \
   'direction:func:rsp_valid is input in phyllite_lru_func_slow.lib but output in the netlist' \
   'arc:func:clock-to-output of rsp_tag\[3\] is' \
-  'shift_arc:shift:input setup of scan_in\[0\] is'
+  'shift_arc:shift:input setup of scan_in\[0\] is' \
+  'enable:capture:scan_en has no setup check at the top under the capture budgets'
 
 # Check the views, then spoiled copies of them, which must fail
 handoff_check = python3 flow/check_handoff.py $(1) --tech-lef $(KIT)/lef/asap7_tech_1x_201209.lef \
@@ -143,6 +144,10 @@ handoff-check:
 	grep -q 'phyllite_lru.lef has no VSS pin' $(HANDOFF_WORK)/spoiled.log
 	grep -q 'phyllite_lru_func_slow.lib lacks req_valid' $(HANDOFF_WORK)/spoiled.log
 	grep -q 'phyllite_lru_shift.sdc is empty' $(HANDOFF_WORK)/spoiled.log
+	grep -q 'phyllite_lru_capture_typical.lib: scan_en lacks a setup_rising arc to clk' $(HANDOFF_WORK)/spoiled.log
+	grep -q 'phyllite_lru_capture.sdc holds scan_en=1 scan_mode=1 by case analysis, not scan_mode=1' \
+	  $(HANDOFF_WORK)/spoiled.log
+	grep -q 'phyllite_lru_capture.sdc: scan_en has input delays none' $(HANDOFF_WORK)/spoiled.log
 	@for spoil in $(HANDOFF_SPOILS); do \
 	  IFS=: read -r fault mode message <<< "$$spoil"; \
 	  folder=$(HANDOFF_WORK)/spoiled_$$fault; \

@@ -365,6 +365,7 @@ foreach line [split [string trim [read [set channel [open $views/${design}_$mode
 }
 set groups {
   request {req_*} response {rsp_*} eviction {evict_*} ring {ring_in_* ring_out_*} scan {scan_in* scan_out*}
+  scan_en {scan_en}
 }
 proc group_of {name} {
   foreach {group patterns} $::groups {
@@ -382,15 +383,50 @@ proc slacks {port} {
     expr {abs($value) > 1e20 ? "none" : $value}
   }
 }
+
+# List the ports that the mode's budgets time at the top
+# scan_en is a constant in func and shift and a timed input in capture.
+set budgeted_patterns {
+  func {req_* rsp_* evict_* ring_in_* ring_out_*}
+  shift {scan_in* scan_out*}
+  capture {scan_en scan_in* scan_out*}
+}
+if {![dict exists $budgeted_patterns $mode]} {
+  report 0 "no budgeted ports are listed for the mode $mode"
+  finish
+}
+set budgeted {}
+foreach name [dict keys $netlist_ports] {
+  foreach pattern [dict get $budgeted_patterns $mode] {
+    if {[string match $pattern $name]} {
+      lappend budgeted $name
+      break
+    }
+  }
+}
 set names [lsort -dictionary [dict keys $block_figures]]
+set unfigured {}
+foreach name [lsort -dictionary $budgeted] {
+  if {![dict exists $block_figures $name]} {
+    lappend unfigured $name
+  }
+}
+if {[llength $unfigured]} {
+  report 0 "the block's own $mode timing lacks figures for [first $unfigured]\
+    ([llength $unfigured] of [llength $budgeted] budgeted ports)"
+} else {
+  report 1 "the block's own $mode timing has figures for all [llength $budgeted] budgeted ports"
+}
+
+# Compare the top's slacks with the block's own
 foreach name $names {
   lassign [slacks [get_ports $name]] setup hold
-  if {$setup eq "none" && $hold eq "none"} continue
+  if {$name ni $budgeted && $setup eq "none" && $hold eq "none"} continue
   set group [group_of $name]
   lassign [dict get $block_figures $name] direction clock block_setup block_hold
   foreach kind {setup hold} top_slack [list $setup $hold] block_slack [list $block_setup $block_hold] {
     if {$top_slack eq "none"} {
-      report 0 "$name has no $kind check at the top under the budgets"
+      report 0 "$name has no $kind check at the top under the $mode budgets"
       continue
     }
     if {![info exists worst($group,$kind)] || $top_slack < [lindex $worst($group,$kind) 0]} {
@@ -399,7 +435,7 @@ foreach name $names {
   }
 }
 foreach {group patterns} $groups {
-  if {![info exists worst($group,setup)]} continue
+  if {![info exists worst($group,setup)] || ![info exists worst($group,hold)]} continue
   lassign $worst($group,setup) setup block_setup setup_port
   lassign $worst($group,hold) hold block_hold hold_port
   report [expr {$setup >= 0 && $hold >= 0}] [format \

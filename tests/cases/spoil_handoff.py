@@ -106,10 +106,34 @@ def slow_arc(name, timing_type, tables):
     return change
 
 
+# Drop one pin's arcs of some kinds from a timing view
+def drop_arcs(name, timing_types):
+    def change(text):
+        span = pin_group(text, name)
+        if span is None:
+            return text
+        body = text[span[0]:span[1]]
+        starts = [found.start() for found in re.finditer(r"timing\(\)", body)]
+        for start in reversed(starts):
+            end = group_span(body, start)
+            if re.search(rf"timing_type\s*:\s*(?:{timing_types})\s*;", body[start:end]):
+                body = body[:start] + body[end:]
+        return text[:span[0]] + body + text[span[1]:]
+    return change
+
+
+# Hold scan_en in the capture constraints and drop its input delays
+def hold_scan_enable(text):
+    text = re.sub(r"^set_input_delay .*\[get_ports \{scan_en\}\]\n", "", text, flags=re.M)
+    return text + "set_case_analysis 1 [get_ports {scan_en}]\n"
+
+
 if fault == "files":
     spoil("phyllite_lru.lef", spoil_abstract, "M8 obstruction added, VSS pin removed")
     spoil("phyllite_lru_func_slow.lib", drop_pin("req_valid"), "pin req_valid removed")
     spoil("phyllite_lru_shift.sdc", lambda text: "", "emptied")
+    spoil("phyllite_lru_capture_typical.lib", drop_arcs("scan_en", "setup_rising"), "setup arc of scan_en removed")
+    spoil("phyllite_lru_capture.sdc", hold_scan_enable, "scan_en held at 1, its input delays removed")
 elif fault == "edge":
     spoil("phyllite_lru.lef", move_pin, "req_valid moved to the north edge")
 elif fault == "obstruction":
@@ -124,5 +148,8 @@ elif fault == "arc":
 elif fault == "shift_arc":
     spoil("phyllite_lru_shift_slow.lib", slow_arc("scan_in[0]", "setup_rising", "rise_constraint|fall_constraint"),
           "100 ps added to the setup of scan_in[0]")
+elif fault == "enable":
+    spoil("phyllite_lru_capture_slow.lib", drop_arcs("scan_en", "setup_rising|hold_rising"),
+          "setup and hold arcs of scan_en removed")
 else:
     sys.exit(f"spoil_handoff: no fault named {fault}")
