@@ -257,7 +257,7 @@ record_gates = for lib in $${!libraries}; do \
 # Time every mode at every corner, then three copies of the constraints that
 # must fail: the functional mode with a hold cut inside the ring clock, the
 # functional mode with scan_en free, where the cut on the scan inputs has no
-# proof, and the capture mode with one test enable's hold check cut
+# proof, and the capture mode with one clock gate's test enable held
 .PHONY: timing-record
 timing-record:
 	rm -rf $(RECORD_DIR)
@@ -289,12 +289,12 @@ timing-record:
 	grep -Eq 'timing-record FAIL: [0-9]+ excepted endpoints are inside one clock' $(RECORD_DIR)/unproven.log
 	@echo "timing-record: the copy with scan_en free failed as it must"
 
-	@echo "timing-record: timing the capture mode with the hold check of one clock gate's test enable cut"
+	@echo "timing-record: timing the capture mode with one clock gate's test enable held"
 	! LIBS="$$(libraries=RECORD_LIBS_FF; $(record_gates))" SPEF=$(RECORD_SIGNOFF)/parasitics/FF.spef \
-	  SDC=tests/cases/capture_enable_cut.sdc MODE=enable_cut CORNER=FF $(RECORD_RUN) > $(RECORD_DIR)/enable_cut.log 2>&1
-	grep -Eq 'timing-record FAIL: hold of the rise edge of scan_en is timed at [0-9]+ of [0-9]+ SE pins' \
-	  $(RECORD_DIR)/enable_cut.log
-	@echo "timing-record: the copy with one test enable cut failed as it must"
+	  SDC=tests/cases/capture_enable_held.sdc MODE=enable_held CORNER=FF $(RECORD_RUN) > $(RECORD_DIR)/enable_held.log 2>&1
+	grep -Eq 'timing-record FAIL: setup of the rise edge of scan_en is timed at [0-9]+ of [0-9]+ SE pins' \
+	  $(RECORD_DIR)/enable_held.log
+	@echo "timing-record: the copy with one test enable held failed as it must"
 
 	@grep -h '^timing-record: excepted endpoints' $(RECORD_DIR)/*_SS.log | awk \
 	  '{ total += $$6 } END { print "timing-record: excepted endpoints at SS, every mode: " total }'

@@ -140,80 +140,6 @@ set enables [get_pins -hierarchical */SE]
 set held [llength [lsearch -all -inline -not [lmap pin $enables {sta::pin_sim_logic_value $pin}] X]]
 puts "timing-record: scan enable pins $tag: $held of [llength $enables] held constant"
 
-# Trace the scan enable tree
-# Each SE pin of a scan flop or clock gate gets its depth, the number of
-# buffers and inverters between the scan_en port and the pin.
-proc enable_tree {} {
-  set depth [dict create]
-  set others 0
-  set root [get_nets -quiet scan_en]
-  if {![llength $root]} {
-    give_up "the scan_en port has no net of its name"
-  }
-  set queue [list $root 0]
-  while {[llength $queue]} {
-    set queue [lassign $queue net level]
-    foreach pin [get_pins -quiet -of_objects $net] {
-      if {[get_property $pin direction] ne "input"} continue
-      set inst [get_cells -of_objects $pin]
-      set ref [get_property $inst ref_name]
-      if {[get_property $pin lib_pin_name] eq "SE" && [regexp {^(SDF|ICG)} $ref]} {
-        dict set depth [get_full_name $pin] $level
-      } elseif {[regexp {^(BUF|INV|HB)} $ref]} {
-        set output [get_pins -of_objects $inst -filter "direction == output"]
-        lappend queue [get_nets -of_objects $output] [expr {$level + 1}]
-      } else {
-        incr others
-        puts "timing-record: scan_en reaches [get_full_name $pin] ($ref) through buffers"
-      }
-    }
-  }
-  list $depth $others
-}
-
-# Time both edges of scan_en at every enable pin
-# Only a mode with scan_en free times these paths. Every SE pin must be an
-# endpoint, on each edge and for setup and hold.
-if {$held == 0} {
-  lassign [enable_tree] depth others
-  set pins [lmap pin [get_pins -hierarchical */SE] {get_full_name $pin}]
-  set unreached [llength [lmap pin $pins {expr {[dict exists $depth $pin] ? [continue] : $pin}}]]
-  set levels [lsort -integer -unique [dict values $depth]]
-  puts "timing-record: scan_en tree $tag: [dict size $depth] SE pins at depth [lindex $levels 0] to\
-    [lindex $levels end], $others other loads, $unreached SE pins not reached"
-  if {$others || $unreached} {
-    give_up "scan_en does not reach every SE pin through buffers alone"
-  }
-  foreach side {max min} {
-    foreach edge {rise fall} {
-      set ends [find_timing_paths -${edge}_from [get_ports scan_en] -path_delay $side -group_path_count 100000 \
-        -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
-      set timed [dict create]
-      set worst [dict create]
-      foreach end $ends {
-        set pin [get_full_name [get_property $end endpoint]]
-        if {![dict exists $depth $pin]} {
-          give_up "scan_en is timed to $pin, which the tree walk did not reach"
-        }
-        dict set timed $pin 1
-        set level [dict get $depth $pin]
-        if {![dict exists $worst $level]} {
-          dict set worst $level [get_property $end slack]
-        }
-      }
-      if {[dict size $timed] != [dict size $depth]} {
-        give_up "$check($side) of the $edge edge of scan_en is timed at [dict size $timed] of [dict size $depth] SE pins"
-      }
-      set end [lindex $ends 0]
-      set pin [get_full_name [get_property $end endpoint]]
-      puts "timing-record: scan_en $check($side) $edge $tag: [path_line $end], depth [dict get $depth $pin]"
-      set by_depth [lmap level [lsort -integer [dict keys $worst]] {format "%d: %s" $level [ps [dict get $worst $level]]}]
-      puts "timing-record: scan_en $check($side) $edge $tag by depth (worst ps): [join $by_depth {, }]"
-    }
-  }
-  report_checks -from [get_ports scan_en] -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
-}
-
 # Collect the exceptions as the timer holds them
 # write_sdc gives each exception as one command with its objects resolved.
 # Each is run again below by a proc of the same name, which records it.
@@ -411,4 +337,79 @@ if {[info exists uncounted]} {
 if {$inside} {
   give_up "$inside excepted endpoints are inside one clock: each needs a proof or a testbench assertion"
 }
+# Trace the scan enable tree
+# Each SE pin of a scan flop or clock gate gets its depth, the number of
+# buffers and inverters between the scan_en port and the pin.
+proc enable_tree {} {
+  set depth [dict create]
+  set others 0
+  set root [get_nets -quiet scan_en]
+  if {![llength $root]} {
+    give_up "the scan_en port has no net of its name"
+  }
+  set queue [list $root 0]
+  while {[llength $queue]} {
+    set queue [lassign $queue net level]
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} continue
+      set inst [get_cells -of_objects $pin]
+      set ref [get_property $inst ref_name]
+      if {[get_property $pin lib_pin_name] eq "SE" && [regexp {^(SDF|ICG)} $ref]} {
+        dict set depth [get_full_name $pin] $level
+      } elseif {[regexp {^(BUF|INV|HB)} $ref]} {
+        set output [get_pins -of_objects $inst -filter "direction == output"]
+        lappend queue [get_nets -of_objects $output] [expr {$level + 1}]
+      } else {
+        incr others
+        puts "timing-record: scan_en reaches [get_full_name $pin] ($ref) through buffers"
+      }
+    }
+  }
+  list $depth $others
+}
+
+# Time both edges of scan_en at every enable pin
+# Only a mode with scan_en free times these paths. Every SE pin must be an
+# endpoint, on each edge and for setup and hold. This comes after the
+# exceptions, whose check must decide a mode that frees scan_en by mistake.
+if {$held < [llength $enables]} {
+  lassign [enable_tree] depth others
+  set pins [lmap pin [get_pins -hierarchical */SE] {get_full_name $pin}]
+  set unreached [llength [lmap pin $pins {expr {[dict exists $depth $pin] ? [continue] : $pin}}]]
+  set levels [lsort -integer -unique [dict values $depth]]
+  puts "timing-record: scan_en tree $tag: [dict size $depth] SE pins at depth [lindex $levels 0] to\
+    [lindex $levels end], $others other loads, $unreached SE pins not reached"
+  if {$others || $unreached} {
+    give_up "scan_en does not reach every SE pin through buffers alone"
+  }
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      set ends [find_timing_paths -${edge}_from [get_ports scan_en] -path_delay $side -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+      set timed [dict create]
+      set worst [dict create]
+      foreach end $ends {
+        set pin [get_full_name [get_property $end endpoint]]
+        if {![dict exists $depth $pin]} {
+          give_up "scan_en is timed to $pin, which the tree walk did not reach"
+        }
+        dict set timed $pin 1
+        set level [dict get $depth $pin]
+        if {![dict exists $worst $level]} {
+          dict set worst $level [get_property $end slack]
+        }
+      }
+      if {[dict size $timed] != [dict size $depth]} {
+        give_up "$check($side) of the $edge edge of scan_en is timed at [dict size $timed] of [dict size $depth] SE pins"
+      }
+      set end [lindex $ends 0]
+      set pin [get_full_name [get_property $end endpoint]]
+      puts "timing-record: scan_en $check($side) $edge $tag: [path_line $end], depth [dict get $depth $pin]"
+      set by_depth [lmap level [lsort -integer [dict keys $worst]] {format "%d: %s" $level [ps [dict get $worst $level]]}]
+      puts "timing-record: scan_en $check($side) $edge $tag by depth (worst ps): [join $by_depth {, }]"
+    }
+  }
+  report_checks -from [get_ports scan_en] -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
+
 puts "timing-record: $tag done"
