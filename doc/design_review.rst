@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and a second time later by the same rules. Each
 row gives a case that the plan failed, its severity, the fix now in the
 specification, and the test or run that shows it. Bench runs are named by
-their ``+test`` value.
+their ``+test`` value. Rows C1 to C3 come from the review of the capture
+mode, which release 1.2 added.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +168,38 @@ their ``+test`` value.
        further matches, with the shard's issue held, and only ``FULL``
        refuses an insert.
      - ``hazard`` (nine equal-hash keys), pipeline model
+   * - C1
+     - A capture simulation compared with a reference model cannot predict
+       the flops loaded from the SRAMs. With both resets held inactive
+       through the test, no memory row is ever known, and during the 1,447
+       load cycles the macros' enables follow the shifting flops. The
+       capture edge then loads S1's bucket row, the write-back key registers
+       and the free-list flops from read data that no flop state decides,
+       and the kit's memory model returns X after a cycle without a read.
+     - serious
+     - No capture pattern is simulated in this release. The D and SI paths
+       at the test clock are timed in ``shift`` and ``capture``. Sign-off
+       proves the routed netlist equal to the synthesized one and matches
+       it to the RTL (by proof, and over random cycles at 29 points that
+       the proof leaves open).
+     - none by simulation; the integration notes say so. ``make
+       scan-shift`` covers shifting only.
+   * - C2
+     - In ``capture``, ``scan_en`` is free, so sign-off's crossing search
+       covers the mode and finds ``rst_n`` and ``ring_rst_n`` unlisted,
+       because the only reset entry is for ``func``.
+     - minor
+     - A crossing entry of scheme reset for ``capture``, with its reason.
+     - sign-off's crossings check in ``capture``. Without the entry it
+       fails on both resets (run record *Capture mode*).
+   * - C3
+     - If ``capture`` were added to the locked test-clock and scan-port
+       limits before the project has the mode, sign-off's sdc check would
+       fail on a limit that matches no mode, and if the mode came without
+       budgets, none of its ports would have one.
+     - minor
+     - The locked limits stay as they are. The project's sign-off
+       configuration gives the mode the test clock's limits (10 ns, 8 and
+       30 ps) and its port budgets (the functional ports' as in ``shift``,
+       3.0 ns on the scan ports, ``scan_en`` among them).
+     - sign-off's sdc and clocks checks in ``capture``

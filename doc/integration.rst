@@ -39,13 +39,19 @@ database, its scripts or the constraints), as the flow's stages are.
      - timing views in mode ``shift``, written the same way. They hold the
        setup and hold checks of ``scan_in`` and the clock-to-output arcs of
        ``scan_out``, all on ``clk``, and no arc on ``ring_clk``.
+   * - ``phyllite_lru_capture_slow.lib``, ``phyllite_lru_capture_typical.lib``,
+       ``phyllite_lru_capture_fast.lib``
+     - timing views in mode ``capture``, written the same way. They hold the
+       arcs of the shift views and the setup and hold checks of ``scan_en``
+       on ``clk``.
    * - ``phyllite_lru.v``
      - final netlist with the scan chains and their two lock-up latches,
        without filler and tap cells
    * - ``phyllite_lru.spef``
      - extracted parasitics. The kit has a single set of RC rules, so this
        one file serves every corner.
-   * - ``phyllite_lru_func.sdc``, ``phyllite_lru_shift.sdc``
+   * - ``phyllite_lru_func.sdc``, ``phyllite_lru_shift.sdc``,
+       ``phyllite_lru_capture.sdc``
      - the block's constraints by mode, resolved on the routed clock tree.
        The port budgets count from a register nearest the mean clock
        arrival at all three corners, named by ``-reference_pin``, so the
@@ -92,9 +98,10 @@ views, routes the 447 nets to the block's pins, and fails unless every
 pin stands on its edge on a layer from M2 to M7, the obstructions cover
 M1 to M7, VDD and VSS are M7 pins over the straps, and the abstract, the
 views and the netlist have the same ports and directions. It then times
-the top in both modes at each corner with the specification's port budgets
-(400 ps on the request port, 500 ps on the response and eviction ports,
-4.5 ns on the ring, 3.0 ns on the scan ports in ``shift``) and compares the
+the top in all three modes at each corner with the specification's port
+budgets (400 ps on the request port, 500 ps on the response and eviction
+ports, 4.5 ns on the ring, 3.0 ns on the scan ports in ``shift`` and on
+``scan_en`` and the scan ports in ``capture``) and compares the
 input setup and hold and the clock-to-output at every port with the
 block's own timing. A spoiled copy of each kind of view must fail it.
 In release 1.1 the check passed in both modes at all
@@ -264,11 +271,29 @@ accepted at the first edge with ``req_ready`` high.
 Test
 ----
 
-In mode ``shift`` hold ``scan_mode`` and ``scan_en`` at 1 and run ``clk``
-at 10 ns. ``scan_mode`` puts the ring domain on ``clk`` through the
-block's clock mux, so ``ring_clk`` is not used. In mode ``func`` hold both
-at 0. The scan ports' budget in ``shift`` is 3.0 ns in and out of the 10 ns
-period.
+The scan test is stuck-at, with every step at the 10 ns test clock. Hold
+``scan_mode`` at 1 and both resets inactive for the whole test. Shift with
+``scan_en`` at 1, lower it, give one capture edge of ``clk``, raise it and
+shift out. ``scan_mode`` puts the ring domain on ``clk`` through the
+block's clock mux, so ``ring_clk`` is not used. In mode ``func`` hold
+``scan_mode`` and ``scan_en`` at 0. At-speed capture is not supported.
+
+The scan ports' budget is 3.0 ns in and out of the 10 ns period, in
+``shift`` and in ``capture``. Mode ``capture`` times ``scan_en`` as one of
+these inputs, on ``clk`` and from the mean clock arrival at the block's
+registers. Change ``scan_en`` no earlier than that arrival of the edge that
+ends the last shift and no later than 3.0 ns after it, and raise it again
+in the same window after the capture edge. The block then meets setup and
+hold at the SE pin of all 11,574 scan flops and the test enable of all 52
+clock gates, on both edges of ``scan_en``.
+
+No capture pattern has been simulated. With both resets inactive no
+memory row is ever known, and the macros' enables follow the shifting
+flops, so at the capture edge the flops loaded from the SRAMs (S1's bucket
+row, the write-back key registers and the free-list flops) take read data
+that no flop state decides. The kit's memory model even returns X after a
+cycle without a read. Treat the SRAMs' read data as unknown at the capture
+edge when you generate and simulate patterns.
 
 Eight chains hold all 11,574 flops. Chain ``i`` runs from ``scan_in[i]``
 to ``scan_out[i]``, and both ends of every chain are at the south edge. The
@@ -305,8 +330,8 @@ half a shift period after it is launched. ``make scan-shift`` shifts a
 pattern through every chain of the routed netlist and checks that each
 latch changes only while its clock is low.
 
-Time the scan ports at the top with the shift views, whose arcs are all on
-``clk``.
+Time the scan ports at the top with the shift views, and ``scan_en`` with
+the capture views, whose arcs are all on ``clk``.
 
 Power
 -----

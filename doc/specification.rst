@@ -315,9 +315,23 @@ link between leaves carries their skew and the variation of the clock path
 that the two flops do not share. In ``func`` no flop samples its scan
 input, so the hold checks on the scan inputs from registers are cut there,
 and shift times the links' hold where they carry data; the scan ports keep
-their budgets in both modes. Each shard pipeline has its own clock gates,
+their budgets in every mode. Each shard pipeline has its own clock gates,
 whose test enable is ``scan_en``. Both four-phase handshakes cross only in
 ``func``.
+
+The scan test is stuck-at. The tester shifts at 10 ns with ``scan_mode``
+and ``scan_en`` at 1, lowers ``scan_en``, gives one capture edge of ``clk``
+at the same period, raises ``scan_en`` and shifts out. ``rst_n`` and
+``ring_rst_n`` stay inactive throughout, and ``ring_clk`` is not used.
+At-speed capture is not part of the test plan. Mode ``capture`` times that
+step. It holds ``scan_mode`` at 1 and leaves ``scan_en`` free, timed on
+``clk`` from its port with the scan ports' budget, through its buffer tree
+to the SE pin of every scan flop and the test enable of every clock gate.
+Both edges are timed, for setup at the slow corner and for hold at the
+slow and fast corners, and the shallow branches of the tree near the port
+are the hold risk. The clock limits above name only ``func`` and
+``shift``, so ``capture`` takes the limits of the test clock in ``shift``
+(10 ns, 8 and 30 ps) and the port budgets of ``shift``.
 
 Port budgets count from the mean clock arrival at the registers, so that
 insertion delay does not eat into them. Port registers are kept within
@@ -341,7 +355,7 @@ insertion delay does not eat into them. Port registers are kept within
      - 4.5 ns of the 10 ns ring period
    * - ``clk``, ``rst_n``, ``scan_*``
      - south
-     - scan ports 3.0 ns of 10 ns in ``shift``
+     - scan ports 3.0 ns of 10 ns in ``shift`` and ``capture``
    * - ``ring_clk``, ``ring_rst_n``
      - north
      - asynchronous reset

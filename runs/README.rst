@@ -171,6 +171,17 @@ something.
      - 0
      - 7,551 (without taps)
      - `release 1.1 <release-1.1.rst>`_
+   * - capture-1
+     - f34b43b
+     - tree stage with the capture-mode step (no cell added, layout of
+       hold-5 unchanged), whole sign-off in three modes
+     - +86.2
+     - 0
+     - +3.9 (FF)
+     - 0 edges (routing stage)
+     - 0
+     - 7,551 (without taps)
+     - `capture mode <capture-1.rst>`_
 
 Other records
 -------------

@@ -7,13 +7,13 @@ phyllite_lru,bench_ops_per_cycle_three_shards,0.9765
 phyllite_lru,cell_area_um2,7550.78
 phyllite_lru,core_area_um2,76840.1
 phyllite_lru,die_area_um2,79486.6
-phyllite_lru,excepted_endpoints,12004
-phyllite_lru,exceptions,13
+phyllite_lru,excepted_endpoints,12008
+phyllite_lru,exceptions,16
 phyllite_lru,hold_slack_ns,0.003909
 phyllite_lru,max_delays_ns,1
 phyllite_lru,period_ns,1
 phyllite_lru,power_mw,129.256
 phyllite_lru,setup_slack_ns,0.086189
 phyllite_lru,synth_cells,37168
-phyllite_lru,timed_endpoints,53598
+phyllite_lru,timed_endpoints,92023
 phyllite_lru,wire_length_um,710808

@@ -98,9 +98,9 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 | `make ci` | the CI checks: bench, coverage and mutants, flow to placement, constraint, macro and supply checks, floorplan and scan targets, equivalence of the placed netlist |
 | `make place` | synthesis, floorplan and placement into `build/` |
 | `make groute` | global route of the placement with congestion maps |
-| `make final` | clock tree, routing, the shift-mode hold repair, fill and GDS |
-| `make handoff` | the views for the top level (GDS, abstract, timing views by mode and corner, netlist, parasitics, constraints), then their read-back at a top level in OpenROAD |
-| `make signoff` | the flow to GDS, the sign-off command, then the project's own checks (worst paths and excepted endpoints with the proof of the cut on the scan inputs, hold buffers by class of path, utilization, SLVT and strap shares, floorplan and chains of the routed design, layers above M7, power-up four-state simulation, three-shard workload, end-fed IR drop, scan shift through all eight chains of the routed netlist) |
+| `make final` | clock tree with the shift- and capture-mode hold repair, routing, the shift-mode hold repair of the routed design, fill and GDS |
+| `make handoff` | the views for the top level (GDS, abstract, timing views of `func`, `shift` and `capture` at each corner, netlist, parasitics, constraints), then their read-back at a top level in OpenROAD |
+| `make signoff` | the flow to GDS, the sign-off command, then the project's own checks (worst paths and excepted endpoints with the proof of the cut on the scan inputs, the `scan_en` paths of the capture mode by depth in their tree, hold buffers by class of path, utilization, SLVT and strap shares, floorplan and chains of the routed design, layers above M7, power-up four-state simulation, three-shard workload, end-fed IR drop, scan shift through all eight chains of the routed netlist) |
 | `make hold-buffers` | each hold buffer of a signed-off layout with the class and worst hold path through it, and each scan link with its clock leaves, skew and padding |
 | `make model` | the two Murphi models (outside CI, needs Debian's `rumur` package) |
 
@@ -151,9 +151,10 @@ Open, and seen but left alone:
 - Sign-off's RTL-to-netlist check rests 29 of its 38,412 compare points,
   bits of the hash unit's bucket select, on 20,000 random cycles rather
   than a proof.
-- `scan_en` and `scan_mode` have no port buffers because both are constant
-  in every mode, so the `scan_en` tree and the step from shift to capture
-  are never timed, and there is no capture mode.
+- No capture pattern has been simulated (review row C1): with both resets
+  inactive, the flops loaded from the SRAMs at the capture edge take read
+  data that no flop state decides. `capture` times the stuck-at capture
+  step at the test clock; at-speed capture is not part of the test plan.
 - About half of the inserts of a key already present take an extra pass
   (interface description, Timing).
 - The four-state simulation models the clock gate without timing and covers
