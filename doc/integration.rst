@@ -104,12 +104,13 @@ ports, 4.5 ns on the ring, 3.0 ns on the scan ports in ``shift`` and on
 ``scan_en`` and the scan ports in ``capture``) and compares the
 input setup and hold and the clock-to-output at every port with the
 block's own timing. A spoiled copy of each kind of view must fail it.
-In release 1.1 the check passed in both modes at all
-three corners. The top's router reached all 447 pins with no violation.
-Every port met its budget at the top, and the views' input setup and hold
-and clock-to-output agreed with the block's own timing within 13.1 ps at
-the slow corner, 8.8 ps at typical and 6.1 ps at fast (the check allows
-15 ps; release 1.0 gave 13.6, 9.0 and 6.1 ps). Most of the gap comes from the clock port's driver, which sees the
+In release 1.2 the check passed in all three modes at all three corners.
+The top's router reached all 447 pins with no violation. Every port met
+its budget at the top, and the views' input setup and hold and
+clock-to-output agreed with the block's own timing within 13.1 ps at the
+slow corner, 8.8 ps at typical and 6.1 ps at fast (the check allows 15 ps;
+release 1.0 gave 13.6, 9.0 and 6.1 ps, release 1.1 the same as 1.2). At
+``scan_en`` the capture views agreed within 1.2 ps. Most of the gap comes from the clock port's driver, which sees the
 port's whole wire capacitance at the top. The top was routed but not
 extracted, so its figures have no top-level wire between the ports and
 the block (run record *Hand-off views read back at a top level*).
@@ -285,7 +286,10 @@ registers. Change ``scan_en`` no earlier than that arrival of the edge that
 ends the last shift and no later than 3.0 ns after it, and raise it again
 in the same window after the capture edge. The block then meets setup and
 hold at the SE pin of all 11,574 scan flops and the test enable of all 52
-clock gates, on both edges of ``scan_en``.
+clock gates, on both edges of ``scan_en``. In release 1.2 the least hold
+slack is 30.1 ps at the fast corner, at a flop two buffers from the port,
+and the least setup slack 5.5 ns at the slow corner, at the deepest clock
+gate.
 
 No capture pattern has been simulated. With both resets inactive no
 memory row is ever known, and the macros' enables follow the shifting

@@ -182,6 +182,16 @@ something.
      - 0
      - 7,551 (without taps)
      - `capture mode <capture-1.rst>`_
+   * - release-1.2
+     - 61c30dd
+     - GDS, whole sign-off in three modes, release run, hand-off and models from a clean checkout
+     - +86.2
+     - 0
+     - +3.9 (FF)
+     - 0 edges (routing stage)
+     - 0
+     - 7,551 (without taps)
+     - `release 1.2 <release-1.2.rst>`_
 
 Other records
 -------------

@@ -12,50 +12,58 @@ The picture shows the 24 SRAM macros (key stores green, bucket rows yellow
 and cyan, recency magenta, free lists cyan), the band of standard cells
 between the two macro rows, and the pin groups on each edge.
 
-**Release 1.1** is commit 4b9c98a. On a clean checkout of it,
-`make signoff` gave SIGNOFF PASS and every own check passed,
+**Release 1.2** is commit 61c30dd. It adds the mode `capture`, which
+times `scan_en` from its port to the SE pin of every scan flop and the test
+enable of every clock gate, on both edges, for the capture step of the
+stuck-at test ([capture-1](runs/capture-1.rst)). The hold step that it adds
+after the clock tree found nothing to pad, so its layout is that of release
+1.1, bit for bit. On a clean checkout of it, `make signoff` gave SIGNOFF
+PASS in all three modes and every own check passed,
 `signoff run signoff/phyllite_lru.toml --release` passed with nothing open,
-`make handoff` wrote the views and passed its read-back check, and
-`make model` passed (record [release-1.1](runs/release-1.1.rst)). It
-carries 2,049 hold buffers where release 1.0 carried 5,167
-([hold-1](runs/hold-1.rst)). **Release 1.0** is commit a18c3bd (record
-[release-1.0](runs/release-1.0.rst)), and it still builds from that
-commit.
+`make handoff` wrote the views of all three modes and passed its read-back
+check, and `make model` passed (record [release-1.2](runs/release-1.2.rst)).
+
+**Release 1.1** is commit 4b9c98a (record
+[release-1.1](runs/release-1.1.rst)). It carries 2,049 hold buffers where
+release 1.0 carried 5,167 ([hold-1](runs/hold-1.rst)). **Release 1.0** is
+commit a18c3bd (record [release-1.0](runs/release-1.0.rst)). Both still
+build from their commits.
 
 ## Targets and results
 
-Figures from the release run, [release-1.1](runs/release-1.1.rst) at
-commit 4b9c98a, unless the row names another run. SRAM timing and power
+Figures from the release run, [release-1.2](runs/release-1.2.rst) at
+commit 61c30dd, unless the row names another run. SRAM timing and power
 rest on the macros' typical-only views and are estimates.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| setup at SS, 5% OCV | met in func and shift | func +86.2 ps, shift +889 ps | release-1.1 |
-| hold at SS and FF | met in func and shift | SS +23.9 ps (func), +21.9 ps (shift); FF +3.9 ps (func), +6.0 ps (shift) | release-1.1 |
-| port registers from the mean clock arrival | 30 ps | 15.3 ps | release-1.1 |
-| clock insertion delay, skew | reported | mean arrival 370 / 265 / 205 ps at SS / TT / FF, skew 31 ps | release-1.1 |
-| lookup latency | at most 10 cycles | 10 | release-1.1, bench `directed` |
-| sustained throughput, 80/15/5 | at least 0.95 ops/cycle | 0.9917 | release-1.1, bench `workload` |
-| throughput, one shard disabled | at least 0.95 ops/cycle | 0.9765 | release-1.1, bench `three_shards` |
-| throughput, three-shard build | at least 0.95 ops/cycle | 0.9690 | release-1.1, `make workload-three-shards` |
-| die outline, frozen | 79,480 to 79,490 um2 | 315.198 x 252.18 um, 79,487 um2 | release-1.1 |
-| utilization (cells, taps, macros) | 56% | 55.68% | release-1.1, `make check-layout` |
-| SLVT cells | at most 32% | 0% | release-1.1, `make check-layout` |
-| static IR drop, straps fed along their length | at most 3% | 0.68% (4.7 mV) | release-1.1 |
-| static IR drop, straps fed at their ends | reported (review row R9) | 61.5 mV (8.8%); the top level must feed along the straps | release-1.1, `make ir-end-fed` |
-| shapes above M7 | none | none | release-1.1, `make check-gds` |
-| M6 and M7 tracks under straps | at most 25% | 14.3%, 11.7% | release-1.1, `make check-layout` |
-| DRC, LVS, router violations | none | 0, pass, 0 | release-1.1 |
-| global-route overflow | none | 0 at routing; 0 at the trial global route of the same placement | release-1.1; trial route `make groute` in the working build |
-| instances | about 50,000 | 44,857 placed | release-1.1 |
-| hold buffers | at most 2,500 | 2,049, each classed by its hold path | release-1.1, `make hold-buffers` |
-| power under the sustained workload, TT | reported | 129.3 mW, of which 112.7 mW SRAM estimate; leakage 3.1 mW | release-1.1 |
-| coverage, mutants | 90%, bars | 100% lines and branches, 29 of 30 and 20 of 20 killed | release-1.1 |
-| scan shift, eight chains | all flops | 11,574 flops in 8 chains of 1,446 to 1,447, two lock-up latches | release-1.1, `make scan-shift` on the routed netlist |
-| power-up four-state simulation | no unknown control | pass, no unknown control or gated clock | release-1.1, `make xcheck` |
-| excepted endpoints | each exception with a reason; inside one clock only with a proof | 12,004 over 13 exceptions; 11,564 inside one clock, all unselected scan inputs | release-1.1, `make timing-record` |
-| hand-off views read back at a top level | pass | pass in both modes at SS, TT and FF | release-1.1, `make handoff` |
-| protocol models | no error or deadlock | both pass | release-1.1, `make model` |
+| setup at SS, 5% OCV | met in func, shift and capture | func +86.2 ps, shift +889 ps, capture +889 ps | release-1.2 |
+| hold at SS and FF | met in func, shift and capture | SS +23.9 ps (func), +21.9 ps (shift, capture); FF +3.9 ps (func), +6.0 ps (shift, capture) | release-1.2 |
+| `scan_en` at 11,574 scan flops and 52 clock gates, both edges (capture) | met | setup +5,506 ps at SS (depth 13); hold +30.1 ps at FF, +67.3 ps at SS (depth 2) | release-1.2, `make timing-record` |
+| port registers from the mean clock arrival | 30 ps | 15.7 ps in capture, where `scan_en` makes all 11,574 registers port registers; 15.3 ps in shift, 9.5 ps in func | release-1.2 |
+| clock insertion delay, skew | reported | mean arrival 370 / 265 / 205 ps at SS / TT / FF, skew 31 ps | release-1.2 |
+| lookup latency | at most 10 cycles | 10 | release-1.2, bench `directed` |
+| sustained throughput, 80/15/5 | at least 0.95 ops/cycle | 0.9917 | release-1.2, bench `workload` |
+| throughput, one shard disabled | at least 0.95 ops/cycle | 0.9765 | release-1.2, bench `three_shards` |
+| throughput, three-shard build | at least 0.95 ops/cycle | 0.9690 | release-1.2, `make workload-three-shards` |
+| die outline, frozen | 79,480 to 79,490 um2 | 315.198 x 252.18 um, 79,487 um2 | release-1.2 |
+| utilization (cells, taps, macros) | 56% | 55.68% | release-1.2, `make check-layout` |
+| SLVT cells | at most 32% | 0% | release-1.2, `make check-layout` |
+| static IR drop, straps fed along their length | at most 3% | 0.68% (4.7 mV) | release-1.2 |
+| static IR drop, straps fed at their ends | reported (review row R9) | 61.5 mV (8.8%); the top level must feed along the straps | release-1.2, `make ir-end-fed` |
+| shapes above M7 | none | none | release-1.2, `make check-gds` |
+| M6 and M7 tracks under straps | at most 25% | 14.3%, 11.7% | release-1.2, `make check-layout` |
+| DRC, LVS, router violations | none | 0, pass, 0 | release-1.2 |
+| global-route overflow | none | 0 at routing; 0 at the trial global route of the same placement | release-1.2; trial route `make groute` in the working build |
+| instances | about 50,000 | 44,857 placed | release-1.2 |
+| hold buffers | at most 2,500 | 2,049, each classed by its hold path | release-1.2, `make hold-buffers` |
+| power under the sustained workload, TT | reported | 129.3 mW, of which 112.7 mW SRAM estimate; leakage 3.1 mW | release-1.2 |
+| coverage, mutants | 90%, bars | 100% lines and branches, 29 of 30 and 20 of 20 killed | release-1.2 |
+| scan shift, eight chains | all flops | 11,574 flops in 8 chains of 1,446 to 1,447, two lock-up latches | release-1.2, `make scan-shift` on the routed netlist |
+| power-up four-state simulation | no unknown control | pass, no unknown control or gated clock | release-1.2, `make xcheck` |
+| excepted endpoints | each exception with a reason; inside one clock only with a proof | 12,008 over 16 exceptions; 11,564 inside one clock, all unselected scan inputs | release-1.2, `make timing-record` |
+| hand-off views read back at a top level | pass | pass in all three modes at SS, TT and FF | release-1.2, `make handoff` |
+| protocol models | no error or deadlock | both pass | release-1.2, `make model` |
 
 Run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds
 the recorded sign-off figures.
@@ -70,7 +78,7 @@ is fixed with it:
 |---|---|
 | die | 315.198 x 252.18 um, 1.25:1, 79,487 um2 |
 | core | 310.014 x 247.86 um, 76,840 um2 |
-| fill of the core by cells, taps and macros | 56.01% when routed (56.03% in release 1.0, 55.68% in release 1.1) |
+| fill of the core by cells, taps and macros | 56.01% when routed (56.03% in release 1.0, 55.68% in releases 1.1 and 1.2) |
 
 From now on every RTL change must give, in its commit message, the report,
 review finding or failing test that calls for it, and CI runs coverage
@@ -114,7 +122,10 @@ changes, and `THREADS` (default 8) sets the thread count.
 Closed: every target of the specification is met on the release layout,
 sign-off passes with nothing pending ([signoff/pending](signoff/pending) is
 empty), and the hand-off views pass their read-back at a top level.
-Release 1.1 removes hold padding at its causes ([hold-1](runs/hold-1.rst)):
+Release 1.2 times the scan enable in a third mode, `capture`. Its tree of
+buffers, 2 to 13 deep, meets hold at FF by 30.1 ps at its shallowest
+branch and setup at SS by 5.5 ns at its deepest, so no buffer was added
+for it. Release 1.1 removes hold padding at its causes ([hold-1](runs/hold-1.rst)):
 `func` no longer times hold on the scan inputs, which it never samples
 (the timing record proves it from the case analysis on every covered
 pin); the chains are reordered by clock leaf once the tree stands, so that
@@ -136,7 +147,7 @@ Open, and seen but left alone:
   layout tool's 62 mV on the same inputs, and the cause within the solvers
   was not found ([ir-1](runs/ir-1.rst)).
 - Hold at FF is thin: +3.9 ps in func, set by the ring inputs behind the
-  200 ps hold uncertainty of `ring_clk`, and +6.0 ps in shift. The ring
+  200 ps hold uncertainty of `ring_clk`, and +6.0 ps in shift and capture. The ring
   domain's 200 ps carries 1,600 of the 2,049 hold buffers.
 - `shift` still times the D pins of the scan flops, which it never samples
   with `scan_en` at 1; no buffer is placed for them alone
