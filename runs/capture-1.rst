@@ -142,7 +142,8 @@ instead, and failed earlier, on an exception inside one clock without a
 proof.
 
 The hand-off views of ``capture`` and their read-back were built on the
-same layout; their figures are in the record of release 1.2.
+same layout. Their figures, and the table of release 1.1 against 1.2, are
+in the record `release 1.2 <release-1.2.rst>`_.
 
 Not checked
 -----------

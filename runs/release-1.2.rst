@@ -110,9 +110,18 @@ is sign-off's, at TT, under the activity of the sustained workload.
    * - setup at SS, func / shift / capture
      - +86.2 ps / +889 ps / not timed
      - +86.2 ps / +889 ps / +889 ps
+   * - setup at TT, func / shift / capture
+     - +203.5 ps / +925.6 ps / not timed
+     - +203.5 ps / +925.6 ps / +925.6 ps
+   * - setup at FF, func / shift / capture
+     - +263.0 ps / +942.9 ps / not timed
+     - +263.0 ps / +942.9 ps / +942.9 ps
    * - hold at SS, func / shift / capture
      - +23.9 ps / +21.9 ps / not timed
      - +23.9 ps / +21.9 ps / +21.9 ps
+   * - hold at TT, func / shift / capture
+     - +14.8 ps / +13.6 ps / not timed
+     - +14.8 ps / +13.6 ps / +13.6 ps
    * - hold at FF, func / shift / capture
      - +3.9 ps / +6.0 ps / not timed
      - +3.9 ps / +6.0 ps / +6.0 ps
