@@ -3,6 +3,8 @@
 module cdc_handshake #(
   parameter int WIDTH = 32
 ) (
+  input  logic             test_enable,
+
   input  logic             src_clk,
   input  logic             src_rst,
   input  logic             src_enable,
@@ -21,6 +23,8 @@ module cdc_handshake #(
   logic             acknowledge_seen;
   logic             load;
   logic             capture;
+  logic             hold_clk;
+  logic             data_clk;
   logic [WIDTH-1:0] hold;
 
   // Load the holding register only between transfers. It also stays
@@ -46,10 +50,17 @@ module cdc_handshake #(
     end
   end
 
-  always_ff @(posedge src_clk) begin
-    if (load) begin
-      hold <= src_data;
-    end
+  // Clock the holding register on a load alone. Unlike every other gate,
+  // this one stays shut in the source reset, for the reason given above.
+  clock_gate u_hold_gate (
+    .clk         (src_clk),
+    .enable      (load),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold <= src_data;
   end
 
   sync_cell u_request_sync (
@@ -66,13 +77,25 @@ module cdc_handshake #(
     if (dst_rst) begin
       acknowledge <= 1'b0;
       dst_valid   <= 1'b0;
-      dst_data    <= '0;
     end else begin
       acknowledge <= request_sync;
       dst_valid   <= capture;
-      if (capture) begin
-        dst_data <= hold;
-      end
+    end
+  end
+
+  // Clock the destination register on a capture, and open in reset
+  clock_gate u_data_gate (
+    .clk         (dst_clk),
+    .enable      (capture || dst_rst),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (dst_rst) begin
+      dst_data <= '0;
+    end else begin
+      dst_data <= hold;
     end
   end
 

@@ -258,6 +258,7 @@ module phyllite_lru #(
   ) u_ring_node (
     .clk            (ring_clock),
     .rst            (ring_rst),
+    .test_enable    (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_write  (ring_in_write),
     .ring_in_ack    (ring_in_ack),
@@ -287,14 +288,15 @@ module phyllite_lru #(
   cdc_handshake #(
     .WIDTH (36)
   ) u_config_cdc (
-    .src_clk    (ring_clock),
-    .src_rst    (ring_rst),
-    .src_enable (1'b1),
-    .src_data   ({ring_seed, ring_shard_enable}),
-    .dst_clk    (clk),
-    .dst_rst    (core_rst),
-    .dst_valid  (config_valid),
-    .dst_data   ({config_seed, config_enable})
+    .test_enable (scan_en),
+    .src_clk     (ring_clock),
+    .src_rst     (ring_rst),
+    .src_enable  (1'b1),
+    .src_data    ({ring_seed, ring_shard_enable}),
+    .dst_clk     (clk),
+    .dst_rst     (core_rst),
+    .dst_valid   (config_valid),
+    .dst_data    ({config_seed, config_enable})
   );
 
   // Counter snapshot to the ring, with the counters of absent shards at 0.
@@ -317,14 +319,15 @@ module phyllite_lru #(
   cdc_handshake #(
     .WIDTH (172)
   ) u_counter_cdc (
-    .src_clk    (clk),
-    .src_rst    (core_rst),
-    .src_enable (swept),
-    .src_data   ({core_occupancy, core_evictions}),
-    .dst_clk    (ring_clock),
-    .dst_rst    (ring_rst),
-    .dst_valid  (snapshot_valid),
-    .dst_data   ({snapshot_occupancy, snapshot_evictions})
+    .test_enable (scan_en),
+    .src_clk     (clk),
+    .src_rst     (core_rst),
+    .src_enable  (swept),
+    .src_data    ({core_occupancy, core_evictions}),
+    .dst_clk     (ring_clock),
+    .dst_rst     (ring_rst),
+    .dst_valid   (snapshot_valid),
+    .dst_data    ({snapshot_occupancy, snapshot_evictions})
   );
 
 endmodule

@@ -6,6 +6,7 @@ module ring_node #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_enable,
 
   input  logic             ring_in_valid,
   input  logic             ring_in_write,
@@ -30,6 +31,10 @@ module ring_node #(
   localparam logic [31:0] ID = {16'h4C52, 8'h01, 8'(SHARDS)};
 
   logic        execute;
+  logic        seed_write;
+  logic        enable_write;
+  logic        seed_clk;
+  logic        enable_clk;
   logic        snapshot_seen;
   logic [31:0] read_data;
 
@@ -67,21 +72,46 @@ module ring_node #(
   end
 
   // Write registers
+  assign seed_write = execute & ring_in_write & (ring_in_addr[7:0] == 8'h01);
+  assign enable_write = execute & ring_in_write & (ring_in_addr[7:0] == 8'h02);
+
+  clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (seed_write || rst),
+    .test_enable (test_enable),
+    .gated_clk   (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
+    if (rst) begin
+      seed <= 32'hFFFF_FFFF;
+    end else begin
+      seed <= ring_in_data;
+    end
+  end
+
+  clock_gate u_enable_gate (
+    .clk         (clk),
+    .enable      (enable_write || rst),
+    .test_enable (test_enable),
+    .gated_clk   (enable_clk)
+  );
+
+  always_ff @(posedge enable_clk) begin
+    if (rst) begin
+      shard_enable <= 4'hF;
+    end else begin
+      shard_enable <= ring_in_data[3:0];
+    end
+  end
+
+  // Keep the snapshot flag on the ring clock, since a gate and its enable
+  // would cost as many hold cells as the one loop that they remove
   always_ff @(posedge clk) begin
     if (rst) begin
-      seed          <= 32'hFFFF_FFFF;
-      shard_enable  <= 4'hF;
       snapshot_seen <= 1'b0;
-    end else begin
-      if (execute & ring_in_write & (ring_in_addr[7:0] == 8'h01)) begin
-        seed <= ring_in_data;
-      end
-      if (execute & ring_in_write & (ring_in_addr[7:0] == 8'h02)) begin
-        shard_enable <= ring_in_data[3:0];
-      end
-      if (snapshot_valid) begin
-        snapshot_seen <= 1'b1;
-      end
+    end else if (snapshot_valid) begin
+      snapshot_seen <= 1'b1;
     end
   end
 
