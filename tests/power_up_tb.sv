@@ -105,6 +105,8 @@ module power_up_tb;
   int    ring_edges;
   logic  core_armed = 1'b0;
   logic  gates_armed = 1'b0;
+  logic  ring_gates_armed = 1'b0;
+  bit    ring_gates_on_core_reset;
   int    unknowns;
   int    checks;
   int    gates;
@@ -126,8 +128,40 @@ module power_up_tb;
     end
   endfunction
 
-  function automatic void watch_gate();
+  // Clock gates of the ring domain, armed on the ring reset. Their enables
+  // hold the ring's synchronized reset, which is unknown until the second
+  // ring_clk edge, long after the core reset has armed the core gates.
+  string ring_gates [$] = '{
+    "power_up_tb.dut.u_ring_node.u_seed_gate",
+    "power_up_tb.dut.u_ring_node.u_enable_gate",
+    "power_up_tb.dut.u_config_cdc.u_hold_gate",
+    "power_up_tb.dut.u_counter_cdc.u_data_gate"
+  };
+  int    ring_gates_found;
+  int    misclocked_gates;
+
+  function automatic bit watch_gate(input string name);
     gates++;
+    foreach (ring_gates[i]) begin
+      if (ring_gates[i] == name) begin
+        ring_gates_found++;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A gate armed on one domain's reset must be clocked by that domain
+  function automatic void check_gate_domain(input string name, input bit ring);
+    logic domain_clock;
+    domain_clock = ring ? dut.ring_clock : clk;
+    if (domain_clock !== 1'b1) begin
+      misclocked_gates++;
+      if (!reported.exists({name, " domain"})) begin
+        reported[{name, " domain"}] = 1'b1;
+        $display("power-up: %s rose while the %s clock is low", name, ring ? "ring" : "core");
+      end
+    end
   endfunction
 
   function automatic void check_gate(input string name, input logic gated_clk);
@@ -142,6 +176,15 @@ module power_up_tb;
     core_edges++;
     core_armed = core_edges > CORE_SETTLE;
     gates_armed = gates_armed || (dut.u_core_reset.rst === 1'b1);
+    if (ring_gates_on_core_reset) begin
+      ring_gates_armed = gates_armed;
+    end
+  end
+
+  // Ring-domain gates, from the first falling ring_clk edge with the
+  // synchronized ring reset asserted
+  always @(negedge ring_clk) begin
+    ring_gates_armed = ring_gates_armed || (dut.u_ring_reset.rst === 1'b1);
   end
 
   // Core outputs and the request path
@@ -323,13 +366,18 @@ module power_up_tb;
     $timeformat(-9, 1, " ns", 0);
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    ring_gates_on_core_reset = $test$plusargs("ring_gates_on_core_reset");
+    if (ring_gates_on_core_reset) begin
+      $display("power-up: arming the ring-domain gates on the core reset");
+    end
     void'($urandom(seed));
     first_key = {$urandom(), $urandom(), $urandom(), $urandom()};
     second_key = {$urandom(), $urandom(), $urandom(), $urandom()};
 
     // Hold both resets from power-up for several cycles of each clock
     $display("power-up: both resets asserted for %0d ring cycles", RESET_RING_CYCLES);
-    #0 $display("power-up: watching the gated clocks of %0d clock gates", gates);
+    #0 $display("power-up: watching the gated clocks of %0d clock gates, %0d of them on the ring reset",
+                gates, ring_gates_found);
     repeat (RESET_RING_CYCLES) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     @(negedge clk);
@@ -369,6 +417,12 @@ module power_up_tb;
     end else if (gates == 0 || gate_samples == 0) begin
       $display("power-up: FAIL, no gated clock was watched");
       $error("gated clocks unchecked");
+    end else if (ring_gates_found != ring_gates.size()) begin
+      $display("power-up: FAIL, %0d of the %0d ring-domain gates found", ring_gates_found, ring_gates.size());
+      $error("ring-domain gates missing");
+    end else if (misclocked_gates != 0) begin
+      $display("power-up: FAIL, %0d gated clock edges outside the domain of their reset", misclocked_gates);
+      $error("gate armed on the wrong reset");
     end else if (responses != REQUESTS) begin
       $display("power-up: FAIL, %0d responses to %0d requests", responses, REQUESTS);
       $error("responses missing");
@@ -382,7 +436,9 @@ endmodule
 
 // Gated clock watch
 // An unknown gated clock fails the run at its gate, from the first falling
-// clock edge at which the synchronized core reset is asserted. Before that
+// clock edge at which the synchronized reset of its domain is asserted
+// (the ring reset for the gates listed in the bench, the core reset for
+// the others). Before that
 // the reset term of each enable is itself unknown, and the edges the reset
 // gives afterwards load every gated flop again. The simulator takes a change
 // from 0 to X or from X to 1 as a rising edge, so the flops behind the gate
@@ -398,24 +454,29 @@ module gated_clock_watch (
 );
 
   string name;
+  bit    ring;
+  logic  armed;
 
   initial begin
     name = $sformatf("%m");
     name = name.substr(0, name.len() - 9);
-    power_up_tb.watch_gate();
+    ring = power_up_tb.watch_gate(name);
   end
+
+  assign armed = ring ? power_up_tb.ring_gates_armed : power_up_tb.gates_armed;
 
   // Sample every change, and each rising clock edge once the gate has settled
   always @(gated_clk) begin
-    if (power_up_tb.gates_armed) begin
+    if (armed) begin
       power_up_tb.check_gate(name, gated_clk);
     end
   end
 
   always @(posedge clk) begin
     #0;
-    if (power_up_tb.gates_armed) begin
+    if (armed) begin
       power_up_tb.check_gate(name, gated_clk);
+      power_up_tb.check_gate_domain(name, ring);
     end
   end
 
