@@ -13,9 +13,10 @@ XCHECK_SIM = timeout $(XCHECK_TIMEOUT_S) $(XCHECK_EXE) sim -f $(XCHECK_DIR)/libr
 
 .PHONY: xcheck
 
-# Run the bench on the RTL, then on two copies that must fail: one whose clock
-# gates stay shut in reset, and one whose FIFO gates see an enable that reset
-# leaves unknown
+# Run the bench on the RTL, then three runs that must fail: the RTL with the
+# ring-domain gates armed on the core reset, a copy whose clock gates stay
+# shut in reset, and one whose FIFO gates see an enable that reset leaves
+# unknown
 xcheck:
 	rm -rf $(XCHECK_DIR)
 	mkdir -p $(XCHECK_DIR)/macros
@@ -40,6 +41,13 @@ xcheck:
 	@echo "xcheck: simulating the RTL from power-up"
 	$(XCHECK_SIM) $(XCHECK_RTL) tests/power_up_tb.sv 2>&1 | tee $(XCHECK_DIR)/power_up.log
 	grep -q '^power-up: PASS' $(XCHECK_DIR)/power_up.log
+
+	@echo "xcheck: simulating the RTL with the ring-domain gates armed on the core reset"
+	! $(XCHECK_SIM) $(XCHECK_RTL) tests/power_up_tb.sv +ring_gates_on_core_reset 2>&1 \
+	  | tee $(XCHECK_DIR)/core_armed.log | grep '^power-up:'
+	grep -q '^power-up: FAIL' $(XCHECK_DIR)/core_armed.log
+	grep -q 'gated clock of .*u_ring_node.u_seed_gate is unknown' $(XCHECK_DIR)/core_armed.log
+	@echo "xcheck: the ring-domain gates armed on the core reset failed as they must"
 
 	@echo "xcheck: simulating a copy whose clock gates stay shut in reset"
 	python3 tests/cases/shut_reset_gates.py $(XCHECK_DIR)/shut_gates
