@@ -345,13 +345,22 @@ module power_up_tb;
 
   // Offer one request and wait until it is taken
   task automatic send(input logic [1:0] op, input logic [127:0] key);
+    int waited;
     @(negedge clk);
     req_valid = 1'b1;
     req_op = op;
     req_key = key;
     req_tag = req_tag + 16'd1;
+    waited = 0;
     while (req_ready !== 1'b1) begin
       @(negedge clk);
+      waited++;
+      if (waited == START_LIMIT) begin
+        $display("power-up: FAIL, request %0d not taken within %0d cycles, after %0d unknown samples, the first %s",
+                 req_tag, START_LIMIT, unknowns, first_unknown);
+        $error("request not taken");
+        $finish;
+      end
     end
     @(negedge clk);
     req_valid = 1'b0;
