@@ -63,12 +63,13 @@ GROUTE_IN := $(call STAMP,groute,$(RESULTS)/3_6_place_repair_timing.odb flow/con
   flow/global_route.tcl flow/route_layers.tcl flow/images.tcl)
 CTS_IN := $(call STAMP,cts,$(RESULTS)/3_6_place_repair_timing.odb flow/config.mk flow/route.mk tools/layout.mk \
   flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_report.tcl flow/port_registers.tcl \
-  flow/scan_reorder.tcl flow/shift_hold.tcl flow/capture_hold.tcl constraints/func.sdc constraints/shift.sdc \
+  flow/scan_reorder.tcl flow/ring_reset_delay.tcl flow/shift_hold.tcl flow/capture_hold.tcl \
+  constraints/func.sdc constraints/shift.sdc \
   constraints/capture.sdc)
 ROUTE_IN := $(call STAMP,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/route.mk \
   tools/layout.mk flow/route_setup.tcl flow/route_layers.tcl tools/route_repair.tcl)
-ECO_IN := $(call STAMP,eco,$(RESULTS)/5_3_fillcell.odb constraints/shift.sdc flow/config.mk flow/route.mk \
-  tools/layout.mk tools/eco_shift_hold.tcl)
+ECO_IN := $(call STAMP,eco,$(RESULTS)/5_3_fillcell.odb constraints/capture.sdc flow/config.mk flow/route.mk \
+  tools/layout.mk tools/eco_test_hold.tcl)
 FINAL_IN := $(call STAMP,final,$(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.sdc flow/config.mk flow/route.mk \
   flow/final_setup.tcl flow/final_report.tcl flow/clock_report.tcl flow/port_registers.tcl)
 
@@ -124,12 +125,13 @@ $(STAMPS)/route.done: $(ROUTE_IN)
 	$(ORFS) do-route
 	touch $@
 
-# Hold repair of the shift mode on the routed design
+# Hold repair of the test modes on the routed design, under the capture
+# constraints, which time the shift paths and scan_en
 # The stage reads the route stage's filled database, which it never changes,
 # so that it gives the same result when it runs again.
 $(STAMPS)/eco.done: $(ECO_IN)
-	cp constraints/shift.sdc $(RESULTS)/5_4_shift.sdc
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/eco_shift_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp constraints/capture.sdc $(RESULTS)/5_4_capture.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/eco_test_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $(RESULTS)/5_4_eco.odb
 	touch $@
 

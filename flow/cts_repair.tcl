@@ -71,10 +71,12 @@ proc rise_arrival {iterm scene} {
 # at the slow corner, where the registers' deeper tree slows more than the
 # macro's path while the macro's clock-to-output does not, and it must stay
 # well under that clock-to-output (about 200 ps) for hold on the read paths.
-# The top levels of the tree are not tapped, since buffers there would slow
-# every register.
+# The port's net and the root buffer's net are not tapped, since a load
+# there would slow every register. The tree builder's branches differ in
+# depth, and a leaf at depth 3 can clock its registers late, so the level
+# below the root must stay open to the feeds.
 set sram_clock_lead 20.0
-set top_levels 3
+set top_levels 2
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -200,6 +202,9 @@ estimate_parasitics -placement
 # HB1xp67 to HB4xp67. Each ring-domain path has to cover 200 ps of hold
 # uncertainty, which would take a chain of about ten plain buffers.
 unset_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
+
+# Pad the ring reset ahead of its fanout
+source [file join [file dirname [info script]] ring_reset_delay.tcl]
 
 # Repair setup and hold at both corners
 set hold_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]

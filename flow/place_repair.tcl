@@ -27,8 +27,10 @@ if {[llength $placement_hold_buffers]} {
 # Put back port buffers that timing-driven placement took out
 # Global placement removed the input buffer of evict_ready once, so that
 # the port met logic directly. Each switching port gets a buffer at its pin
-# again, kept from later repairs. Clocks are buffered by the tree, and the
-# scan controls are constant in both modes.
+# again, kept from later repairs. Clocks are buffered by the tree, and
+# scan_mode is constant in every mode. scan_en switches in capture mode, where
+# a scan flop left on the port's own net had 0.4 ps of hold at FF, so it is
+# buffered like the data ports.
 set block [ord::get_db_block]
 set port_buffer BUFx3_ASAP7_75t_L
 proc is_buffer {inst} {
@@ -37,7 +39,7 @@ proc is_buffer {inst} {
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in {clk ring_clk scan_en scan_mode}} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in {clk ring_clk scan_mode}} {
     continue
   }
   set iterms [$net getITerms]

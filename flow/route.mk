@@ -12,6 +12,11 @@ export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 # Hold is repaired after the tree and again after global routing, each time
 # on that step's parasitics. A wider margin pads the same ends twice.
 export HOLD_SLACK_MARGIN = 5
+# Setup is repaired to the margin that the sign-off target keeps at SS, not
+# to zero. The tree clocks the gated branches up to about 50 ps after the
+# plain leaves, and at a margin of zero the worst path's slack was left to
+# where placement put it (+61.5 ps at sign-off, against +86.2 ps before).
+export SETUP_SLACK_MARGIN = 90
 # Shift-mode hold repair after the tree (shift_hold.tcl)
 export SHIFT_HOLD_MARGIN = 10
 

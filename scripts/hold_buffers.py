@@ -6,7 +6,8 @@ Usage: hold_buffers.py FOLDER CORNER NETLIST
 Reads FOLDER/buffers_MODE_CORNER.txt of the modes func, shift and capture,
 and FOLDER/links_shift_CORNER.txt. A buffer takes its class from the worst
 hold path through it in the first of these modes that times a path through
-it. Every hold buffer of NETLIST must be in each list.
+it, and each class is split by the end of that path, bits taken together.
+Every hold buffer of NETLIST must be in each list.
 """
 
 import re
@@ -17,6 +18,14 @@ import sys
 def fail(message):
     print(f"hold-buffers FAIL: {message}")
     sys.exit(1)
+
+
+def end_group(pin):
+    """A hold path's end without its bit indices and cell suffix."""
+    name, _, lib_pin = pin.partition("/")
+    name = re.sub(r"\$.*", "", name)
+    name = re.sub(r"\[\d+\]", "", name)
+    return f"{name}/{lib_pin}" if lib_pin else name
 
 
 def read_rows(path, columns):
@@ -41,7 +50,7 @@ def main():
         fail("usage: hold_buffers.py FOLDER CORNER NETLIST")
     folder, corner, netlist = sys.argv[1:]
     with open(netlist) as handle:
-        placed = set(re.findall(r"^\s*\S+\s+(hold\d+)\s*\(", handle.read(), re.M))
+        placed = set(re.findall(r"^\s*\S+\s+((?:hold|ring_reset_delay)\d+)\s*\(", handle.read(), re.M))
     if not placed:
         fail(f"{netlist} holds no hold buffer")
 
@@ -61,8 +70,12 @@ def main():
                 mode, row = candidate, modes[candidate][name]
                 break
         label = row[1].replace("+", " ") if mode != "none" else "untimed in every mode"
-        entry = classes.setdefault((label, mode), {"count": 0, "worst": None})
+        entry = classes.setdefault((label, mode), {"count": 0, "worst": None, "ends": {}})
         entry["count"] += 1
+        if mode != "none":
+            group = entry["ends"].setdefault(end_group(row[4]), [0, set()])
+            group[0] += 1
+            group[1].add(row[4])
         if row[2] != "na" and (entry["worst"] is None or float(row[2]) < float(entry["worst"][2])):
             entry["worst"] = row
 
@@ -72,6 +85,13 @@ def main():
         worst = entry["worst"]
         path = f"{worst[2]} ps, {worst[3]} -> {worst[4]}" if worst else "no timed path"
         print(f"{entry['count']:>6}  {mode:<7}  {label}; {path}")
+        ends = sorted(entry["ends"].items(), key=lambda item: -item[1][0])
+        for group, (count, pins) in ends[:8]:
+            print(f"{count:>14}  at {len(pins)} ends {group}")
+        if len(ends) > 8:
+            rest = ends[8:]
+            print(f"{sum(item[1][0] for item in rest):>14}  at {sum(len(item[1][1]) for item in rest)} ends"
+                  f" of {len(rest)} other groups")
     total = sum(entry["count"] for entry in classes.values())
     if total != len(placed):
         fail(f"the classes hold {total} buffers, the netlist {len(placed)}")

@@ -49,6 +49,11 @@ set_operating_conditions -analysis_type on_chip_variation
 # A load set by the SDC is timed wrongly until the parasitics are read again
 read_parasitics
 
+# Hold buffers: the repairs' cells and the ring reset's delay chain
+proc is_hold_buffer {name} {
+  regexp {^(hold|ring_reset_delay)[0-9]+$} $name
+}
+
 # A time in the user's unit, or in seconds, in ps
 proc ps {time} {
   format %.1f [expr {$time * [sta::time_ui_sta 1] / 1e-12}]
@@ -166,7 +171,7 @@ foreach si [get_pins -hierarchical */SI] {
     set inst [get_cells -of_objects $driver]
     set ref [get_property $inst ref_name]
     if {[regexp {^(BUF|HB|INV|CKINV|CKBUF)} $ref]} {
-      if {[string match hold* [get_full_name $inst]]} {
+      if {[is_hold_buffer [get_full_name $inst]]} {
         lappend holds [get_full_name $inst]
       } else {
         incr others
@@ -213,7 +218,10 @@ proc is_macro_pin {pin} {
 set buffers [open [file join $::env(OUT) "buffers_${mode}_$corner.txt"] w]
 puts $buffers "# buffer class slack_ps start end launch capture"
 set classes [dict create]
-foreach inst [get_cells hold*] {
+foreach inst [get_cells {hold* ring_reset_delay*}] {
+  if {![is_hold_buffer [get_full_name $inst]]} {
+    continue
+  }
   set name [get_full_name $inst]
   set output [get_pins -of_objects $inst -filter "direction == output"]
   set ends [find_timing_paths -path_delay min -through $output -group_path_count 1 -sort_by_slack]
