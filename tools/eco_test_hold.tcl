@@ -1,13 +1,15 @@
-# Shift-mode hold repair on the routed design
+# Test-mode hold repair on the routed design
 
-# Load the filled routed design under the shift constraints
+# Load the filled routed design under the capture constraints
 # The scan links between the core and ring domains are crossings in the
 # functional mode, so the route stage's repair does not time them. In the
-# shift mode both domains run on the scan clock and those links need hold.
-# The port delays count from the built tree, as in the route stage.
+# test modes both domains run on the scan clock and those links need hold.
+# The capture mode times every path of the shift mode and scan_en as well,
+# from its port to each SE pin and gate. The port delays count from the
+# built tree, as in the route stage.
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_4_shift.sdc
+load_design 5_3_fillcell.odb 5_4_capture.sdc
 set_propagated_clock [all_clocks]
 
 # Take out the fillers while cells are added
@@ -20,7 +22,7 @@ set_max_transition 300 [current_design]
 
 # Report the ends before the repair
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-puts "ECO: shift-mode hold before the repair"
+puts "ECO: capture-mode hold before the repair"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
@@ -32,7 +34,7 @@ repair_routed_timing \
   -hold_args $::env(HOLD_REPAIR_ARGS) \
   -skip_design
 
-puts "ECO: shift-mode hold after the repair"
+puts "ECO: capture-mode hold after the repair"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_checks -path_delay min -group_path_count 5 -format end
