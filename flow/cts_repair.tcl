@@ -105,14 +105,18 @@ proc place_at {inst iterm} {
 }
 
 # Place the buffers and list the nets that each may be fed from, leaf first
+# The feed is a BUFx12, whose input is half that of the BUFx12f at the pin:
+# eight feeds of BUFx12f on one net below the root slowed that net's
+# registers by 8 ps at FF.
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set hookups {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name net_name
   set pin [[$block findInst $inst_name] findITerm clk]
   set name [string map {\\ "" [ _ ] _ . _} $inst_name]
   set last [odb::dbInst_create $block $buffer_master sram_clock_buffer_$name]
-  set first [odb::dbInst_create $block $buffer_master sram_clock_feed_$name]
+  set first [odb::dbInst_create $block $feed_master sram_clock_feed_$name]
   set pin_net [odb::dbNet_create $block sram_clock_pin_$name]
   set long_net [odb::dbNet_create $block sram_clock_wire_$name]
   $pin_net setSigType CLOCK

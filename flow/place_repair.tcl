@@ -63,6 +63,46 @@ foreach bterm [$block getBTerms] {
   puts "Ports: buffered $name"
 }
 
+# Keep the scan flops off the scan_en port buffer's own net
+# The repair's tree for scan_en can leave a flop beside the pin on the port's
+# net, where the port buffer is then its only delay. One such flop had
+# 17.8 ps of scan_en hold at FF once routed, where the tree's next level had
+# 53.8 ps, so every load of that net that is not a buffer moves onto the
+# output of the nearest buffer of the tree.
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_buffer [[lindex [$enable_net getITerms] 0] getInst]
+set enable_buffer_net [[$enable_buffer findITerm Y] getNet]
+set tree_outputs {}
+set stray {}
+foreach iterm [$enable_buffer_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  if {[is_buffer [$iterm getInst]]} {
+    lappend tree_outputs [[$iterm getInst] findITerm Y]
+  } else {
+    lappend stray $iterm
+  }
+}
+if {[llength $stray] && ![llength $tree_outputs]} {
+  utl::error FLW 951 "scan_en has no buffer tree behind its port buffer."
+}
+foreach iterm $stray {
+  set nearest ""
+  foreach output $tree_outputs {
+    lassign [$output getAvgXY] found x y
+    lassign [$iterm getAvgXY] found load_x load_y
+    set length [expr {abs($x - $load_x) + abs($y - $load_y)}]
+    if {$nearest eq "" || $length < $nearest_length} {
+      set nearest $output
+      set nearest_length $length
+    }
+  }
+  $iterm disconnect
+  $iterm connect [$nearest getNet]
+  puts "Ports: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved behind [[$nearest getInst] getName]"
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -239,7 +239,7 @@ RECORD_RUN = NETLIST=$(RECORD_NETLIST) OUT=$(RECORD_DIR) MACROS="$(RECORD_MACROS
 # Clock gates without the condition on their first falling clock arc
 # Each of the kit's clock gates has two falling CLK to GCLK arcs, one under
 # (ENA) + (!ENA * SE) and one under (!ENA * !SE). With scan_en held at 1 the
-# timer disables the falling arc of all 52 gates, and the hold checks on the
+# timer disables the falling arc of every gate, and the hold checks on the
 # D pins of the registers behind them drop out of shift mode, where sign-off
 # times them. The copy read here has no condition on the first arc, and a
 # copy that the edit leaves unchanged stops the run.
