@@ -6,7 +6,8 @@ requirements and the plan, and a second time later by the same rules. Each
 row gives a case that the plan failed, its severity, the fix now in the
 specification, and the test or run that shows it. Bench runs are named by
 their ``+test`` value. Rows C1 to C3 come from the review of the capture
-mode, which release 1.2 added.
+mode, which release 1.2 added, and rows G1 to G4 from the review of the
+clock gates on the ring domain's held registers, which release 1.3 added.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +204,57 @@ mode, which release 1.2 added.
        30 ps) and its port budgets (the functional ports' as in ``shift``,
        3.0 ns on the scan ports, ``scan_en`` among them).
      - sign-off's sdc and clocks checks in ``capture``
+   * - G1
+     - The power-up run holds both resets from time 0 and arms its watch
+       on every clock gate at the first falling ``clk`` edge with the core
+       reset asserted (2.0 ns). The ring reset synchronizer has no
+       asynchronous clear, so its output is unknown until the second
+       ``ring_clk`` edge (18.3 ns), and each new ring gate's enable holds
+       it. Their gated clocks are unknown at 8.3 and 18.3 ns and the run
+       fails, although the design is right from 28.3 ns on.
+     - serious
+     - The four-state check arms the ring-domain gates at the first
+       falling ``ring_clk`` edge with the synchronized ring reset at 1, and
+       checks that each armed gate rises with its own domain's clock.
+     - ``make xcheck`` passes; the same run with the ring gates armed on
+       the core reset fails at ``u_ring_node.u_seed_gate`` at 8.3 ns, and
+       ``make xcheck`` requires that failure.
+   * - G2
+     - Built by the rule that every gate is forced open in its domain's
+       reset, the counter transfer's holding-register gate fails on a core
+       reset alone. ``load`` puts counts C into ``u_counter_cdc.hold`` and
+       raises the request, the ring captures at 20.4 ns, and with
+       ``rst_n`` falling at 17.2 ns the open gate loads later counts at
+       core edge 20, inside the 1 ns bound around the capture, so the ring
+       can take a word from two core cycles.
+     - minor
+     - The two holding registers' gates take ``load`` alone as their
+       enable and stay shut in the source reset. The specification's reset
+       section names them as the exception.
+     - bench ``core_reset`` and ``ring_reset``; sign-off's crossings check,
+       which takes the holding registers in the qualified scheme
+   * - G3
+     - The expected utilization of 55.4% cannot be reached: the loops'
+       1,068 delay cells cover about 104 um2, and removing them with the
+       loop logic saves at most about 122 um2, 0.16% of the core.
+     - minor
+     - The plan expects about 55.55%.
+     - ``make check-layout`` (55.54% on the layout of release 1.3, run
+       record *Clock gates on the ring domain's held registers*)
+   * - G4
+     - After the change, the ring paths that still need about 200 ps of
+       hold at FF include the ring reset into the 209 bits that it clears,
+       about 80 ps of logic. Padded at each pin, as the repair would do,
+       it costs about 600 delay cells and the hold-buffer count misses its
+       budget.
+     - serious
+     - The flow pads the reset once, at the synchronizer's output, ahead
+       of its fanout (``flow/ring_reset_delay.tcl``).
+     - ``make hold-buffers``, which splits each class by the end of its
+       paths. Three delay cells stand at the synchronizer and none at the
+       reset's fanout for the reset alone. The ring register-to-register
+       class still holds 377 buffers, above the 300 that the plan expects,
+       since the recount left out the synchronizer and handshake stages
+       and the holding register takes about five cells a bit (run record
+       *Clock gates on the ring domain's held registers*; the miss stands
+       in the pending list).

@@ -285,11 +285,11 @@ these inputs, on ``clk`` and from the mean clock arrival at the block's
 registers. Change ``scan_en`` no earlier than that arrival of the edge that
 ends the last shift and no later than 3.0 ns after it, and raise it again
 in the same window after the capture edge. The block then meets setup and
-hold at the SE pin of all 11,574 scan flops and the test enable of all 52
-clock gates, on both edges of ``scan_en``. In release 1.2 the least hold
-slack is 30.1 ps at the fast corner, at a flop two buffers from the port,
-and the least setup slack 5.5 ns at the slow corner, at the deepest clock
-gate.
+hold at the SE pin of all 11,574 scan flops and the test enable of all 58
+clock gates, on both edges of ``scan_en``. In release 1.3 the least hold
+slack is 23.1 ps at the fast corner, at a flop three buffers from the port,
+and the least setup slack 5.3 ns at the slow corner, at a flop 15 buffers
+deep.
 
 No capture pattern has been simulated. With both resets inactive no
 memory row is ever known, and the macros' enables follow the shifting

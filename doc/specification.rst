@@ -258,7 +258,10 @@ and the synchronized reset's flop. They therefore fall at the same edge at
 which the core's logic enters reset, and no port accepts a transfer while
 the logic behind it is in reset. Every clock gate is forced open while its
 domain's reset is applied, so that the reset reaches flops behind closed
-gates.
+gates. The gates of the two transfers' holding registers are the
+exception. These registers have no reset, and their gates open on a load
+alone and stay shut during the source reset, because the destination can
+still be capturing on a request that the reset has just cleared.
 
 After the core reset ends, a 256-cycle sweep clears the bucket and recency
 rows and fills both stacks. Then the core waits for one complete transfer
@@ -316,8 +319,13 @@ that the two flops do not share. In ``func`` no flop samples its scan
 input, so the hold checks on the scan inputs from registers are cut there,
 and shift times the links' hold where they carry data; the scan ports keep
 their budgets in every mode. Each shard pipeline has its own clock gates,
-whose test enable is ``scan_en``. Both four-phase handshakes cross only in
-``func``.
+whose test enable is ``scan_en``. The registers that hold their value
+between loads in the ring domain (the seed, the shard enables, the counter
+snapshot and the configuration transfer's holding register) and the core
+sides of both transfers are clocked through gates of the same kind, so
+that no register feeds its own input. On ``ring_clk``, whose hold
+uncertainty is 200 ps, such a loop would need about 200 ps of delay cells
+on every bit. Both four-phase handshakes cross only in ``func``.
 
 The scan test is stuck-at. The tester shifts at 10 ns with ``scan_mode``
 and ``scan_en`` at 1, lowers ``scan_en``, gives one capture edge of ``clk``

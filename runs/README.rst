@@ -192,6 +192,46 @@ something.
      - 0
      - 7,551 (without taps)
      - `release 1.2 <release-1.2.rst>`_
+   * - ring-gates-1, layout 1
+     - 7086cba and the first ring reset padding (not committed)
+     - GDS, slack and electrical groups of sign-off
+     - +59.1
+     - 0
+     - +2.9 (FF)
+     - 0 edges (routing stage)
+     - not run
+     - n/a
+     - `clock gates on the ring domain's held registers <ring-gates-1.rst>`_
+   * - ring-gates-1, layout 2
+     - as layout 1, SRAM feeds one level higher (not committed)
+     - GDS, slack and electrical groups of sign-off
+     - +61.5
+     - 0
+     - +0.4 (FF, capture)
+     - 0 edges (routing stage)
+     - not run
+     - n/a
+     - `clock gates on the ring domain's held registers <ring-gates-1.rst>`_
+   * - ring-gates-1, layout 3
+     - 3ac64b9, 8995c3b
+     - GDS, whole sign-off in three modes
+     - +129.6
+     - 0
+     - +4.2 (FF)
+     - 0 edges (routing stage)
+     - 0
+     - 7,454 (without taps)
+     - `clock gates on the ring domain's held registers <ring-gates-1.rst>`_
+   * - ring-gates-1, layout 5
+     - c394cb5
+     - GDS, whole sign-off in three modes
+     - +128.3
+     - 0
+     - +3.6 (FF)
+     - 0 edges (routing stage)
+     - 0
+     - 7,439 (without taps)
+     - `clock gates on the ring domain's held registers <ring-gates-1.rst>`_
 
 Other records
 -------------
@@ -217,8 +257,10 @@ Bench runs
 RTL freeze
 ----------
 
-The RTL was frozen with the layout of signoff-1 and signoff-2. The RTL files last changed
-in commit cf1a10b. The die outline is fixed with it: 315.198 by 252.18 um
+The RTL was frozen with the layout of signoff-1 and signoff-2. The RTL files changed
+after the freeze once, in commit 7086cba for release 1.3, for the hold-buffer
+report's ring register-to-register class and review rows G1 to G4; before
+that they last changed in commit cf1a10b. The die outline is fixed with it: 315.198 by 252.18 um
 (1.25:1, 79,487 um2) around a core of 310.014 by 247.86 um (76,840 um2),
 which cells, taps and macros fill to 56.01% when routed. From here on an
 RTL change needs, in its commit message, the report, review finding or

@@ -70,15 +70,16 @@ the recorded sign-off figures.
 
 ## RTL freeze
 
-The RTL is frozen. The RTL files last changed in commit cf1a10b, and the
-freeze is declared at the commit that adds this section. The die outline
-is fixed with it:
+The RTL is frozen. The RTL files changed after the freeze once, in commit
+7086cba for release 1.3, with the hold-buffer report and review rows G1 to
+G4 as its reason; before that they last changed in commit cf1a10b. The die
+outline is fixed with the freeze:
 
 | item | value |
 |---|---|
 | die | 315.198 x 252.18 um, 1.25:1, 79,487 um2 |
 | core | 310.014 x 247.86 um, 76,840 um2 |
-| fill of the core by cells, taps and macros | 56.01% when routed (56.03% in release 1.0, 55.68% in releases 1.1 and 1.2) |
+| fill of the core by cells, taps and macros | 56.01% when routed (56.03% in release 1.0, 55.68% in releases 1.1 and 1.2, 55.54% in release 1.3) |
 
 From now on every RTL change must give, in its commit message, the report,
 review finding or failing test that calls for it, and CI runs coverage
@@ -106,7 +107,7 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 | `make ci` | the CI checks: bench, coverage and mutants, flow to placement, constraint, macro and supply checks, floorplan and scan targets, equivalence of the placed netlist |
 | `make place` | synthesis, floorplan and placement into `build/` |
 | `make groute` | global route of the placement with congestion maps |
-| `make final` | clock tree with the shift- and capture-mode hold repair, routing, the shift-mode hold repair of the routed design, fill and GDS |
+| `make final` | clock tree with the ring reset's delay cells and the shift- and capture-mode hold repair, routing, the capture-mode hold repair of the routed design, fill and GDS |
 | `make handoff` | the views for the top level (GDS, abstract, timing views of `func`, `shift` and `capture` at each corner, netlist, parasitics, constraints), then their read-back at a top level in OpenROAD |
 | `make signoff` | the flow to GDS, the sign-off command, then the project's own checks (worst paths and excepted endpoints with the proof of the cut on the scan inputs, the `scan_en` paths of the capture mode by depth in their tree, hold buffers by class of path, utilization, SLVT and strap shares, floorplan and chains of the routed design, layers above M7, power-up four-state simulation, three-shard workload, end-fed IR drop, scan shift through all eight chains of the routed netlist) |
 | `make hold-buffers` | each hold buffer of a signed-off layout with the class and worst hold path through it, and each scan link with its clock leaves, skew and padding |
@@ -119,26 +120,34 @@ changes, and `THREADS` (default 8) sets the thread count.
 
 ## Status
 
-Closed: every target of the specification is met on the release layout,
-sign-off passes with nothing pending ([signoff/pending](signoff/pending) is
-empty), and the hand-off views pass their read-back at a top level.
-Release 1.2 times the scan enable in a third mode, `capture`. Its tree of
-buffers, 2 to 13 deep, meets hold at FF by 30.1 ps at its shallowest
-branch and setup at SS by 5.5 ns at its deepest, so no buffer was added
-for it. Release 1.1 removes hold padding at its causes ([hold-1](runs/hold-1.rst)):
+Every target of the specification is met on the layout of release 1.3, and
+sign-off passes in `func`, `shift` and `capture`. Two targets that the
+release set itself are missed and stand in
+[signoff/pending](signoff/pending): hold buffers between `ring_clk`
+registers (377 against at most 300) and hold buffers in all (1,628 against
+at most 1,350). Release 1.3 clocks the ring domain's held registers through
+clock gates, so that none feeds its own D, and pads the ring reset once at
+its synchronizer ([ring-gates-1](runs/ring-gates-1.rst)). That took the
+ring's register-to-register padding from 1,075 to 377 buffers and the total
+from 2,049 to 1,628. What remains in the class is about five delay cells on
+each bit of the configuration holding register, behind the read
+multiplexer into `ring_out_data` and on the synchronizer stages, since each
+`ring_clk` path needs about 200 ps at FF. Release 1.2 times the scan enable
+in a third mode, `capture`. Release 1.1 removes hold padding at its causes ([hold-1](runs/hold-1.rst)):
 `func` no longer times hold on the scan inputs, which it never samples
 (the timing record proves it from the case analysis on every covered
 pin); the chains are reordered by clock leaf once the tree stands, so that
-10,073 of the 11,257 core links join flops of one leaf and no such link is
-padded; the scan links are padded in `shift` before global routing; and
-the hold buffers that the setup repair added at placement, under ideal
-clocks, are taken out. Since signoff-2 the scan chains are stitched by
-clock tree, with the ring domain's 308 flops as one segment of chain 2 and
-a lock-up latch at each change of tree ([scan-1](runs/scan-1.rst)).
+most core links join flops of one leaf; the scan links are padded in
+`shift` before global routing; and the hold buffers that the setup repair
+added at placement, under ideal clocks, are taken out. Since signoff-2 the
+scan chains are stitched by clock tree, with the ring domain's 308 flops as
+one segment of chain 2 and a lock-up latch at each change of tree
+([scan-1](runs/scan-1.rst)).
 
 Open, and seen but left alone:
 
-- One mutant survives: it sets bit 59 of the write data of shard 3's
+- One mutant survives, as in release 1.2 (the draw changed with the RTL of
+  release 1.3 and holds no new survivor): it sets bit 59 of the write data of shard 3's
   free-list memory, a bit that the free list never writes or reads, so no
   output can show it.
 - With the M7 straps fed only at their north and south ends, the static
@@ -146,17 +155,18 @@ Open, and seen but left alone:
   their length. OpenROAD's solver gives 39 mV for that case against the
   layout tool's 62 mV on the same inputs, and the cause within the solvers
   was not found ([ir-1](runs/ir-1.rst)).
-- Hold at FF is thin: +3.9 ps in func, set by the ring inputs behind the
-  200 ps hold uncertainty of `ring_clk`, and +6.0 ps in shift and capture. The ring
-  domain's 200 ps carries 1,600 of the 2,049 hold buffers.
-- `shift` still times the D pins of the scan flops, which it never samples
-  with `scan_en` at 1; no buffer is placed for them alone
-  (`make hold-buffers`), so they were left timed.
-- One hold buffer between two registers of `clk` (20.8 ps of slack at FF)
-  was placed by the shift step after the tree for a D pin that `shift`
-  never samples. Confining that step to the scan links removed it but gave
-  2,055 buffers in all, so release 1.1 keeps it ([hold-1](runs/hold-1.rst),
-  run hold-6).
+- Hold at FF is thin: +3.6 ps in every mode, on one write-data input of
+  shard 0's bucket memory. The ring domain's 200 ps of hold uncertainty
+  carries 891 of the 1,628 hold buffers.
+- 196 hold buffers pad shard 3's S1 bucket row into its write-back bucket
+  row: the clock tree hangs that shard's S1 and write-back gates on its two
+  top branches, so the derates of some 170 ps of unshared clock path come
+  on top of 7 ps of skew. The same branch clocks the shallowest `scan_en`
+  end, whose hold at FF is 23.1 ps against 30.1 ps in release 1.2. The
+  tree's split was not mended ([ring-gates-1](runs/ring-gates-1.rst)).
+- `shift` and `capture` time the D pins of the scan flops; in `shift` no
+  flop samples them. The 30 hold buffers on `u_config_cdc.dst_data` come
+  from that path on the test clock.
 - Routed wire grew 1.2% over release 1.0 (710,808 against 702,684 um)
   although the chains are shorter; the cause was not traced.
 - Sign-off's RTL-to-netlist check rests 29 of its 38,412 compare points,
