@@ -47,7 +47,9 @@ final: eco
 
 # Stage inputs
 # A stage is redone when the content of its inputs changes, not their dates:
-# each stamp is rewritten only when the hash of its files changes.
+# each stamp is rewritten only when the hash of its files changes. The flow
+# settings include flow/route.mk, whose setup margin every repair reads from
+# the floorplan on, so every stage lists it.
 STAMP = $(shell flow/stamp.sh $(STAMPS)/$(1).in $(2))
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PLATFORM_IN := $(call STAMP,platform,flow/platform.py $(KIT)/lef/asap7_tech_1x_201209.lef \
@@ -55,9 +57,9 @@ PLATFORM_IN := $(call STAMP,platform,flow/platform.py $(KIT)/lef/asap7_tech_1x_2
 SYNTH_IN := $(call STAMP,synth,design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk \
   constraints/func.sdc $(wildcard $(KIT)/lib/NLDM/*_[LR]VT_SS_*) $(wildcard $(KIT)/lib/NLDM/fakeram*.lib) \
   $(PLATFORM_DIR)/removed.txt $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef)
-FLOORPLAN_IN := $(call STAMP,floorplan,$(SYNTH_DIR)/phyllite_lru.v flow/config.mk constraints/func.sdc \
+FLOORPLAN_IN := $(call STAMP,floorplan,$(SYNTH_DIR)/phyllite_lru.v flow/config.mk flow/route.mk constraints/func.sdc \
   flow/macros.tcl flow/tapcell.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(PLATFORM_DIR)/setRC.tcl)
-PLACE_IN := $(call STAMP,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl \
+PLACE_IN := $(call STAMP,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/route.mk flow/scan_stitch.tcl \
   flow/place_repair.tcl)
 GROUTE_IN := $(call STAMP,groute,$(RESULTS)/3_6_place_repair_timing.odb flow/config.mk \
   flow/global_route.tcl flow/route_layers.tcl flow/images.tcl)
