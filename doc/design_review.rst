@@ -239,8 +239,8 @@ clock gates on the ring domain's held registers, which release 1.3 added.
        loop logic saves at most about 122 um2, 0.16% of the core.
      - minor
      - The plan expects about 55.55%.
-     - ``make check-layout`` (55.54% on the layout of release 1.3, run
-       record *Clock gates on the ring domain's held registers*)
+     - ``make check-layout`` (55.53% on the layout of release 1.3, run
+       record *Release 1.3*)
    * - G4
      - After the change, the ring paths that still need about 200 ps of
        hold at FF include the ring reset into the 209 bits that it clears,
@@ -251,9 +251,11 @@ clock gates on the ring domain's held registers, which release 1.3 added.
      - The flow pads the reset once, at the synchronizer's output, ahead
        of its fanout (``flow/ring_reset_delay.tcl``).
      - ``make hold-buffers``, which splits each class by the end of its
-       paths. Three delay cells stand at the synchronizer and none at the
-       reset's fanout for the reset alone. The ring register-to-register
-       class still holds 377 buffers, above the 300 that the plan expects,
+       paths. Three delay cells stand at the synchronizer, and three hold
+       buffers on the reset's branches to three bits of the counter
+       snapshot's destination. The ring register-to-register class still
+       holds 371 buffers on the layout of release 1.3, above the 300 that
+       the plan expects,
        since the recount left out the synchronizer and handshake stages
        and the holding register takes about five cells a bit (run record
        *Clock gates on the ring domain's held registers*; the miss stands

@@ -104,13 +104,15 @@ ports, 4.5 ns on the ring, 3.0 ns on the scan ports in ``shift`` and on
 ``scan_en`` and the scan ports in ``capture``) and compares the
 input setup and hold and the clock-to-output at every port with the
 block's own timing. A spoiled copy of each kind of view must fail it.
-In release 1.2 the check passed in all three modes at all three corners.
+In release 1.3 the check passed in all three modes at all three corners.
 The top's router reached all 447 pins with no violation. Every port met
 its budget at the top, and the views' input setup and hold and
-clock-to-output agreed with the block's own timing within 13.1 ps at the
-slow corner, 8.8 ps at typical and 6.1 ps at fast (the check allows 15 ps;
-release 1.0 gave 13.6, 9.0 and 6.1 ps, release 1.1 the same as 1.2). At
-``scan_en`` the capture views agreed within 1.2 ps. Most of the gap comes from the clock port's driver, which sees the
+clock-to-output agreed with the block's own timing within 12.5 ps at the
+slow corner, 8.5 ps at typical and 6.3 ps at fast, each at the hold of
+``ring_in_data[4]`` in ``func`` (the check allows 15 ps; release 1.0 gave
+13.6, 9.0 and 6.1 ps, releases 1.1 and 1.2 13.1, 8.8 and 6.1 ps). At
+``scan_en`` the capture views agreed within 4.4 ps (1.2 ps in release
+1.2). Most of the gap comes from the clock port's driver, which sees the
 port's whole wire capacitance at the top. The top was routed but not
 extracted, so its figures have no top-level wire between the ports and
 the block (run record *Hand-off views read back at a top level*).
@@ -287,9 +289,9 @@ ends the last shift and no later than 3.0 ns after it, and raise it again
 in the same window after the capture edge. The block then meets setup and
 hold at the SE pin of all 11,574 scan flops and the test enable of all 58
 clock gates, on both edges of ``scan_en``. In release 1.3 the least hold
-slack is 23.1 ps at the fast corner, at a flop three buffers from the port,
-and the least setup slack 5.3 ns at the slow corner, at a flop 15 buffers
-deep.
+slack is 29.6 ps at the fast corner, at a flop two buffers from the port,
+and the least setup slack 5.5 ns at the slow corner, at a clock gate's
+test enable 11 buffers deep.
 
 No capture pattern has been simulated. With both resets inactive no
 memory row is ever known, and the macros' enables follow the shifting
@@ -342,7 +344,7 @@ Power
 
 Sign-off's power analysis of the routed block at the typical corner, with
 the activity of the sustained workload (``+test=workload`` of the
-testbench, 0.9917 operations a cycle), gives 129.3 mW in release 1.1:
+testbench, 0.9917 operations a cycle), gives 128.9 mW in release 1.3:
 
 .. list-table::
    :header-rows: 1
@@ -352,9 +354,9 @@ testbench, 0.9917 operations a cycle), gives 129.3 mW in release 1.1:
    * - SRAM macros (estimate)
      - 112.7 mW
    * - clock tree
-     - 3.6 mW
+     - 3.5 mW
    * - registers
-     - 6.5 mW
+     - 6.3 mW
    * - logic
      - 6.4 mW
    * - leakage, included above

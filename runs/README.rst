@@ -214,7 +214,7 @@ something.
      - `clock gates on the ring domain's held registers <ring-gates-1.rst>`_
    * - ring-gates-1, layout 3
      - 3ac64b9, 8995c3b
-     - GDS, whole sign-off in three modes
+     - GDS, whole sign-off in three modes (working build, placement repaired with a margin of 0)
      - +129.6
      - 0
      - +4.2 (FF)
@@ -224,7 +224,7 @@ something.
      - `clock gates on the ring domain's held registers <ring-gates-1.rst>`_
    * - ring-gates-1, layout 5
      - c394cb5
-     - GDS, whole sign-off in three modes
+     - GDS, whole sign-off in three modes (working build, placement repaired with a margin of 0)
      - +128.3
      - 0
      - +3.6 (FF)
@@ -232,6 +232,16 @@ something.
      - 0
      - 7,439 (without taps)
      - `clock gates on the ring domain's held registers <ring-gates-1.rst>`_
+   * - release-1.3
+     - fe065ad
+     - GDS, whole sign-off in three modes, release run, hand-off and models from a clean checkout
+     - +124.9
+     - 0
+     - +0.35 (FF)
+     - 0 edges short of tracks; 1 edge one track over the adjusted capacity (routing stage)
+     - 0
+     - 7,435 (without taps)
+     - `release 1.3 <release-1.3.rst>`_
 
 Other records
 -------------

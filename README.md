@@ -10,7 +10,21 @@ seven-layer stack (M1 to M7) with 24 SRAM macros.
 
 The picture shows the 24 SRAM macros (key stores green, bucket rows yellow
 and cyan, recency magenta, free lists cyan), the band of standard cells
-between the two macro rows, and the pin groups on each edge.
+between the two macro rows, and the pin groups on each edge, on the routed
+layout of release 1.3 (`make pictures`, which also draws
+`doc/images/congestion.png` from the trial global route).
+
+**Release 1.3** is commit fe065ad. It clocks the ring domain's held
+registers through clock gates, so that no register feeds its own D, and
+pads the ring reset once at its synchronizer; that took the ring's
+register-to-register hold buffers from 1,075 to 371
+([ring-gates-1](runs/ring-gates-1.rst)). On a clean checkout of it,
+`make signoff` gave SIGNOFF PASS in all three modes and every own check
+passed, `signoff run signoff/phyllite_lru.toml --release` passed,
+`make handoff` wrote the views of all three modes and passed its read-back
+check, and `make model` passed (record [release-1.3](runs/release-1.3.rst)).
+Two hold-buffer bounds that the release set itself are missed and stay
+open in [signoff/pending](signoff/pending) (Status, below).
 
 **Release 1.2** is commit 61c30dd. It adds the mode `capture`, which
 times `scan_en` from its port to the SE pin of every scan flop and the test
@@ -31,39 +45,39 @@ build from their commits.
 
 ## Targets and results
 
-Figures from the release run, [release-1.2](runs/release-1.2.rst) at
-commit 61c30dd, unless the row names another run. SRAM timing and power
+Figures from the release run, [release-1.3](runs/release-1.3.rst) at
+commit fe065ad, unless the row names another run. SRAM timing and power
 rest on the macros' typical-only views and are estimates.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| setup at SS, 5% OCV | met in func, shift and capture | func +86.2 ps, shift +889 ps, capture +889 ps | release-1.2 |
-| hold at SS and FF | met in func, shift and capture | SS +23.9 ps (func), +21.9 ps (shift, capture); FF +3.9 ps (func), +6.0 ps (shift, capture) | release-1.2 |
-| `scan_en` at 11,574 scan flops and 52 clock gates, both edges (capture) | met | setup +5,506 ps at SS (depth 13); hold +30.1 ps at FF, +67.3 ps at SS (depth 2) | release-1.2, `make timing-record` |
-| port registers from the mean clock arrival | 30 ps | 15.7 ps in capture, where `scan_en` makes all 11,574 registers port registers; 15.3 ps in shift, 9.5 ps in func | release-1.2 |
-| clock insertion delay, skew | reported | mean arrival 370 / 265 / 205 ps at SS / TT / FF, skew 31 ps | release-1.2 |
-| lookup latency | at most 10 cycles | 10 | release-1.2, bench `directed` |
-| sustained throughput, 80/15/5 | at least 0.95 ops/cycle | 0.9917 | release-1.2, bench `workload` |
-| throughput, one shard disabled | at least 0.95 ops/cycle | 0.9765 | release-1.2, bench `three_shards` |
-| throughput, three-shard build | at least 0.95 ops/cycle | 0.9690 | release-1.2, `make workload-three-shards` |
-| die outline, frozen | 79,480 to 79,490 um2 | 315.198 x 252.18 um, 79,487 um2 | release-1.2 |
-| utilization (cells, taps, macros) | 56% | 55.68% | release-1.2, `make check-layout` |
-| SLVT cells | at most 32% | 0% | release-1.2, `make check-layout` |
-| static IR drop, straps fed along their length | at most 3% | 0.68% (4.7 mV) | release-1.2 |
-| static IR drop, straps fed at their ends | reported (review row R9) | 61.5 mV (8.8%); the top level must feed along the straps | release-1.2, `make ir-end-fed` |
-| shapes above M7 | none | none | release-1.2, `make check-gds` |
-| M6 and M7 tracks under straps | at most 25% | 14.3%, 11.7% | release-1.2, `make check-layout` |
-| DRC, LVS, router violations | none | 0, pass, 0 | release-1.2 |
-| global-route overflow | none | 0 at routing; 0 at the trial global route of the same placement | release-1.2; trial route `make groute` in the working build |
-| instances | about 50,000 | 44,857 placed | release-1.2 |
-| hold buffers | at most 2,500 | 2,049, each classed by its hold path | release-1.2, `make hold-buffers` |
-| power under the sustained workload, TT | reported | 129.3 mW, of which 112.7 mW SRAM estimate; leakage 3.1 mW | release-1.2 |
-| coverage, mutants | 90%, bars | 100% lines and branches, 29 of 30 and 20 of 20 killed | release-1.2 |
-| scan shift, eight chains | all flops | 11,574 flops in 8 chains of 1,446 to 1,447, two lock-up latches | release-1.2, `make scan-shift` on the routed netlist |
-| power-up four-state simulation | no unknown control | pass, no unknown control or gated clock | release-1.2, `make xcheck` |
-| excepted endpoints | each exception with a reason; inside one clock only with a proof | 12,008 over 16 exceptions; 11,564 inside one clock, all unselected scan inputs | release-1.2, `make timing-record` |
-| hand-off views read back at a top level | pass | pass in all three modes at SS, TT and FF | release-1.2, `make handoff` |
-| protocol models | no error or deadlock | both pass | release-1.2, `make model` |
+| setup at SS, 5% OCV | met in func, shift and capture | func +124.9 ps, shift +853.4 ps, capture +853.4 ps | release-1.3 |
+| hold at SS and FF | met in func, shift and capture | SS +15.4 ps (func), +17.5 ps (shift, capture); FF +0.35 ps (every mode, one write-data input of shard 1's bucket memory) | release-1.3 |
+| `scan_en` at 11,574 scan flops and 58 clock gates, both edges (capture) | met | setup +5,531 ps at SS (depth 11); hold +29.6 ps at FF, +48.2 ps at SS (depth 2) | release-1.3, `make timing-record` |
+| port registers from the mean clock arrival | 30 ps | 14.9 ps in shift and capture, where `scan_en` makes all 11,574 registers port registers; 8.7 ps in func, ring ports 6.6 ps | release-1.3 |
+| clock insertion delay, skew | reported | mean arrival 332 / 237 / 183 ps at SS / TT / FF, skew 24 ps | release-1.3 |
+| lookup latency | at most 10 cycles | 10 | release-1.3, bench `directed` |
+| sustained throughput, 80/15/5 | at least 0.95 ops/cycle | 0.9917 | release-1.3, bench `workload` |
+| throughput, one shard disabled | at least 0.95 ops/cycle | 0.9765 | release-1.3, bench `three_shards` |
+| throughput, three-shard build | at least 0.95 ops/cycle | 0.9690 | release-1.3, `make workload-three-shards` |
+| die outline, frozen | 79,480 to 79,490 um2 | 315.198 x 252.18 um, 79,487 um2 | release-1.3 |
+| utilization (cells, taps, macros) | 56% | 55.53% | release-1.3, `make check-layout` |
+| SLVT cells | at most 32% | 0% | release-1.3, `make check-layout` |
+| static IR drop, straps fed along their length | at most 3% | 0.62% (4.4 mV) | release-1.3 |
+| static IR drop, straps fed at their ends | reported (review row R9) | 62.5 mV (8.9%); the top level must feed along the straps | release-1.3, `make ir-end-fed` |
+| shapes above M7 | none | none | release-1.3, `make check-gds` |
+| M6 and M7 tracks under straps | at most 25% | 14.3%, 11.7% | release-1.3, `make check-layout` |
+| DRC, LVS, router violations | none | 0, pass, 0 | release-1.3 |
+| global-route overflow | none | no edge short of tracks at routing (one edge one track over the adjusted capacity); 0 at the trial global route of the same placement | release-1.3; trial route `make groute` at four threads on a copy of the release build |
+| instances | about 50,000 | 43,884 placed | release-1.3 |
+| hold buffers | at most 2,500 | 1,702, each classed by its hold path | release-1.3, `make hold-buffers` |
+| power under the sustained workload, TT | reported | 128.9 mW, of which 112.7 mW SRAM estimate, 3.5 mW clock tree, 6.3 mW registers; leakage 3.1 mW | release-1.3 |
+| coverage, mutants | 90%, bars | 100% lines and branches, 29 of 30 and 20 of 20 killed | release-1.3 |
+| scan shift, eight chains | all flops | 11,574 flops in 8 chains of 1,446 to 1,447, two lock-up latches | release-1.3, `make scan-shift` on the routed netlist |
+| power-up four-state simulation | no unknown control | pass, no unknown control or gated clock at 58 clock gates; fails as it must with the ring gates armed on the core reset | release-1.3, `make xcheck` |
+| excepted endpoints | each exception with a reason; inside one clock only with a proof | 12,008 over 16 exceptions; 11,564 inside one clock, all unselected scan inputs | release-1.3, `make timing-record` |
+| hand-off views read back at a top level | pass | pass in all three modes at SS, TT and FF | release-1.3, `make handoff` |
+| protocol models | no error or deadlock | both pass | release-1.3, `make model` |
 
 Run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds
 the recorded sign-off figures.
@@ -79,7 +93,7 @@ outline is fixed with the freeze:
 |---|---|
 | die | 315.198 x 252.18 um, 1.25:1, 79,487 um2 |
 | core | 310.014 x 247.86 um, 76,840 um2 |
-| fill of the core by cells, taps and macros | 56.01% when routed (56.03% in release 1.0, 55.68% in releases 1.1 and 1.2, 55.54% in release 1.3) |
+| fill of the core by cells, taps and macros | 56.01% when routed (56.03% in release 1.0, 55.68% in releases 1.1 and 1.2, 55.53% in release 1.3) |
 
 From now on every RTL change must give, in its commit message, the report,
 review finding or failing test that calls for it, and CI runs coverage
@@ -124,16 +138,18 @@ Every target of the specification is met on the layout of release 1.3, and
 sign-off passes in `func`, `shift` and `capture`. Two targets that the
 release set itself are missed and stand in
 [signoff/pending](signoff/pending): hold buffers between `ring_clk`
-registers (377 against at most 300) and hold buffers in all (1,628 against
+registers (371 against at most 300) and hold buffers in all (1,702 against
 at most 1,350). Release 1.3 clocks the ring domain's held registers through
 clock gates, so that none feeds its own D, and pads the ring reset once at
 its synchronizer ([ring-gates-1](runs/ring-gates-1.rst)). That took the
-ring's register-to-register padding from 1,075 to 377 buffers and the total
-from 2,049 to 1,628. What remains in the class is about five delay cells on
-each bit of the configuration holding register, behind the read
-multiplexer into `ring_out_data` and on the synchronizer stages, since each
-`ring_clk` path needs about 200 ps at FF. Release 1.2 times the scan enable
-in a third mode, `capture`. Release 1.1 removes hold padding at its causes ([hold-1](runs/hold-1.rst)):
+ring's register-to-register padding from 1,075 to 371 buffers and the total
+from 2,049 to 1,702. The ring classes (884), the scan links (270) and the
+request inputs (203) alone exceed the bound on the total. What remains in
+the ring class is about five delay cells on each bit of the configuration
+holding register, behind the read multiplexer into `ring_out_data` and on
+the synchronizer stages, since each `ring_clk` path needs about 200 ps at
+FF. Release 1.2 times the scan enable in a third mode, `capture`. Release
+1.1 removes hold padding at its causes ([hold-1](runs/hold-1.rst)):
 `func` no longer times hold on the scan inputs, which it never samples
 (the timing record proves it from the case analysis on every covered
 pin); the chains are reordered by clock leaf once the tree stands, so that
@@ -155,20 +171,29 @@ Open, and seen but left alone:
   their length. OpenROAD's solver gives 39 mV for that case against the
   layout tool's 62 mV on the same inputs, and the cause within the solvers
   was not found ([ir-1](runs/ir-1.rst)).
-- Hold at FF is thin: +3.6 ps in every mode, on one write-data input of
-  shard 0's bucket memory. The ring domain's 200 ps of hold uncertainty
-  carries 891 of the 1,628 hold buffers.
-- 196 hold buffers pad shard 3's S1 bucket row into its write-back bucket
-  row: the clock tree hangs that shard's S1 and write-back gates on its two
-  top branches, so the derates of some 170 ps of unshared clock path come
-  on top of 7 ps of skew. The same branch clocks the shallowest `scan_en`
-  end, whose hold at FF is 23.1 ps against 30.1 ps in release 1.2. The
+- Hold at FF is thin: +0.35 ps in every mode, on `wd_in[40]` of shard 1's
+  `u_bucket_hi`, whose clock the feed search left 21 ps after its target;
+  why it did not move the feed up was not traced. In `shift` and `capture`
+  that is 5.65 ps under release 1.2, 0.65 ps beyond the 5 ps that release
+  1.3 allowed itself. The routed-design stage saw no end under 8.1 ps on
+  the flow's extraction, so it did not pad that input. 78 hold buffers
+  stand at memory inputs, where release 1.2 had none. The ring domain's
+  200 ps of hold uncertainty carries 884 of the 1,702 hold buffers.
+- 236 hold buffers pad the S1 bucket rows of shards 0 and 1 into their
+  write-back bucket rows: the clock tree hangs each of those shards' S1
+  and write-back gates below two children of the root buffer's net, so
+  the derates of the unshared clock path come on top of the skew. The
   tree's split was not mended ([ring-gates-1](runs/ring-gates-1.rst)).
 - `shift` and `capture` time the D pins of the scan flops; in `shift` no
-  flop samples them. The 30 hold buffers on `u_config_cdc.dst_data` come
+  flop samples them. The 11 hold buffers on `u_config_cdc.dst_data` come
   from that path on the test clock.
-- Routed wire grew 1.2% over release 1.0 (710,808 against 702,684 um)
-  although the chains are shorter; the cause was not traced.
+- Synthesis warns that a change of `scan_mode` reaches the clocks of the
+  ring domain's registers and the clock gates by two ways (through the
+  ring clock's multiplexer), which may glitch. The integration notes
+  (Test) hold `scan_mode` at 1 for the whole test and at 0 in use; no
+  check covers a change of it while the clocks run.
+- Routed wire grew 1.0% over release 1.0 (709,567 against 702,684 um in
+  release 1.3) although the chains are shorter; the cause was not traced.
 - Sign-off's RTL-to-netlist check rests 29 of its 38,412 compare points,
   bits of the hash unit's bucket select, on 20,000 random cycles rather
   than a proof.
@@ -185,5 +210,5 @@ Open, and seen but left alone:
   and E2 of the core-reset run still depend on the random traffic.
 - The layout tool's timing views leave the clock-to-output arcs without
   the OCV derates; `make handoff` scales them afterwards. The read-back's
-  largest gap against the block's own timing is 13.1 ps of the 15 ps that
+  largest gap against the block's own timing is 12.5 ps of the 15 ps that
   it allows, and the top was routed but not extracted.
