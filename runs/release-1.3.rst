@@ -197,7 +197,9 @@ made for this record, whose routed DEF equals release 1.2's (MD5
 Setup gained 38.7 ps at SS in ``func``: the repairs from the floorplan on
 work to a margin of 90 ps (record ring-gates-1, layout 3). Hold at FF is
 0.35 ps in every mode, on one write-data input of shard 1's ``u_bucket_hi``,
-whose clock the feed search left 21 ps after its target; in ``func`` that
+whose clock the feed search left 21 ps after its target, after swinging
+between two tree levels 31 ps apart until its rounds ran out (record
+ring-gates-1, What each layout showed); in ``func`` that
 is within 5 ps of release 1.2, and in ``shift`` and ``capture`` it is 5.65
 ps under release 1.2, 0.65 ps beyond the 5 ps that the release allows
 (record ring-gates-1, Margins). The ring ports' registers, the seed among

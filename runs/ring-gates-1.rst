@@ -151,8 +151,17 @@ gate hangs below ``clknet_leaf_0_clk`` and its write-back gate below
 release layout also put 78 hold buffers at memory inputs, 31 of them at
 the write data of shard 1's ``u_bucket_hi``: the feed search left that
 macro on ``clknet_leaf_6_clk`` at 195.1 ps at the tree's estimate, against
-its target of 174.0 ps and a mean register arrival of 194.0 ps. Why the
-search did not move it up a level was not traced.
+its target of 174.0 ps and a mean register arrival of 194.0 ps. The tree
+step was run again in a copy of the release build, with the search's
+script printing each round (a print added for that run alone, not
+committed; the thread count the same). The feed started on a leaf at
+259.1 ps and moved up a level in each of rounds 0 to 3, to 164.6 ps,
+inside the window of 10 ps around the target. As the other feeds moved,
+that level fell to 163.9 ps, 0.1 ps under the window, and from round 5 on
+the feed swung between it and the level below at 195.1 ps, 31 ps apart.
+The search stops after eight rounds, and its last round left the feed on
+the later level. The window is narrower than the step between two levels
+of the tree, so such a feed need not settle.
 
 Hold buffers by class
 ---------------------
@@ -332,8 +341,10 @@ Not run or not mended
 - The split of one shard's S1 and write-back gates between the children
   of the root buffer's net was found and not mended: shard 3 on layout 5,
   shards 0 and 1 on the release layout (236 hold buffers).
-- The feed search's placement of shard 1's ``u_bucket_hi`` clock on the
-  release layout, 21 ps after its target, was not traced, and hold at FF
-  rests on that macro's write data (+0.35 ps).
+- The feed search's swing between two levels for shard 1's
+  ``u_bucket_hi`` (above) was found and not mended in release 1.3: hold
+  at FF rests on that macro's write data (+0.35 ps). In the last rounds
+  the other level gave 163.9 ps, 10.1 ps ahead of the target, where the
+  kept one is 21.1 ps after it.
 - Layouts 3 to 5 in the working build were placed with a setup margin of
   0 (above); their figures are not those of a clean build.

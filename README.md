@@ -172,8 +172,10 @@ Open, and seen but left alone:
   layout tool's 62 mV on the same inputs, and the cause within the solvers
   was not found ([ir-1](runs/ir-1.rst)).
 - Hold at FF is thin: +0.35 ps in every mode, on `wd_in[40]` of shard 1's
-  `u_bucket_hi`, whose clock the feed search left 21 ps after its target;
-  why it did not move the feed up was not traced. In `shift` and `capture`
+  `u_bucket_hi`, whose clock the feed search left 21 ps after its target:
+  its feed swung between two tree levels 31 ps apart, one 0.1 ps outside
+  the search's 10 ps window, until its eight rounds ran out, and the last
+  round left it on the later level. This was not mended. In `shift` and `capture`
   that is 5.65 ps under release 1.2, 0.65 ps beyond the 5 ps that release
   1.3 allowed itself. The routed-design stage saw no end under 8.1 ps on
   the flow's extraction, so it did not pad that input. 78 hold buffers
