@@ -25,3 +25,6 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "Clock tree: took [llength $::sram_clock_pins] SRAM clock pins off the tree"
+
+# Build the top of the core tree
+source [file join [file dirname [info script]] clock_top.tcl]

@@ -330,3 +330,19 @@ hold-buffers:
 	! python3 scripts/hold_buffers.py $(HOLD_DIR) FF $(HOLD_DIR)/spoiled.v > $(HOLD_DIR)/spoiled.log
 	grep -q 'hold-buffers FAIL: the func list has' $(HOLD_DIR)/spoiled.log
 	@echo "hold-buffers: the spoiled copy failed as it must"
+	@echo "hold-buffers: reading a func list without the units of its paths, which must fail"
+	mkdir -p $(HOLD_DIR)/no_units
+	cp $(HOLD_DIR)/buffers_*_FF.txt $(HOLD_DIR)/links_shift_FF.txt $(HOLD_DIR)/no_units/
+	sed -i '/^#/!s/ [^ ]* [^ ]*$$//' $(HOLD_DIR)/no_units/buffers_func_FF.txt
+	! python3 scripts/hold_buffers.py $(HOLD_DIR)/no_units FF $(HOLD_NETLIST) > $(HOLD_DIR)/no_units.log
+	grep -q 'hold-buffers FAIL: .*buffers_func_FF.txt:[0-9]*: 7 fields, expected 9' $(HOLD_DIR)/no_units.log
+	@echo "hold-buffers: the list without units failed as it must"
+
+# Clock tree by branch at SS, TT and FF, on the tree step's database
+# Writes 4_cts_tree.rpt and 4_cts_tree.csv among the flow's reports.
+.PHONY: tree-report
+tree-report:
+	test -s $(RESULTS)/4_cts.odb
+	rm -f $(REPORTS)/4_cts_tree.rpt $(REPORTS)/4_cts_tree.csv
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tree_report.tcl RUN_LOG_NAME_STEM=4_cts_tree
+	test -s $(REPORTS)/4_cts_tree.csv

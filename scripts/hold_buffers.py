@@ -7,12 +7,15 @@ Reads FOLDER/buffers_MODE_CORNER.txt of the modes func, shift and capture,
 and FOLDER/links_shift_CORNER.txt. A buffer takes its class from the worst
 hold path through it in the first of these modes that times a path through
 it, and each class is split by the end of that path, bits taken together.
-Every hold buffer of NETLIST must be in each list.
+The clk register-to-register class is also split by the units at the two
+ends of that path. Every hold buffer of NETLIST must be in each list.
 """
 
 import re
 import statistics
 import sys
+
+SPLIT_BY_UNIT = "register to register, clk"
 
 
 def fail(message):
@@ -57,7 +60,7 @@ def main():
     modes = {}
     order = ("func", "shift", "capture")
     for mode in order:
-        rows = read_rows(f"{folder}/buffers_{mode}_{corner}.txt", 7)
+        rows = read_rows(f"{folder}/buffers_{mode}_{corner}.txt", 9)
         modes[mode] = {row[0]: row for row in rows}
         if set(modes[mode]) != placed:
             fail(f"the {mode} list has {len(modes[mode])} buffers, the netlist {len(placed)}")
@@ -70,12 +73,15 @@ def main():
                 mode, row = candidate, modes[candidate][name]
                 break
         label = row[1].replace("+", " ") if mode != "none" else "untimed in every mode"
-        entry = classes.setdefault((label, mode), {"count": 0, "worst": None, "ends": {}})
+        entry = classes.setdefault((label, mode), {"count": 0, "worst": None, "ends": {}, "units": {}})
         entry["count"] += 1
         if mode != "none":
             group = entry["ends"].setdefault(end_group(row[4]), [0, set()])
             group[0] += 1
             group[1].add(row[4])
+        if label == SPLIT_BY_UNIT:
+            pair = f"{row[7]} -> {row[8]}"
+            entry["units"][pair] = entry["units"].get(pair, 0) + 1
         if row[2] != "na" and (entry["worst"] is None or float(row[2]) < float(entry["worst"][2])):
             entry["worst"] = row
 
@@ -92,6 +98,12 @@ def main():
             rest = ends[8:]
             print(f"{sum(item[1][0] for item in rest):>14}  at {sum(len(item[1][1]) for item in rest)} ends"
                   f" of {len(rest)} other groups")
+        if entry["units"]:
+            print(f"{'':>14}  by start unit -> end unit:")
+            for pair, count in sorted(entry["units"].items(), key=lambda item: (-item[1], item[0])):
+                print(f"{count:>14}  {pair}")
+            if sum(entry["units"].values()) != entry["count"]:
+                fail(f"the units of {label} hold {sum(entry['units'].values())} buffers, the class {entry['count']}")
     total = sum(entry["count"] for entry in classes.values())
     if total != len(placed):
         fail(f"the classes hold {total} buffers, the netlist {len(placed)}")

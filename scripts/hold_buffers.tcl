@@ -4,7 +4,8 @@
 # Environment: LIBS (the corner's Liberty files), NETLIST (routed netlist),
 # SPEF (the corner's parasitics), SDC (the mode's constraints), MODE, CORNER,
 # OUT (results folder). Writes OUT/buffers_MODE_CORNER.txt (one line for each
-# hold buffer: its class in this mode and the worst path through it) and
+# hold buffer: its class in this mode, the worst path through it and the
+# units at the path's two ends) and
 # OUT/links_MODE_CORNER.txt (one line for each scan link). A class's spaces
 # are written as +. The classes of the
 # two modes are merged by scripts/hold_buffers.py.
@@ -200,6 +201,8 @@ close $links
 puts "hold-buffers: $tag: $link_count scan links written"
 
 # Hold buffers by the worst hold path through them
+# The units of a path's ends follow the tree step's crossing report.
+source [file join [file dirname [info script]] .. flow crossing_report.tcl]
 proc port_class {name} {
   foreach {prefix class} {req_ "request port" rsp_ "response port" evict_ "eviction port"
       ring_in_ "ring port" ring_out_ "ring port" scan_ "scan port" rst_n "reset" ring_rst_n "reset"} {
@@ -216,7 +219,7 @@ proc is_macro_pin {pin} {
   string match fakeram* [get_property $inst ref_name]
 }
 set buffers [open [file join $::env(OUT) "buffers_${mode}_$corner.txt"] w]
-puts $buffers "# buffer class slack_ps start end launch capture"
+puts $buffers "# buffer class slack_ps start end launch capture start_unit end_unit"
 set classes [dict create]
 foreach inst [get_cells {hold* ring_reset_delay*}] {
   if {![is_hold_buffer [get_full_name $inst]]} {
@@ -226,7 +229,7 @@ foreach inst [get_cells {hold* ring_reset_delay*}] {
   set output [get_pins -of_objects $inst -filter "direction == output"]
   set ends [find_timing_paths -path_delay min -through $output -group_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
-    puts $buffers "$name untimed na na na na na"
+    puts $buffers "$name untimed na na na na na na na"
     dict incr classes untimed
     continue
   }
@@ -252,7 +255,8 @@ foreach inst [get_cells {hold* ring_reset_delay*}] {
     set class "register to register, $capture"
   }
   dict incr classes $class
-  puts $buffers "$name [string map {{ } +} $class] [ps [get_property $end slack]] $start_name $end_name $launch $capture"
+  puts $buffers "$name [string map {{ } +} $class] [ps [get_property $end slack]] $start_name $end_name $launch $capture\
+ [register_unit $start_name] [register_unit $end_name]"
 }
 close $buffers
 dict for {class count} $classes {
