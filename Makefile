@@ -64,14 +64,16 @@ PLACE_IN := $(call STAMP,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/ro
 GROUTE_IN := $(call STAMP,groute,$(RESULTS)/3_6_place_repair_timing.odb flow/config.mk \
   flow/global_route.tcl flow/route_layers.tcl flow/images.tcl)
 CTS_IN := $(call STAMP,cts,$(RESULTS)/3_6_place_repair_timing.odb flow/config.mk flow/route.mk tools/layout.mk \
-  flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_report.tcl flow/port_registers.tcl \
+  flow/cts_setup.tcl flow/clock_top.tcl flow/cts_repair.tcl flow/crossing_report.tcl flow/clock_report.tcl \
+  flow/port_registers.tcl flow/tree_report.tcl \
   flow/scan_reorder.tcl flow/ring_reset_delay.tcl flow/shift_hold.tcl flow/capture_hold.tcl \
   constraints/func.sdc constraints/shift.sdc \
   constraints/capture.sdc)
 ROUTE_IN := $(call STAMP,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/route.mk \
-  tools/layout.mk flow/route_setup.tcl flow/route_layers.tcl tools/route_repair.tcl)
+  tools/layout.mk flow/route_setup.tcl flow/route_layers.tcl tools/route_repair.tcl tools/hold_margins.tcl \
+  scripts/hold_classes.tcl flow/port_registers.tcl constraints/func.sdc)
 ECO_IN := $(call STAMP,eco,$(RESULTS)/5_3_fillcell.odb constraints/capture.sdc flow/config.mk flow/route.mk \
-  tools/layout.mk tools/eco_test_hold.tcl)
+  tools/layout.mk tools/eco_test_hold.tcl tools/hold_margins.tcl scripts/hold_classes.tcl flow/port_registers.tcl)
 FINAL_IN := $(call STAMP,final,$(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.sdc flow/config.mk flow/route.mk \
   flow/final_setup.tcl flow/final_report.tcl flow/clock_report.tcl flow/port_registers.tcl)
 
@@ -120,6 +122,8 @@ $(STAMPS)/cts.done: $(CTS_IN)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/capture_hold.tcl RUN_LOG_NAME_STEM=4_3_capture_hold
 	test -s $(RESULTS)/4_3_capture_hold.odb
 	cp $(RESULTS)/4_3_capture_hold.odb $(RESULTS)/4_cts.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tree_report.tcl RUN_LOG_NAME_STEM=4_cts_tree
+	test -s $(REPORTS)/4_cts_tree.csv
 	touch $@
 
 # Global and detailed routing, then fill

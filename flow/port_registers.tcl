@@ -73,3 +73,53 @@ proc port_registers {block} {
   }
   return $found
 }
+
+# Register that sign-off counts a clock's port budgets from at one scene
+# Sign-off times each corner in a session of its own and takes the register
+# nearest that corner's mean clock arrival, with the macros left out. The
+# helper that the constraints source chooses across all scenes at once, and
+# under the router it counts the macros' clock pins as registers.
+proc reference_register {clock scene} {
+  set arrivals [::clock_arrival::sinks $clock]
+  if {![dict exists $arrivals $scene]} {
+    error "no register arrival of $clock at scene $scene; is the clock tree built?"
+  }
+  set pins [dict create]
+  dict for {pin time} [dict get $arrivals $scene] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      dict set pins $pin $time
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+  set ranked {}
+  dict for {pin time} $pins {
+    lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name pin
+  puts [format "Port budgets: %s counts from %s at %s, %.2f ps from the mean of %d registers" \
+    $clock $name $scene $off [dict size $pins]]
+  return $pin
+}
+
+# Read a mode's constraints with the port budgets counted as sign-off counts them
+# Only for a built tree. The helper defines its own at_mean_arrival each time
+# it is sourced, so source is wrapped while the constraints are read and
+# replaces it after.
+proc read_constraints_at_scene {sdc scene} {
+  set ::clock_tree_built 1
+  set ::reference_scene $scene
+  rename ::source ::reference_source
+  proc ::source {args} {
+    set result [uplevel 1 [list ::reference_source {*}$args]]
+    if {[info commands ::clock_arrival::sinks] ne ""} {
+      proc ::at_mean_arrival {clock} {
+        list -clock $clock -reference_pin [reference_register $clock $::reference_scene]
+      }
+    }
+    return $result
+  }
+  catch {uplevel #0 [list ::reference_source $sdc]} message options
+  rename ::source {}
+  rename ::reference_source ::source
+  return -options $options $message
+}
