@@ -9,3 +9,4 @@ SYNTH_CMD = THREADS=$(THREADS) $(SYNTH_EXE) $(SYNTH_SCRIPT)
 export OPENROAD_EXE := $(shell command -v laypnr)
 include tools/equiv.mk
 include tools/xcheck.mk
+include tools/hold_correlation.mk
