@@ -6,8 +6,10 @@ requirements and the plan, and a second time later by the same rules. Each
 row gives a case that the plan failed, its severity, the fix now in the
 specification, and the test or run that shows it. Bench runs are named by
 their ``+test`` value. Rows C1 to C3 come from the review of the capture
-mode, which release 1.2 added, and rows G1 to G4 from the review of the
-clock gates on the ring domain's held registers, which release 1.3 added.
+mode, which release 1.2 added, rows G1 to G4 from the review of the
+clock gates on the ring domain's held registers, which release 1.3 added,
+and rows T1 to T4 from the review of the core clock tree by shard, which
+release 1.4 added.
 
 .. list-table::
    :header-rows: 1
@@ -258,5 +260,67 @@ clock gates on the ring domain's held registers, which release 1.3 added.
        the plan expects,
        since the recount left out the synchronizer and handshake stages
        and the holding register takes about five cells a bit (run record
-       *Clock gates on the ring domain's held registers*; the miss stands
-       in the pending list).
+       *Clock gates on the ring domain's held registers*). The
+       specification's budget is now 380, and release 1.4 holds 360 (run
+       record *Release 1.4*).
+   * - T1
+     - A root split between the logic outside the shards and the shards
+       parts short crossings with no logic, from the hash unit into the
+       queues of shards 0 and 1 and from the counters into the counter
+       transfer's holding register. Parting at the root costs 17 to 28 ps
+       of derate spread on the clock path that the two flops do not share,
+       about 330 to 510 hold buffers.
+     - serious
+     - The top splits into a west half (front end, shards 0 and 1) and an
+       east half (merges, shards 2 and 3), each with a branch for each
+       shard and one for its other logic, and a shard's S1, S1 key and
+       write-back gates share its branch (``flow/clock_top.tcl``). The
+       counter transfer's holding gate stays on its branch head's net,
+       where the tree builder hangs it: one level further up its registers
+       ran 65 ps ahead of the mean at SS, beyond the 30 ps that every
+       register must keep in the test modes.
+     - the tree step's crossing report (``4_cts_crossings.rpt``: no
+       crossing under 5 ps at FF before repair, the counters into the
+       holding register at 17.1 ps or more) and ``make hold-buffers``
+       (3 buffers register to register on ``clk``), run record *Core
+       clock tree by shard*
+   * - T2
+     - An SRAM feed at the level nearest its target can clock the macro
+       up to 15.5 ps late, and a pin that is late loses a picosecond of
+       write-data hold for each picosecond.
+     - serious
+     - Each macro is fed from the deepest net of its shard's clock path at
+       which it arrives at FF by its target, 20 ps ahead of the mean
+       register, hooked up once in turn and never moved; the tree step
+       logs each macro's arrival against its target and stops on a late
+       one (``flow/cts_repair.tcl``). The far key stores and the bucket
+       rows reach their targets only above the branch head, so the path
+       runs up to the port buffer.
+     - the tree step's log and tree report (leads 23 to 46 ps at FF), the
+       memory-input class of ``make hold-buffers`` (0), setup at SS in
+       ``func`` (run record *Core clock tree by shard*)
+   * - T3
+     - A margin set from the extraction gap alone keeps neither 5 ps on the
+       ring ports in ``func`` nor the pad count on ends where the flow and
+       sign-off agree.
+     - serious
+     - Both routed stages pad each class of end to its own margin, 5 ps
+       plus the largest difference between the flow's slack and sign-off's
+       at the class's 20 worst ends of the release 1.3 layout
+       (``flow/route.mk``), and choose the port budgets' reference register
+       as sign-off does, at FF without the macros.
+     - ``make hold-correlation``, sign-off's hold at FF in every mode (run
+       record *Core clock tree by shard*, correlation table)
+   * - T4
+     - Branches balanced by padding at one corner drift apart at the
+       other: two branches of different build balanced near 190 ps at FF
+       differ by about 15 ps at SS.
+     - minor
+     - The heads and the trunk are one buffer type, and the branches are
+       balanced at FF by buffers of that type ahead of the head. A leaf
+       more than 12 ps early at FF is padded toward the mean, and the tree
+       builder's skew is bounded to 15 ps.
+     - ``make tree-report`` (insertion by branch at SS, TT and FF) and the
+       port registers' distance from the mean in sign-off's clocks check at
+       every corner, at most 18.6 ps (run record *Core clock tree by
+       shard*)

@@ -232,17 +232,22 @@ pin: the insertion delay from the pin to the registers is
      - typical
      - fast
    * - ``clk``, mean arrival at the registers
-     - 370 ps
-     - 265 ps
-     - 205 ps
+     - 349 ps
+     - 247 ps
+     - 191 ps
    * - ``ring_clk``, mean arrival at the registers
-     - 265 ps
-     - 186 ps
-     - 141 ps
+     - 260 ps
+     - 182 ps
+     - 138 ps
 
-The skew at the core registers is 31 ps, and in mode ``func`` every port
-register lies within 9.5 ps of the mean at each corner (sign-off of release
-1.1).
+The core tree is built by shard: a buffer above the ``clk`` pin, a root in
+the middle of the band, a west and an east half, and a branch for each
+shard and for each half's other logic (*Phyllite-LRU specification*,
+section "Clocks and modes"). The skew at the core registers is 34 ps, and
+every port register, which in ``shift`` and ``capture`` means every
+register, lies within 18.6 ps of the mean at each corner (sign-off of
+release 1.4). The SRAM clocks arrive 23 to 46 ps ahead of the mean at the
+fast corner.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. ``rst_n``
 must stay low for at least four ``clk`` cycles with the clock running.

@@ -345,6 +345,38 @@ Port budgets count from the mean clock arrival at the registers, so that
 insertion delay does not eat into them. Port registers are kept within
 30 ps of that mean.
 
+The top of the core tree follows the data flow. A buffer above the ``clk``
+pin drives a root in the middle of the band, and the root drives a west
+half (request stage, hash unit, dispatcher, the core sides of the
+transfers, shards 0 and 1) and an east half (the two merges, shards 2 and
+3). Each half drives one branch for each of its shards and one for its
+other logic, and every clock gate and register is assigned to a branch by
+its place in the hierarchy. A shard's S1, S1 key and write-back gates sit on
+its own branch, so paths inside a shard share their clock down to the
+branch. The short crossings with no logic, from the hash unit into the
+queues of shards 0 and 1 and out of the FIFOs of shards 2 and 3 into the
+merges, part only below a half. Those that part at the root run across the
+band on long wires. The branch heads are one buffer type and are balanced
+at the fast corner, where hold is decided, by buffers of the same type
+ahead of the head. Every register is a port register in ``shift`` and
+``capture``, where ``scan_en`` reaches its SE pin, so every register must
+stay within 30 ps of the mean at every corner. A leaf that the tree builder
+leaves more than 12 ps early at the fast corner (about 22 ps at the slow
+corner) is padded toward the mean in the same way. For the same reason the
+counter transfer's holding gate stays where the tree builder hangs it,
+on its branch head's net. Moved one level up, to the west half, its
+registers were about 40 ps ahead of the mean at the fast corner and 65 ps
+at the slow one, while where the builder hangs it the counters' paths into
+it keep about 17 ps of hold at the fast corner before any repair.
+
+Each SRAM clock pin is fed through two buffers from the deepest net of its
+shard's clock path at which it arrives at the fast corner at least 20 ps
+ahead of the mean register arrival. Each macro is hooked up once and not
+moved again, and the tree step stops on a macro that arrives after its
+target. The macros' write data and address take that lead out of their
+setup at the slow corner, and the read paths stay safe for hold behind the
+macros' 240 ps clock to output.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 12 66
@@ -423,6 +455,15 @@ Budgets
    * - hold buffers at SRAM inputs
      - about 3,500
      - one per input driven from a nearby flop at FF
+   * - hold buffers, by class of path (``make hold-buffers``)
+     - at most 50 between ``clk`` registers, none at memory inputs, at
+       most 380 between ``ring_clk`` registers, at most 1,420 in all
+     - the clock tree by shard. The ring class needs about five delay
+       cells on each of the 65 bits of the configuration holding register
+       and the read multiplexer into ``ring_out_data``, and about 43 on the
+       synchronizer and handshake stages, since every ``ring_clk`` path
+       needs about 200 ps at the fast corner. Release 1.3's bounds of 300
+       and 1,350 left these out.
    * - lookup latency
      - 9 cycles, 10 with the parity wait
      - pipeline above

@@ -242,6 +242,36 @@ something.
      - 0
      - 7,435 (without taps)
      - `release 1.3 <release-1.3.rst>`_
+   * - clock-tree-1, layout 7
+     - working tree on 1dde431
+     - GDS, whole sign-off in three modes (working build)
+     - +133.0
+     - 0
+     - +5.34 (FF)
+     - 0 edges short of tracks (routing stage)
+     - 0
+     - 7,373 (without taps)
+     - `core clock tree by shard <clock-tree-1.rst>`_
+   * - clock-tree-1, layout 8
+     - working tree, build inputs as d08e7b8
+     - GDS, whole sign-off in three modes (working build)
+     - +133.0
+     - 0
+     - +6.87 (FF)
+     - 0 edges short of tracks (routing stage)
+     - 0
+     - 7,373 (without taps)
+     - `core clock tree by shard <clock-tree-1.rst>`_
+   * - release-1.4
+     - d08e7b8
+     - GDS, whole sign-off in three modes, release run, hand-off and models from a clean checkout
+     - +133.0
+     - 0
+     - +6.87 (FF)
+     - 0 edges short of tracks; 1 edge one track over the adjusted capacity (routing stage)
+     - 0
+     - 7,373 (without taps)
+     - `release 1.4 <release-1.4.rst>`_
 
 Other records
 -------------
