@@ -373,6 +373,13 @@ set from release 1.3, kept 6.87 ps at sign-off where 14.5 ps would keep
 the full 5 ps beyond the difference. The margins were not set again from
 this layout.
 
+Layout 8 became release 1.4 unchanged. The table of release 1.3 against
+release 1.4 (cells, clock buffers and levels, insertion delay by branch,
+skew, SRAM leads, hold buffers by class, area, utilization, wire, setup and
+hold by mode and corner, the ``scan_en`` paths, port registers and power
+with the clock tree's and the registers' shares) stands in the record
+`release 1.4 <release-1.4.rst>`_.
+
 What failed or went unchecked
 -----------------------------
 
