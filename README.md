@@ -94,8 +94,8 @@ rest on the macros' typical-only views and are estimates.
 | scan shift, eight chains | all flops | 11,574 flops in 8 chains of 1,446 to 1,447, two lock-up latches | release-1.4, `make scan-shift` on the routed netlist |
 | power-up four-state simulation | no unknown control | pass, no unknown control or gated clock at 58 clock gates; fails as it must with the ring gates armed on the core reset | release-1.4, `make xcheck` |
 | excepted endpoints | each exception with a reason; inside one clock only with a proof | 12,008 over 16 exceptions; 11,564 inside one clock, all unselected scan inputs | release-1.4, `make timing-record` |
-| hand-off views read back at a top level | pass | pass in all three modes at SS, TT and FF | release-1.3, `make handoff` |
-| protocol models | no error or deadlock | both pass | release-1.3, `make model` |
+| hand-off views read back at a top level | pass | pass in all three modes at SS, TT and FF; largest gap 12.9 of 15 ps | release-1.4, `make handoff` |
+| protocol models | no error or deadlock | both pass | release-1.4, `make model` |
 
 Run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds
 the recorded sign-off figures.
@@ -232,5 +232,5 @@ Open, and seen but left alone:
   and E2 of the core-reset run still depend on the random traffic.
 - The layout tool's timing views leave the clock-to-output arcs without
   the OCV derates; `make handoff` scales them afterwards. The read-back's
-  largest gap against the block's own timing is 12.5 ps of the 15 ps that
+  largest gap against the block's own timing is 12.9 ps of the 15 ps that
   it allows, and the top was routed but not extracted.
