@@ -60,7 +60,7 @@ SYNTH_IN := $(call STAMP,synth,design.json $(RTL_FILES) tools/synth.tcl tools/to
 FLOORPLAN_IN := $(call STAMP,floorplan,$(SYNTH_DIR)/phyllite_lru.v flow/config.mk flow/route.mk constraints/func.sdc \
   flow/macros.tcl flow/tapcell.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(PLATFORM_DIR)/setRC.tcl)
 PLACE_IN := $(call STAMP,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/route.mk flow/scan_stitch.tcl \
-  flow/place_repair.tcl)
+  flow/spares.tcl flow/spare_grid.tcl flow/spares_fix.tcl flow/place_repair.tcl)
 GROUTE_IN := $(call STAMP,groute,$(RESULTS)/3_6_place_repair_timing.odb flow/config.mk \
   flow/global_route.tcl flow/route_layers.tcl flow/images.tcl)
 CTS_IN := $(call STAMP,cts,$(RESULTS)/3_6_place_repair_timing.odb flow/config.mk flow/route.mk tools/layout.mk \
@@ -75,7 +75,7 @@ ROUTE_IN := $(call STAMP,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/co
 ECO_IN := $(call STAMP,eco,$(RESULTS)/5_3_fillcell.odb constraints/capture.sdc flow/config.mk flow/route.mk \
   tools/layout.mk tools/eco_test_hold.tcl tools/hold_margins.tcl scripts/hold_classes.tcl flow/port_registers.tcl)
 FINAL_IN := $(call STAMP,final,$(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.sdc flow/config.mk flow/route.mk \
-  flow/final_setup.tcl flow/final_report.tcl flow/clock_report.tcl flow/port_registers.tcl)
+  flow/final_setup.tcl flow/final_report.tcl flow/write_dont_touch.tcl flow/clock_report.tcl flow/port_registers.tcl)
 
 # Derive the seven-layer platform
 $(STAMPS)/platform.done: $(PLATFORM_IN)

@@ -45,11 +45,16 @@ set half_of_branch {
 set early_sinks {u_ring_clock_mux.u_mux}
 set clk_net [[$block findBTerm clk] getNet]
 set sinks [dict create]
+set spare_flops {}
 foreach iterm [$clk_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
   }
   set name [[$iterm getInst] getName]
+  if {[string match spare_* $name]} {
+    lappend spare_flops $iterm
+    continue
+  }
   if {$name in $early_sinks} {
     set branch [dict get $half_of_branch west_logic]
   } elseif {[regexp {^g_shard\\?\[(\d)\\?\]\.} $name -> shard]} {
@@ -66,6 +71,41 @@ foreach name $early_sinks {
     utl::error FLW 941 "Clock sink $name is missing."
   }
 }
+
+# Give each spare flop the branch of the nearest register
+# A spare flop is clocked like the registers around it, so that a later
+# change that uses it meets their clock.
+proc centre_of_inst {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set placed_sinks {}
+dict for {branch iterms} $sinks {
+  if {$branch in {west east}} {
+    continue
+  }
+  foreach iterm $iterms {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend placed_sinks [list $branch {*}[centre_of_inst [$iterm getInst]]]
+  }
+}
+foreach iterm $spare_flops {
+  lassign [centre_of_inst [$iterm getInst]] x y
+  set nearest {}
+  set nearest_distance inf
+  foreach entry $placed_sinks {
+    lassign $entry branch sink_x sink_y
+    set distance [expr {hypot($sink_x - $x, $sink_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $branch
+      set nearest_distance $distance
+    }
+  }
+  dict lappend sinks $nearest $iterm
+}
+puts "Clock tree: gave [llength $spare_flops] spare flops the branch of the nearest register"
 
 # Weigh each sink by the registers that it clocks
 proc clocked_registers {iterm} {

@@ -56,6 +56,8 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares_fix.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree, routing and finishing

@@ -2,6 +2,16 @@
 
 set block [ord::get_db_block]
 
+# Keep repairs off the spare flops, now that the tree reaches them
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "Clock tree: set dont_touch on $spare_flops spare flops"
+
 # Walk a clock tree down from a net
 # Each net keeps the net ahead of its driver, whether the walk has passed an
 # odd number of inverters, and its depth below the start. A net that clocks

@@ -11,3 +11,7 @@ foreach scene [lmap scene [sta::scenes] {$scene name}] {
 set ::clock_tree_built 1
 set ::report_stem 6_final
 source [file join [file dirname [info script]] clock_report.tcl]
+
+# List the dont_touch cells and nets beside the final DEF
+source [file join [file dirname [info script]] write_dont_touch.tcl]
+write_dont_touch $::env(RESULTS_DIR)/6_final.dont_touch

@@ -63,8 +63,15 @@ proc scan_source {net} {
 # Map each scan source to the flop whose SI it drives
 set following [dict create]
 set flop_count 0
+set spare_count 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+
+  # Count a spare flop apart while its output drives nothing
+  if {[string match spare_* [$inst getName]] && [[$inst findITerm QN] getNet] eq "NULL"} {
+    incr spare_count
     continue
   }
   incr flop_count
@@ -98,6 +105,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 if {$walked != $flop_count} {
   reorder_error "the chains hold $walked of $flop_count scan flops"
 }
+puts "Scan reorder: $walked scan flops on the chains, $spare_count spare flops apart"
 
 proc leaf {inst} {
   [[$inst findITerm CLK] getNet] getName
