@@ -22,31 +22,31 @@ export SHIFT_HOLD_MARGIN = 10
 # Hold margins of the routed-design repairs, by class of end
 # Each is the 5 ps that sign-off must keep at FF plus the most that the
 # flow's slack exceeded sign-off's at the class's 20 worst ends of the
-# release 1.3 layout, in any mode, rounded up to 0.5 ps. A class on which the
+# release 1.4 layout, in any mode, rounded up to 0.5 ps. A class on which the
 # flow reads less slack than sign-off gets 0. Register to register on clk is
 # the repair's own margin, and every other class differs from it by a path
 # margin. The differences are given in ps, the flow's slack less sign-off's.
-# Register to register on clk: +3.1 in shift and capture, +2.3 in func
-export ROUTED_HOLD_MARGIN_CLK_REGISTERS = 8.5
-# Register to register on ring_clk: +6.9
-export ROUTED_HOLD_MARGIN_RING_CLK_REGISTERS = 12
-# Scan links: +3.1
-export ROUTED_HOLD_MARGIN_SCAN_LINKS = 8.5
-# Memory input pins: +10.9, from the SRAM clock feed wires, which extract
+# Register to register on clk: +4.0 in func, +2.9 in shift and capture
+export ROUTED_HOLD_MARGIN_CLK_REGISTERS = 9
+# Register to register on ring_clk: +6.4
+export ROUTED_HOLD_MARGIN_RING_CLK_REGISTERS = 11.5
+# Scan links: +2.4
+export ROUTED_HOLD_MARGIN_SCAN_LINKS = 7.5
+# Memory input pins: +10.1, from the SRAM clock feed wires, which extract
 # slower at sign-off
-export ROUTED_HOLD_MARGIN_MEMORY_INPUTS = 16
-# Ring inputs: +5.5 in func, +4.9 in shift and capture
-export ROUTED_HOLD_MARGIN_RING_INPUTS = 11
-# Ring outputs: -0.4 in func
-export ROUTED_HOLD_MARGIN_RING_OUTPUTS = 5
-# Request inputs: +3.9 in func, +4.1 in shift and capture
-export ROUTED_HOLD_MARGIN_REQUEST_INPUTS = 9.5
-# req_ready: -12.1
+export ROUTED_HOLD_MARGIN_MEMORY_INPUTS = 15.5
+# Ring inputs: +9.4 in func, +8.3 in shift and capture
+export ROUTED_HOLD_MARGIN_RING_INPUTS = 14.5
+# Ring outputs: +3.3 in func, -11.2 in shift and capture
+export ROUTED_HOLD_MARGIN_RING_OUTPUTS = 8.5
+# Request inputs: +2.9 in func, +1.0 in shift and capture
+export ROUTED_HOLD_MARGIN_REQUEST_INPUTS = 8
+# req_ready: -19.9
 export ROUTED_HOLD_MARGIN_REQUEST_OUTPUTS = 0
-# Response, eviction and scan inputs: +6.0 in func, +6.2 in shift and
-# capture, all on the scan_in ports
-export ROUTED_HOLD_MARGIN_OTHER_INPUTS = 11.5
-# Response, eviction and scan outputs: -13.8
+# Response, eviction and scan inputs: +3.0 in func, on scan_in[3], and +1.0
+# in shift and capture
+export ROUTED_HOLD_MARGIN_OTHER_INPUTS = 8.5
+# Response, eviction and scan outputs: -14.5
 export ROUTED_HOLD_MARGIN_OTHER_OUTPUTS = 0
 
 # The ring clock passes a mux that scan_mode selects, and a report from its
