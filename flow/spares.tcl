@@ -164,7 +164,7 @@ dict for {prefix point} $spare_points {
 
       # Tie every input and leave every output open
       foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL"} {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
           continue
         }
         set iterm [$inst findITerm [$mterm getName]]
