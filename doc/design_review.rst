@@ -9,7 +9,8 @@ their ``+test`` value. Rows C1 to C3 come from the review of the capture
 mode, which release 1.2 added, rows G1 to G4 from the review of the
 clock gates on the ring domain's held registers, which release 1.3 added,
 and rows T1 to T4 from the review of the core clock tree by shard, which
-release 1.4 added.
+release 1.4 added. Rows S1 to S5, in the section *Spare cells* below, come
+from the review of the spare cells, which release 1.5 adds.
 
 .. list-table::
    :header-rows: 1
@@ -324,3 +325,71 @@ release 1.4 added.
        port registers' distance from the mean in sign-off's clocks check at
        every corner, at most 18.6 ps (run record *Core clock tree by
        shard*)
+
+Spare cells
+-----------
+
+The plan of the spare cells was reviewed once against the requirements and
+the whole plan, for ordinary operation, limits and mode changes, a later
+metal-only change, and the budgets. The review recomputed the cluster's
+area, the cell count and its share, the change of utilization, the rows
+that the grid covers and the fanout of the ties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Spare flops with a tied clock are unclocked registers and
+       unconstrained endpoints in every mode, which sign-off's constrained
+       check and the early run in CI fail.
+     - serious
+     - The flop's clock joins ``clk`` at insertion, and the tree step puts
+       it on the branch of its nearest register. D, SE and SI are tied low,
+       and dont_touch is set once the tree stands.
+     - ``make early`` on a placed database with the spares, then the
+       constrained and clocks checks of the release's sign-off
+   * - S2
+     - A spare flop that is not a scan flop reloads its D in shift once a
+       change uses it, which breaks full scan, and a scan check that counts
+       spares apart by name still passes.
+     - serious
+     - The spare flop is ``SDFHx1`` with SE and SI tied low, and a change
+       that uses it stitches it into the shortest chain in metal. The scan
+       checks count a spare flop apart only while its output drives
+       nothing.
+     - ``make check-floorplan`` fails on a copy in which one spare flop's
+       output drives a net while it stands in no chain, and ``make
+       scan-shift`` runs the same copy
+   * - S3
+     - A new ``ring_clk`` register bit needs about 150 ps more delay at FF
+       than its path has, and one cluster's 11 logic gates in series give
+       about 115 ps.
+     - serious
+     - Every cluster has two ``HB4xp67``, and each cluster within 20 um of
+       a ring node register six more.
+     - ``make spare-inventory`` lists the delay cells near the ring node
+       with their total delay at FF
+   * - S4
+     - 15 columns at 20 um span 280 of the band's 310 um and leave the
+       registers at the west and east edges 25 um from a cluster, 35 um
+       with an end point skipped.
+     - minor
+     - 16 columns by 4 rows, centred on the band, at about 19.4 by 19.9 um.
+     - ``make check-floorplan`` reports the largest distance from a band
+       cell to a whole cluster and fails above 13 um in x or y
+   * - S5
+     - dont_touch stops resizing and removal but not legalization, so
+       detailed placement after the tree and after hold repair moves
+       spares in crowded spots.
+     - minor
+     - Once legalized, the spares are fixed (FIRM), and the placement
+       report gives each cluster's offset from its grid point.
+     - ``make check-layout`` compares the spares' names, cells and places
+       on the final database with those after detailed placement, and
+       fails on a copy with one spare moved

@@ -23,9 +23,9 @@ database, its scripts or the constraints), as the flow's stages are.
    * - view
      - content
    * - ``phyllite_lru.gds``
-     - routed layout of the final stage, M1 to M7 with filler cells. The 24
-       SRAM macros are empty cells in it, because the kit's memories have
-       no layout.
+     - routed layout of the final stage, M1 to M7, with filler and spare
+       cells. The 24 SRAM macros are empty cells in it, because the kit's
+       memories have no layout.
    * - ``phyllite_lru.lef``
      - abstract of the block, 315.198 by 252.18 um, with the signal pins,
        the VDD and VSS straps on M7, and obstructions on M1 to M7
@@ -45,8 +45,8 @@ database, its scripts or the constraints), as the flow's stages are.
        arcs of the shift views and the setup and hold checks of ``scan_en``
        on ``clk``.
    * - ``phyllite_lru.v``
-     - final netlist with the scan chains and their two lock-up latches,
-       without filler and tap cells
+     - final netlist with the scan chains, their two lock-up latches and the
+       spare cells, without filler and tap cells
    * - ``phyllite_lru.spef``
      - extracted parasitics. The kit has a single set of RC rules, so this
        one file serves every corner.
@@ -130,6 +130,16 @@ further keep-out is needed, and the pins stand on the outline itself, so
 your wires reach them on their own layer from outside. The read-back check
 above left 17.28 um between the block and the die edge on every side and
 routed all 447 signal nets to the pins in that channel.
+
+The netlist and the layout hold clusters of spare cells on a grid over the
+band of standard cells, so that a later change of function can be made in
+metal and vias alone (*Phyllite-LRU specification*, section "Spare cells").
+Each spare is named ``spare_xNN_yN_TYPE_INDEX`` (``spare_x03_y1_nand2_0``),
+and its inputs are tied to its cluster's nets ``spare_xNN_yN_high`` and
+``spare_xNN_yN_low``. Every output other than the ties' is left unconnected.
+Because the spares' outputs drive nothing, no arc of the timing views passes
+through them. Keep them in any netlist that you derive from the block's, and
+waive their unconnected outputs in your netlist checks.
 
 Pins
 ----
@@ -326,6 +336,12 @@ invert the bits that it shifts.
    * - 6, 7
      - 1,446
      - none
+
+The spare flops (``spare_xNN_yN_flop_0``, ``SDFHx1``) stand in no chain and
+are not counted in the table. Each is clocked from ``clk`` on the branch of
+the register nearest to it, and its D, SI and SE are tied low, so
+``scan_en`` does not reach it. A later change that uses a spare flop
+stitches it into the shortest chain, which then grows by one flop.
 
 Within each chain, consecutive flops hang on one clock leaf wherever the
 wire allows. In ``func`` the block times no hold check on the scan inputs

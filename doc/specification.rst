@@ -305,27 +305,28 @@ Clocks and modes
      - 10 ns, asynchronous
      - 200 ps and 200 ps
 
-In mode ``func`` ``scan_mode`` and ``scan_en`` are 0. In mode ``shift``
-both are 1, ``clk`` runs at 10 ns, and ``clock_mux`` puts the ring domain on
-``clk``, so that all flops shift on one clock. Eight chains hold every flop,
-balanced to within one flop. Because the ring domain's tree hangs below
-the clock mux, it clocks later than the core tree in ``shift``. The ring
-flops therefore form one contiguous segment of one chain, with a lock-up
-latch (low-transparent, clocked by the launching flop's clock) at each of
-its two ends. Once the clock tree is built, each chain is ordered so that
-consecutive flops hang on one clock leaf wherever the wire allows, since a
-link between leaves carries their skew and the variation of the clock path
-that the two flops do not share. In ``func`` no flop samples its scan
-input, so the hold checks on the scan inputs from registers are cut there,
-and shift times the links' hold where they carry data; the scan ports keep
-their budgets in every mode. Each shard pipeline has its own clock gates,
-whose test enable is ``scan_en``. The registers that hold their value
-between loads in the ring domain (the seed, the shard enables, the counter
-snapshot and the configuration transfer's holding register) and the core
-sides of both transfers are clocked through gates of the same kind, so
-that no register feeds its own input. On ``ring_clk``, whose hold
-uncertainty is 200 ps, such a loop would need about 200 ps of delay cells
-on every bit. Both four-phase handshakes cross only in ``func``.
+In mode ``func`` ``scan_mode`` and ``scan_en`` are 0. In mode ``shift`` both
+are 1, ``clk`` runs at 10 ns, and ``clock_mux`` puts the ring domain on
+``clk``, so that all flops shift on one clock. Eight chains hold every flop
+except the spare flops (see *Spare cells*), balanced to within one flop.
+Because the ring domain's tree hangs below the clock mux, it clocks later
+than the core tree in ``shift``. The ring flops therefore form one
+contiguous segment of one chain, with a lock-up latch (low-transparent,
+clocked by the launching flop's clock) at each of its two ends. Once the
+clock tree is built, each chain is ordered so that consecutive flops hang on
+one clock leaf wherever the wire allows, since a link between leaves carries
+their skew and the variation of the clock path that the two flops do not
+share. In ``func`` no flop samples its scan input, so the hold checks on the
+scan inputs from registers are cut there, and shift times the links' hold
+where they carry data; the scan ports keep their budgets in every mode. Each
+shard pipeline has its own clock gates, whose test enable is ``scan_en``.
+The registers that hold their value between loads in the ring domain (the
+seed, the shard enables, the counter snapshot and the configuration
+transfer's holding register) and the core sides of both transfers are
+clocked through gates of the same kind, so that no register feeds its own
+input. On ``ring_clk``, whose hold uncertainty is 200 ps, such a loop would
+need about 200 ps of delay cells on every bit. Both four-phase handshakes
+cross only in ``func``.
 
 The scan test is stuck-at. The tester shifts at 10 ns with ``scan_mode``
 and ``scan_en`` at 1, lowers ``scan_en``, gives one capture edge of ``clk``
@@ -334,10 +335,10 @@ at the same period, raises ``scan_en`` and shifts out. ``rst_n`` and
 At-speed capture is not part of the test plan. Mode ``capture`` times that
 step. It holds ``scan_mode`` at 1 and leaves ``scan_en`` free, timed on
 ``clk`` from its port with the scan ports' budget, through its buffer tree
-to the SE pin of every scan flop and the test enable of every clock gate.
-Both edges are timed, for setup at the slow corner and for hold at the
-slow and fast corners, and the shallow branches of the tree near the port
-are the hold risk. The clock limits above name only ``func`` and
+to the SE pin of every scan flop in a chain and the test enable of every
+clock gate. Both edges are timed, for setup at the slow corner and for hold
+at the slow and fast corners, and the shallow branches of the tree near the
+port are the hold risk. The clock limits above name only ``func`` and
 ``shift``, so ``capture`` takes the limits of the test clock in ``shift``
 (10 ns, 8 and 30 ps) and the port budgets of ``shift``.
 
@@ -351,18 +352,20 @@ half (request stage, hash unit, dispatcher, the core sides of the
 transfers, shards 0 and 1) and an east half (the two merges, shards 2 and
 3). Each half drives one branch for each of its shards and one for its
 other logic, and every clock gate and register is assigned to a branch by
-its place in the hierarchy. A shard's S1, S1 key and write-back gates sit on
-its own branch, so paths inside a shard share their clock down to the
+its place in the hierarchy (a spare flop by its place in the band, see
+*Spare cells*). A shard's S1, S1 key and write-back gates sit on its own
+branch, so paths inside a shard share their clock down to the
 branch. The short crossings with no logic, from the hash unit into the
 queues of shards 0 and 1 and out of the FIFOs of shards 2 and 3 into the
 merges, part only below a half. Those that part at the root run across the
 band on long wires. The branch heads are one buffer type and are balanced
 at the fast corner, where hold is decided, by buffers of the same type
-ahead of the head. Every register is a port register in ``shift`` and
-``capture``, where ``scan_en`` reaches its SE pin, so every register must
-stay within 30 ps of the mean at every corner. A leaf that the tree builder
-leaves more than 12 ps early at the fast corner (about 22 ps at the slow
-corner) is padded toward the mean in the same way. For the same reason the
+ahead of the head. Every register of the chains is a port register in
+``shift`` and ``capture``, where ``scan_en`` reaches its SE pin, so every
+such register must stay within 30 ps of the mean at every corner. A leaf
+that the tree builder leaves more than 12 ps early at the fast corner
+(about 22 ps at the slow corner) is padded toward the mean in the same
+way. For the same reason the
 counter transfer's holding gate stays where the tree builder hangs it,
 on its branch head's net. Moved one level up, to the west half, its
 registers were about 40 ps ahead of the mean at the fast corner and 65 ps
@@ -435,6 +438,170 @@ pins. Straps take at most 25% of the M6 and M7 tracks. The static drop is
 judged with the M7 straps fed along their length, since the top level
 connects to them from its bump layer over the block.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.5 the band holds spare cells, so that a change of function
+after the base layers are fixed can be made in metal and vias alone.
+Clusters of one mix stand on a grid of 16 columns by 4 rows, centred on the
+band of standard cells between the two macro rows. The band runs from
+x = 2.592 to 312.606 um and from y = 86.376 to 165.792 um, so the pitch is
+19.376 um in x and 19.854 um in y, and each of the 64 grid points is the
+middle of its cell of the grid. Every standard cell in the band then has a
+whole cluster within about 10 um in x and in y, and a change that fits in
+one cluster needs connections of at most about 20 um. A wider change takes
+gates from several grid points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 10 58
+
+   * - type
+     - cell
+     - count
+     - inputs
+   * - ``nand2``
+     - ``NAND2x1``
+     - 2
+     - TIEHI
+   * - ``nor2``
+     - ``NOR2x1``
+     - 2
+     - TIELO
+   * - ``inv``
+     - ``INVx1``
+     - 2
+     - TIELO
+   * - ``aoi22``
+     - ``AOI22x1``
+     - 1
+     - TIEHI
+   * - ``oai21``
+     - ``OAI21x1``
+     - 1
+     - TIEHI
+   * - ``xor2``
+     - ``XOR2x1``
+     - 1
+     - TIELO
+   * - ``ao22``
+     - ``AO22x1``
+     - 1
+     - TIEHI
+   * - ``buf``
+     - ``BUFx2``
+     - 1
+     - TIELO
+   * - ``flop``
+     - ``SDFHx1``
+     - 1
+     - D, SI and SE to TIELO, CLK to ``clk``
+   * - ``delay``
+     - ``HB4xp67``
+     - 2, or 8 near the ring node
+     - TIELO
+   * - ``tiehi``
+     - ``TIEHIx1``
+     - 1
+     -
+   * - ``tielo``
+     - ``TIELOx1``
+     - 1
+     -
+
+A cluster holds 14 gates and two ties, 1.735 um\ :sup:`2` in all. The AO22
+with one of the inverters makes a 2:1 multiplexer, and the flop is the
+design's scan flop. The TIEHI drives 15 inputs and the TIELO 14, or 20 in a
+cluster near the ring node. Every output other than the ties' is left
+unconnected. The cells are RVT (``_ASAP7_75t_R``), because the insertion
+counts the placed logic cells by threshold flavour and takes the commonest.
+The design's flops and clock buffers are LVT, but the spares serve changes
+of logic.
+
+Every ``ring_clk`` path needs about 200 ps of delay at the fast corner for
+the ring clock's 200 ps hold uncertainty, and a new ring register bit takes
+four or five HB4xp67 at 37 to 43 ps each. A cluster whose grid point lies
+within 20 um of a register of ``u_ring_node`` on ``ring_clk`` therefore
+holds six more of them (``delay_2`` to ``delay_7``). Seven clusters are
+that close in the current floorplan, so the band holds 64 x 16 + 7 x 6 =
+1,066 spare cells of about 115 um\ :sup:`2`, 0.15% of the core.
+
+Each row of a cluster is centred on the grid point. The flop, the wide
+gates (XOR2, AOI22 and AO22) and the TIEHI stand on the row of the grid
+point, the small gates and the TIELO on the row above, and a ring cluster's
+six extra delay cells on the row below. A cluster is therefore about 3.2 um
+wide and two rows high, three near the ring node.
+
+A spare is named ``spare_xNN_yN_TYPE_INDEX``, where ``NN`` is the column
+(00 to 15 from the west edge), ``N`` the row (0 to 3 from the south),
+``TYPE`` its type in the table and ``INDEX`` its number within that type,
+from 0 (``spare_x03_y1_nand2_0``). The cluster's tie nets are
+``spare_xNN_yN_high`` and ``spare_xNN_yN_low``.
+
+The flop's CLK joins ``clk`` when the cluster is inserted. The tree step
+hangs each spare flop on the branch of the register nearest to it, and the
+tree builder then builds to it like any register, so no register is
+unclocked in any mode or check. SE tied low keeps the spare flop out of
+the chains and off the ``scan_en`` tree. The floorplan and scan check, the
+chain reorder, the scan shift simulation and the timing record's count of
+``scan_en`` endpoints count the spare flops apart while their outputs drive
+nothing. A spare flop whose output drives a net while it stands in no chain
+fails them.
+
+The gates, the ties and the tie nets carry dont_touch from insertion, and
+the flops from the start of the clock-tree repair, because the tree builder
+stops at a flop that carries it. No repair may resize, remove or use a
+spare, and the spare delay cells are not counted as hold buffers. The
+clusters are inserted after global placement, legalized with the other cells
+in detailed placement and then fixed (FIRM), so that no later legalization
+moves them. A cluster whose cells' centre lands more than 3 um from its grid
+point in x or y is removed with its tie nets, and the placement report lists
+it. The band cells around it are then too far from a whole cluster, so the
+floorplan check fails. The placement step also writes every spare with its
+cell and place, and the layout check compares the final database with that
+list.
+
+To make a change, disconnect the inputs of the spares that you use from
+their tie nets and wire them and the outputs into the logic. You may change
+the signal wires and vias on M2 to M7 (V1 to V6), which reach the cells'
+pins on M1. The cells and their places, filler included, must stay as they
+are, and so must the layers below M2 (the wells, the diffusion, the gate
+layer, the local interconnect, V0 and the cells' own M1). A
+change that does not fit in one cluster takes gates from the neighbouring
+ones. A spare flop that you use must join the shortest chain in metal, to
+keep full scan. Its SI comes from the QN of a neighbouring flop of that
+chain, its SE from the nearest ``scan_en`` net, and the following flop's SI
+from the spare's QN. SDFHx1 has only QN, so the chain inverts there, as the
+chains already do elsewhere. After the change, the checks below must pass
+again with the used spares counted as logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - check
+   * - ``check-floorplan``, ``check-routed-floorplan``
+     - Every cluster is whole, its ties are connected, its outputs are
+       unconnected and dont_touch is set. No band cell lies more than 13 um
+       in x or y from a whole cluster (half a pitch and 3 um of
+       legalization). Copies with one spare flop driving a net and with one
+       cluster removed must fail.
+   * - ``check-layout``
+     - The spares' names, cells and places on the final database equal
+       those after detailed placement. A copy with one spare moved must
+       fail.
+   * - ``spare-inventory``
+     - Lists each cluster with its grid point, offset and cells, and the
+       ring clusters' delay cells with their delay at FF.
+   * - ``scan-shift``, ``timing-record``
+     - The scan shift simulation shifts through every chain, and the
+       timing record counts the ``scan_en`` endpoints, both with the unused
+       spare flops counted apart.
+   * - ``early``
+     - Sign-off's early check of constraints and taps on the placed
+       database with the spares.
+
 Budgets
 -------
 
@@ -446,7 +613,8 @@ Budgets
      - budget
      - source
    * - instances as placed
-     - about 50,000, about 14,000 of them flops and 3,500 hold buffers
+     - about 50,000, about 14,000 of them flops and 3,500 hold buffers,
+       and apart from these 1,066 spare cells, 64 of them flops
      - the specification
    * - SRAM read to register
      - 240 ps clock to output, 55 ps setup, 63 ps hold with 8 ps
