@@ -254,13 +254,38 @@ if {$pin_faults == 0} {
 # scan_out[i]. Buffers and inverters on the way are followed, and so are
 # lock-up latches, from Q back to D.
 puts "Scan chains"
+
+# Whether an output drives nothing: on no net, or on a net with no other pin
+proc drives_nothing {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  expr {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0}
+}
+
+# A spare flop stands apart from the chains while its outputs drive nothing;
+# once one drives a net, it is a flop like any other and must be on a chain.
 set flops {}
 set latches {}
+set spare_apart {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^(DHL|DLL)} $master]} {
     dict set latches [$inst getName] $master
   } elseif {[regexp {^(DFF|SDF)} $master]} {
+    if {[string match spare_* [$inst getName]]} {
+      set unused 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && ![drives_nothing $iterm]} {
+          set unused 0
+        }
+      }
+      if {$unused} {
+        dict set spare_apart [$inst getName] $master
+        continue
+      }
+    }
     dict set flops [$inst getName] $master
   }
 }
@@ -475,9 +500,20 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 # Every flop on a chain, and every latch a lock-up latch of one
+# A spare flop that drives a net must stand in a chain (review row S2).
 set unstitched 0
 dict for {name master} $flops {
   if {![dict exists $stitched $name]} {
+    if {[string match spare_* $name]} {
+      set driven {}
+      foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm isOutputSignal] && ![drives_nothing $iterm]} {
+          lappend driven "[[$iterm getNet] getName] from [[$iterm getMTerm] getName]"
+        }
+      }
+      fail "spare flop $name drives [join $driven {, }] but stands in no chain (review row S2)"
+      continue
+    }
     incr unstitched
     if {$unstitched <= 5} {
       fail "flop $name ($master) is on no chain"
@@ -508,6 +544,7 @@ if {[llength $lengths] == 8} {
     pass "8 chains of $lengths flops, [dict size $flops] flops in all"
   }
 }
+pass "[dict size $spare_apart] spare flops counted apart, their outputs driving nothing"
 
 # Both ends of each chain at the south edge, where the scan pins are
 # The south macro row stands against the edge, so an end may lie in the
@@ -532,6 +569,349 @@ foreach {chain first last} $ends {
 }
 if {[llength $ends] == 24 && $highest <= $end_band} {
   pass [format "chain ends at most %.1f um above the south edge, within %.1f" $highest $end_band]
+}
+
+# Check the spare cells
+# The grid is the flow's own (flow/spare_grid.tcl), laid over this layout's
+# band. DEF carries no dont_touch, so the list written beside the DEF is read.
+puts "Spare cells"
+set dont_touch_path "[file rootname $::env(DEF)].dont_touch"
+set dont_touch [dict create]
+if {[catch {open $dont_touch_path} list_file]} {
+  fail "no dont_touch list $dont_touch_path"
+} else {
+  foreach line [split [read $list_file] "\n"] {
+    if {[regexp {^(cell|net) (\S+)$} $line -> kind name]} {
+      dict set dont_touch "$kind $name" 1
+    }
+  }
+  close $list_file
+}
+source [file join [file dirname [info script]] .. flow spare_grid.tcl]
+if {$band_top <= $band_bottom} {
+  fail [format "no band between the macro rows (%.3f to %.3f um), so the grid lies outside it" [um $band_bottom] [um $band_top]]
+}
+
+source [file join [file dirname [info script]] spare_common.tcl]
+set ring_reach [expr {$ring_reach_um * $dbu}]
+set ring_points [ring_register_points $block]
+if {[llength $ring_points] == 0} {
+  fail "no register of the ring node is clocked from ring_clk"
+}
+
+# Gather the spare cells by cluster
+set spare_cells [dict create]
+set stray {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  if {[regexp {^(spare_x\d\d_y\d)_([a-z0-9]+)_(\d+)$} $name -> prefix type index] && [dict exists $spare_points $prefix]} {
+    dict set spare_cells $prefix "${type}_$index" $inst
+  } else {
+    lappend stray $name
+  }
+}
+foreach name [lrange $stray 0 4] {
+  fail "spare $name belongs to no grid point"
+}
+if {[llength $stray] > 5} {
+  fail "[expr {[llength $stray] - 5}] more spares belong to no grid point"
+}
+
+# Check each grid point's cluster: its cells, their ties and open outputs
+# Faults of the same kind are printed five at a time.
+set fault_counts [dict create]
+proc spare_fault {kind message} {
+  global fault_counts
+  dict incr fault_counts $kind
+  if {[dict get $fault_counts $kind] <= 5} {
+    fail $message
+  }
+}
+set clk_term [$block findBTerm clk]
+set clk_root [expr {$clk_term eq "NULL" ? "NULL" : [$clk_term getNet]}]
+set whole {}
+set ring_clusters 0
+set spare_total 0
+set spare_flop_list {}
+dict for {prefix point} $spare_points {
+  lassign $point x y
+  set nearest [nearest_register $ring_points $x $y]
+  set near_ring [expr {$nearest <= $ring_reach}]
+  incr ring_clusters $near_ring
+  if {![dict exists $spare_cells $prefix]} {
+    fail "cluster $prefix is missing"
+    continue
+  }
+  set cells [dict get $spare_cells $prefix]
+  set complete 1
+  set expected {}
+  foreach {type cell count tie} $spare_mix {
+    if {$type eq "delay" && $near_ring} {
+      incr count $ring_delays
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      dict set expected "${type}_$index" [list $type ${cell}_ASAP7_75t_$spare_flavour $tie]
+    }
+  }
+  # A wrong count of delay cells is told once, not cell by cell
+  set delays [llength [lsearch -all [dict keys $cells] delay_*]]
+  set wanted_delays [expr {$near_ring ? 2 + $ring_delays : 2}]
+  set delay_count_ok [expr {$delays == $wanted_delays}]
+  if {!$delay_count_ok} {
+    spare_fault delay_count [format "cluster %s has %d delay cells, not %d (nearest ring-node register %.1f um from its grid point)" \
+      $prefix $delays $wanted_delays [um $nearest]]
+    set complete 0
+  }
+  dict for {key inst} $cells {
+    if {![dict exists $expected $key]} {
+      if {$delay_count_ok || ![string match delay_* $key]} {
+        spare_fault extra "cluster $prefix has [$inst getName] ([[$inst getMaster] getName]) beyond its mix"
+      }
+      set complete 0
+    }
+  }
+  set high [$block findNet ${prefix}_high]
+  set low [$block findNet ${prefix}_low]
+  foreach {tie net} [list high $high low $low] {
+    if {$net eq "NULL"} {
+      spare_fault tie_net "cluster $prefix has no tie net ${prefix}_$tie"
+      set complete 0
+    } elseif {![dict exists $dont_touch "net [$net getName]"]} {
+      spare_fault dont_touch_net "tie net [$net getName] is not dont_touch"
+    }
+  }
+  dict for {key entry} $expected {
+    lassign $entry type master tie
+    if {![dict exists $cells $key]} {
+      if {$delay_count_ok || $type ne "delay"} {
+        spare_fault lacking "cluster $prefix lacks ${prefix}_$key ($master)"
+      }
+      set complete 0
+      continue
+    }
+    set inst [dict get $cells $key]
+    set name [$inst getName]
+    incr spare_total
+    if {[[$inst getMaster] getName] ne $master} {
+      spare_fault master "$name is [[$inst getMaster] getName], not $master"
+      set complete 0
+    }
+    if {$type eq "flop"} {
+      lappend spare_flop_list $inst
+    } elseif {![dict exists $dont_touch "cell $name"]} {
+      spare_fault dont_touch_cell "spare $name is not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$mterm getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$type in {tiehi tielo}} {
+          set wanted [expr {$type eq "tiehi" ? $high : $low}]
+          if {$net eq "NULL" || $net ne $wanted} {
+            spare_fault tie_out "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not ${prefix}_[expr {$type eq "tiehi" ? "high" : "low"}]"
+          }
+        } elseif {![drives_nothing $iterm]} {
+          spare_fault output "$name/$pin drives [$net getName], not unconnected"
+        }
+      } elseif {$type eq "flop" && $pin eq "CLK"} {
+        continue
+      } else {
+        set wanted [expr {$tie eq "high" ? $high : $low}]
+        if {$net eq "NULL" || $net ne $wanted} {
+          spare_fault input "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not ${prefix}_$tie"
+        }
+      }
+    }
+  }
+  if {$complete} {
+    lappend whole $prefix
+  }
+}
+set missing [expr {[dict size $spare_points] - [llength $whole]}]
+if {$missing == 0 && [llength $stray] == 0} {
+  pass [format "%d clusters on the %d by %d grid, each whole: %d with 2 delay cells, %d within 20 um of a ring-node register with %d (%d cells)" \
+    [llength $whole] $columns $rows [expr {[llength $whole] - $ring_clusters}] $ring_clusters [expr {2 + $ring_delays}] $spare_total]
+}
+if {![dict exists $fault_counts input] && ![dict exists $fault_counts output] \
+  && ![dict exists $fault_counts tie_out] && ![dict exists $fault_counts tie_net]} {
+  pass "every spare input on its cluster's tie net of its polarity, every output but the ties' unconnected"
+}
+
+# Check each spare flop's clock
+# Before the tree the CLK is on the clk port's own net; once the tree stands,
+# on a net that leads back to clk through buffers and inverters only.
+proc clock_path_of {net} {
+  global clk_root
+  set depth 0
+  while {$net ne $clk_root} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return [list open [$net getName]]
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {$depth >= 32 || ![regexp {^(BUF|CKBUF|INV|CKINV|HB)} $master] || [$cell findITerm A] eq "NULL"} {
+      return [list cell "[$cell getName] ($master)"]
+    }
+    set net [[$cell findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return [list open "[$cell getName]/A"]
+    }
+    incr depth
+  }
+  list clk $depth
+}
+set on_root 0
+set in_tree {}
+foreach inst $spare_flop_list {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    spare_fault clock "CLK of spare flop [$inst getName] is open"
+    continue
+  }
+  lassign [clock_path_of $net] kind what
+  if {$kind ne "clk"} {
+    spare_fault clock "CLK of spare flop [$inst getName] is on [$net getName], which leads back to $kind $what, not to clk through buffers and inverters"
+  } elseif {$what == 0} {
+    incr on_root
+  } else {
+    lappend in_tree $what
+  }
+}
+
+# The tree stands once a spare flop hangs below clk, or no register is on clk's own net
+set tree_built [expr {[llength $in_tree] > 0}]
+if {$clk_root ne "NULL"} {
+  set registers_on_root 0
+  foreach iterm [$clk_root getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] \
+      && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers_on_root
+    }
+  }
+  if {$registers_on_root == 0} {
+    set tree_built 1
+  }
+}
+if {![dict exists $fault_counts clock]} {
+  if {$tree_built} {
+    if {$on_root > 0} {
+      pass [format "%d spare flops clocked from clk through %d to %d buffers or inverters, %d on clk's own net" \
+        [llength $in_tree] [tcl::mathfunc::min {*}$in_tree] [tcl::mathfunc::max {*}$in_tree] $on_root]
+    } else {
+      pass [format "%d spare flops clocked from clk through %d to %d buffers or inverters" \
+        [llength $in_tree] [tcl::mathfunc::min {*}$in_tree] [tcl::mathfunc::max {*}$in_tree]]
+    }
+  } else {
+    pass "$on_root spare flops on the clk net, before the clock tree"
+  }
+}
+
+# dont_touch of the gates, ties and tie nets, and of the flops once the tree stands
+set untouched_flops 0
+foreach inst $spare_flop_list {
+  if {![dict exists $dont_touch "cell [$inst getName]"]} {
+    incr untouched_flops
+    if {$tree_built} {
+      spare_fault dont_touch_flop "spare flop [$inst getName] is not dont_touch, though the clock tree is built"
+    }
+  }
+}
+if {![dict exists $fault_counts dont_touch_cell] && ![dict exists $fault_counts dont_touch_net] \
+  && ![dict exists $fault_counts dont_touch_flop] && [dict size $dont_touch] > 0} {
+  pass [format "spare gates, ties and tie nets dont_touch; %d of %d spare flops dont_touch%s" \
+    [expr {[llength $spare_flop_list] - $untouched_flops}] [llength $spare_flop_list] \
+    [expr {$tree_built ? "" : " (not needed before the clock tree)"}]]
+}
+
+# Distance from the band's cells to the nearest whole cluster
+# The distance runs from a cell's centre to the nearest point of a cluster's
+# bounding box (nil inside it). Each cell's nearest cluster is the one at the
+# least such distance, and the figures are the largest x and y parts of that
+# distance over the standard cells whose centre lies in the band, spares,
+# taps, fillers and macros aside.
+set distance_limit [expr {13 * $dbu}]
+set boxes {}
+foreach prefix $whole {
+  set insts [dict values [dict get $spare_cells $prefix]]
+  lappend boxes [tcl::mathfunc::min {*}[lmap inst $insts {[$inst getBBox] xMin}]] \
+    [tcl::mathfunc::min {*}[lmap inst $insts {[$inst getBBox] yMin}]] \
+    [tcl::mathfunc::max {*}[lmap inst $insts {[$inst getBBox] xMax}]] \
+    [tcl::mathfunc::max {*}[lmap inst $insts {[$inst getBBox] yMax}]]
+}
+set far_x {0 ""}
+set far_y {0 ""}
+set band_cells 0
+if {[llength $boxes] > 0} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[string match spare_* $name] || [$master isBlock] || ![string match CORE* [$master getType]] \
+      || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp -nocase {FILL|DECAP|TAPCELL} [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {$cy < $band_bottom || $cy > $band_top} {
+      continue
+    }
+    incr band_cells
+    set best inf
+    foreach {left bottom right top} $boxes {
+      set dx [expr {$cx < $left ? $left - $cx : ($cx > $right ? $cx - $right : 0.0)}]
+      set dy [expr {$cy < $bottom ? $bottom - $cy : ($cy > $top ? $cy - $top : 0.0)}]
+      set squared [expr {$dx * $dx + $dy * $dy}]
+      if {$squared < $best} {
+        set best $squared
+        set best_dx $dx
+        set best_dy $dy
+      }
+    }
+    if {$best_dx > [lindex $far_x 0]} {
+      set far_x [list $best_dx $name]
+    }
+    if {$best_dy > [lindex $far_y 0]} {
+      set far_y [list $best_dy $name]
+    }
+  }
+}
+if {$band_cells == 0} {
+  fail "no standard cell in the band, or no whole cluster"
+} else {
+  set message [format "largest distance of the band's %d cells to their nearest whole cluster %.2f um in x (%s), %.2f um in y (%s), at most %.0f" \
+    $band_cells [um [lindex $far_x 0]] [lindex $far_x 1] [um [lindex $far_y 0]] [lindex $far_y 1] [um $distance_limit]]
+  if {[lindex $far_x 0] > $distance_limit || [lindex $far_y 0] > $distance_limit} {
+    fail $message
+  } else {
+    pass $message
+  }
+}
+set fault_kinds {
+  delay_count "clusters with a wrong count of delay cells"
+  extra "spares beyond their cluster's mix"
+  tie_net "missing tie nets"
+  dont_touch_net "tie nets not dont_touch"
+  lacking "spares lacking from their cluster"
+  master "spares of the wrong cell"
+  dont_touch_cell "spare gates or ties not dont_touch"
+  tie_out "tie outputs off their tie net"
+  output "spare outputs driving a net"
+  input "spare inputs off their tie net"
+  clock "spare flops with no clock from clk"
+  dont_touch_flop "spare flops not dont_touch"
+}
+dict for {kind count} $fault_counts {
+  if {$count > 5} {
+    fail "[expr {$count - 5}] more [dict get $fault_kinds $kind]"
+  }
 }
 
 # Give the verdict

@@ -1,8 +1,9 @@
-# Utilization, SLVT share and strap share of a layout
+# Utilization, SLVT share, strap share and spare places of a layout
 
 # Run with: openroad -exit -no_init scripts/check_layout.tcl
-# Environment: PLATFORM_DIR (derived platform), DEF (final layout)
-foreach name {PLATFORM_DIR DEF} {
+# Environment: PLATFORM_DIR (derived platform), DEF (final layout), SPARES
+# (the spares as detailed placement left them, 3_5_spares.txt)
+foreach name {PLATFORM_DIR DEF SPARES} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "LAYOUT FAIL: $name is not set or does not exist"
     exit 1
@@ -128,6 +129,58 @@ foreach layer_name {M6 M7} {
   set share [expr {$total > 0 ? 100.0 * $blocked / $total : 100.0}]
   judge [expr {$total > 0 && $share <= $strap_limit}] \
     [format "%s: straps block %d of %d tracks, %.1f%% (at most %.0f%%)" $layer_name $blocked $total $share $strap_limit]
+}
+
+# Compare the spares with the list written after detailed placement
+# Each spare keeps its name, cell and place (x, y, orientation) from there
+# to the end of the flow; the first ten differences are printed.
+puts "Spares"
+set listed [dict create]
+set list_file [open $::env(SPARES)]
+foreach line [split [read $list_file] "\n"] {
+  if {[string match #* $line] || [string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 5} {
+    judge 0 "$::env(SPARES): line \"$line\" is not \"name cell x_dbu y_dbu orient\""
+    continue
+  }
+  dict set listed [lindex $line 0] [lrange $line 1 end]
+}
+close $list_file
+set differences {}
+set compared 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  set here [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $listed $name]} {
+    lappend differences "spare $name ([lindex $here 0]) is not in the list"
+    continue
+  }
+  incr compared
+  lassign [dict get $listed $name] cell x y orient
+  dict unset listed $name
+  if {[lindex $here 0] ne $cell} {
+    lappend differences "spare $name is [lindex $here 0], listed as $cell"
+  }
+  if {[lrange $here 1 end] ne [list $x $y $orient]} {
+    lappend differences [format "spare %s stands at (%d, %d) %s, listed at (%d, %d) %s" $name {*}[lrange $here 1 end] $x $y $orient]
+  }
+}
+dict for {name entry} $listed {
+  lappend differences "spare $name ([lindex $entry 0]) of the list is missing from the layout"
+}
+foreach difference [lrange $differences 0 9] {
+  judge 0 $difference
+}
+if {[llength $differences] > 10} {
+  judge 0 "[expr {[llength $differences] - 10}] more differences of the spares from the list"
+}
+if {[llength $differences] == 0} {
+  judge [expr {$compared > 0}] "$compared spares compared with [file tail $::env(SPARES)]: same names, cells and places"
 }
 
 if {$failures > 0} {

@@ -27,13 +27,17 @@ placed-design: placed-def
 	signoff run $(SIGNOFF_CONFIG) --only macros,grid -D def=$(PLACED_DEF) -j $(THREADS) \
 	  --out $(BUILD)/signoff/placed
 
-# Floorplan and scan targets, then the same check on a spoiled copy, which must fail
+# Floorplan, scan targets and spare cells, then the same check on a spoiled
+# copy, which must fail
+# The check reads the dont_touch list beside the DEF; each spoiled copy takes
+# the placed design's list.
 check-floorplan: placed-def
 	mkdir -p $(CHECKS)
 	$(LAYOUT_ENV) DEF=$(PLACED_DEF) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
 	  2>&1 | grep -v '^\[INFO' | tee $(CHECKS)/floorplan.log
 	$(LAYOUT_ENV) DEF=$(PLACED_DEF) OUT=$(CHECKS)/spoiled.def openroad -exit -no_init -no_splash \
 	  tests/cases/spoil_floorplan.tcl 2>&1 | grep spoiled
+	cp $(PLACED_DEF:.def=.dont_touch) $(CHECKS)/spoiled.dont_touch
 	sed 's/^export MAX_ROUTING_LAYER = M7/export MAX_ROUTING_LAYER = M8/' flow/config.mk > $(CHECKS)/spoiled_config.mk
 	! PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=$(CHECKS)/spoiled_config.mk DEF=$(CHECKS)/spoiled.def \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' > $(CHECKS)/spoiled.log
@@ -43,6 +47,15 @@ check-floorplan: placed-def
 	grep -q 'passes from the core to the ring tree after .* with no lock-up latch' $(CHECKS)/spoiled.log
 	grep -q 'is clocked from the core tree .* not from the launching ring tree' $(CHECKS)/spoiled.log
 	@echo "check-floorplan: the spoiled copy failed as it must"
+	$(LAYOUT_ENV) DEF=$(PLACED_DEF) OUT=$(CHECKS)/spoiled_spares.def openroad -exit -no_init -no_splash \
+	  tests/cases/spoil_spares.tcl 2>&1 | grep spoiled
+	cp $(PLACED_DEF:.def=.dont_touch) $(CHECKS)/spoiled_spares.dont_touch
+	! $(LAYOUT_ENV) DEF=$(CHECKS)/spoiled_spares.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
+	  2>&1 | grep -v '^\[INFO' > $(CHECKS)/spoiled_spares.log
+	grep -qF 'FAIL spare flop spare_x03_y1_flop_0 drives spare_x03_y1_used from QN but stands in no chain (review row S2)' \
+	  $(CHECKS)/spoiled_spares.log
+	grep -qF 'FAIL cluster spare_x10_y2 is missing' $(CHECKS)/spoiled_spares.log
+	@echo "check-floorplan: the copy with a spare flop in use and a cluster gone failed as it must"
 
 # The same floorplan and scan targets on the routed design
 # The tree step reorders the chains by clock leaf (flow/scan_reorder.tcl),
@@ -153,22 +166,31 @@ pictures:
 	  -resize 640x -colors 64 doc/images/layout.png
 	convert $(REPORTS)/3_7_grt_congestion.png -resize 500x -colors 64 doc/images/congestion.png
 
-# Own checks of the routed layout: utilization, SLVT and strap shares, layers
-# above M7, each followed by a spoiled copy that must fail
+# Own checks of the routed layout: utilization, SLVT and strap shares, spare
+# places, layers above M7, each followed by a spoiled copy that must fail
+# The spares are compared with the list that detailed placement wrote.
 FINAL_DEF := $(RESULTS)/6_final.def
+SPARES_LIST := $(RESULTS)/3_5_spares.txt
 PYTHON_EXE ?= /opt/eda/bin/python3
 FINAL_GDS := $(RESULTS)/6_final.gds
 .PHONY: check-layout check-gds
 check-layout:
 	mkdir -p $(CHECKS)
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) openroad -exit -no_init -no_splash scripts/check_layout.tcl \
-	  2>&1 | grep -v '^\[INFO' | tee $(CHECKS)/layout.log
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) SPARES=$(SPARES_LIST) openroad -exit -no_init -no_splash \
+	  scripts/check_layout.tcl 2>&1 | grep -v '^\[INFO' | tee $(CHECKS)/layout.log
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) OUT=$(CHECKS)/spoiled_layout.def openroad -exit -no_init \
 	  -no_splash tests/cases/spoil_layout.tcl 2>&1 | grep spoiled
-	! PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECKS)/spoiled_layout.def openroad -exit -no_init -no_splash \
-	  scripts/check_layout.tcl 2>&1 | grep -v '^\[INFO' > $(CHECKS)/spoiled_layout.log
+	! PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECKS)/spoiled_layout.def SPARES=$(SPARES_LIST) openroad -exit -no_init \
+	  -no_splash scripts/check_layout.tcl 2>&1 | grep -v '^\[INFO' > $(CHECKS)/spoiled_layout.log
 	grep -q 'cells are SLVT' $(CHECKS)/spoiled_layout.log
 	@echo "check-layout: the spoiled copy failed as it must"
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) OUT=$(CHECKS)/spoiled_spare_place.def openroad -exit -no_init \
+	  -no_splash tests/cases/spoil_spare_place.tcl 2>&1 | grep spoiled
+	! PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECKS)/spoiled_spare_place.def SPARES=$(SPARES_LIST) openroad -exit \
+	  -no_init -no_splash scripts/check_layout.tcl 2>&1 | grep -v '^\[INFO' > $(CHECKS)/spoiled_spare_place.log
+	grep -qE 'FAIL spare spare_x07_y2_nor2_1 stands at \([0-9]+, [0-9]+\) [A-Z0-9]+, listed at \([0-9]+, [0-9]+\) [A-Z0-9]+$$' \
+	  $(CHECKS)/spoiled_spare_place.log
+	@echo "check-layout: the copy with a spare moved failed as it must"
 check-gds:
 	mkdir -p $(CHECKS)
 	$(PYTHON_EXE) scripts/check_gds.py $(FINAL_GDS) $(KIT)/KLayout/asap7.lyp | tee $(CHECKS)/gds.log
@@ -337,6 +359,27 @@ hold-buffers:
 	! python3 scripts/hold_buffers.py $(HOLD_DIR)/no_units FF $(HOLD_NETLIST) > $(HOLD_DIR)/no_units.log
 	grep -q 'hold-buffers FAIL: .*buffers_func_FF.txt:[0-9]*: 7 fields, expected 9' $(HOLD_DIR)/no_units.log
 	@echo "hold-buffers: the list without units failed as it must"
+
+# Spare cells of the final layout: each cluster with its grid point, its
+# offset from it and its cells, then the delay cells of the clusters near the
+# ring node timed in series at FF
+# The chain of each ring cluster's delay cells runs between two ports, driven
+# with SPARE_SLEW_PS (about what a delay cell gives one like it at FF) and
+# loaded with one delay cell input. The delay cells are in the INVBUF group of
+# the FF files that the timing record reads.
+SPARE_INVENTORY := $(CHECKS)/spare_inventory.txt
+SPARE_CHAINS := $(CHECKS)/spare_delay_chains.v
+SPARE_SLEW_PS := 15
+.PHONY: spare-inventory
+spare-inventory:
+	mkdir -p $(CHECKS)
+	rm -f $(SPARE_INVENTORY) $(SPARE_CHAINS)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) OUT=$(SPARE_INVENTORY) CHAINS=$(SPARE_CHAINS) \
+	  openroad -exit -no_init -no_splash scripts/spare_inventory.tcl 2>&1 | grep -v '^\[INFO'
+	LIBS="$(strip $(foreach lib,$(RECORD_LIBS_FF),$(if $(findstring _INVBUF_,$(lib)),$(lib))))" \
+	  CHAINS=$(SPARE_CHAINS) OUT=$(SPARE_INVENTORY) SLEW=$(SPARE_SLEW_PS) \
+	  sta -threads 1 -no_splash -exit scripts/spare_delay.tcl 2>&1 | tee $(CHECKS)/spare_delay.log
+	@echo "spare-inventory: written to $(SPARE_INVENTORY)"
 
 # Clock tree by branch at SS, TT and FF, on the tree step's database
 # Writes 4_cts_tree.rpt and 4_cts_tree.csv among the flow's reports.

@@ -141,9 +141,10 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 | `make groute` | global route of the placement with congestion maps |
 | `make final` | clock tree with the ring reset's delay cells and the shift- and capture-mode hold repair, routing, the capture-mode hold repair of the routed design, fill and GDS |
 | `make handoff` | the views for the top level (GDS, abstract, timing views of `func`, `shift` and `capture` at each corner, netlist, parasitics, constraints), then their read-back at a top level in OpenROAD |
-| `make signoff` | the flow to GDS, the sign-off command, then the project's own checks (worst paths and excepted endpoints with the proof of the cut on the scan inputs, the `scan_en` paths of the capture mode by depth in their tree, hold buffers by class of path, utilization, SLVT and strap shares, floorplan and chains of the routed design, layers above M7, power-up four-state simulation, three-shard workload, end-fed IR drop, scan shift through all eight chains of the routed netlist) |
+| `make signoff` | the flow to GDS, the sign-off command, then the project's own checks (worst paths and excepted endpoints with the proof of the cut on the scan inputs, the `scan_en` paths of the capture mode by depth in their tree, hold buffers by class of path, utilization, SLVT and strap shares, spare places against those of detailed placement, floorplan, chains and spare cells of the routed design, layers above M7, power-up four-state simulation, three-shard workload, end-fed IR drop, scan shift through all eight chains of the routed netlist) |
 | `make hold-buffers` | each hold buffer of a signed-off layout with the class and worst hold path through it, and each scan link with its clock leaves, skew and padding |
 | `make tree-report` | the clock tree of the tree step by branch at SS, TT and FF: insertion delay, skew, port registers and each SRAM's lead (also written by the tree step itself) |
+| `make spare-inventory` | each spare cluster of the final layout with its grid point, its offset from it and its cells, and the delay cells of the clusters near the ring node timed in series at FF (`build/checks/spare_inventory.txt`) |
 | `make hold-correlation` | after a sign-off run, each hold end at FF as the routed stages time it beside sign-off's slack, with the 20 worst ends of each class and the margin that each class would need |
 | `make model` | the two Murphi models (outside CI, needs Debian's `rumur` package) |
 
