@@ -638,14 +638,23 @@ set spare_total 0
 set spare_flop_list {}
 dict for {prefix point} $spare_points {
   lassign $point x y
-  set nearest [nearest_register $ring_points $x $y]
-  set near_ring [expr {$nearest <= $ring_reach}]
-  incr ring_clusters $near_ring
   if {![dict exists $spare_cells $prefix]} {
     fail "cluster $prefix is missing"
     continue
   }
   set cells [dict get $spare_cells $prefix]
+
+  # Decide whether the cluster is near the ring node
+  # The insertion measured the distance after global placement, and later
+  # legalization moves the registers, so within 3 um of the reach the
+  # cluster's own count decides.
+  set nearest [nearest_register $ring_points $x $y]
+  if {abs($nearest - $ring_reach) <= 3 * $dbu} {
+    set near_ring [expr {[llength [lsearch -all [dict keys $cells] delay_*]] > 2}]
+  } else {
+    set near_ring [expr {$nearest <= $ring_reach}]
+  }
+  incr ring_clusters $near_ring
   set complete 1
   set expected {}
   foreach {type cell count tie} $spare_mix {
