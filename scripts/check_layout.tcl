@@ -47,6 +47,9 @@ set core_area [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
 set used 0.0
 set cells 0
 set slvt 0
+set spares 0
+set spare_area 0.0
+set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -59,6 +62,12 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
+  set area [expr {[$master getWidth] / $dbu * [$master getHeight] / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt
   }
@@ -69,6 +78,14 @@ set utilization [expr {100.0 * $used / $core_area}]
 judge [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
   [format "cells, taps and macros fill %.2f%% of the %.1f um2 core (target %.0f%%, within %.0f)" \
     $utilization $core_area $utilization_target $utilization_tolerance]
+
+# Weigh the spares against the functional cells
+puts "Spare cells"
+set functional [expr {$cells - $spares}]
+set spare_share [expr {$functional > 0 ? 100.0 * $spares / $functional : 0.0}]
+judge [expr {$spare_share >= 1.5 && $spare_share <= 2.5}] \
+  [format "%d spare cells beside %d functional cells, %.2f%% (1.5 to 2.5%%); %.1f um2 of spares in %.1f um2 of standard cells" \
+    $spares $functional $spare_share $spare_area $cell_area]
 
 puts "Threshold voltage"
 set share [expr {$cells > 0 ? 100.0 * $slvt / $cells : 0.0}]

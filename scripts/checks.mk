@@ -183,6 +183,7 @@ check-layout:
 	! PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECKS)/spoiled_layout.def SPARES=$(SPARES_LIST) openroad -exit -no_init \
 	  -no_splash scripts/check_layout.tcl 2>&1 | grep -v '^\[INFO' > $(CHECKS)/spoiled_layout.log
 	grep -q 'cells are SLVT' $(CHECKS)/spoiled_layout.log
+	grep -qE 'FAIL [0-9]+ spare cells beside [0-9]+ functional cells, [0-9.]+% \(1.5 to 2.5%\)' $(CHECKS)/spoiled_layout.log
 	@echo "check-layout: the spoiled copy failed as it must"
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) OUT=$(CHECKS)/spoiled_spare_place.def openroad -exit -no_init \
 	  -no_splash tests/cases/spoil_spare_place.tcl 2>&1 | grep spoiled

@@ -27,4 +27,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "spoiled: $swapped RVT cells made SLVT"
+
+# Take out the spare clusters of the ten western columns
+set removed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_x0\d_} [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "spoiled: $removed spares of columns 00 to 09 removed"
 write_def $::env(OUT)
