@@ -205,7 +205,7 @@ check-gds:
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
-	for check in timing-record hold-buffers check-layout check-routed-floorplan check-gds xcheck \
+	for check in timing-record hold-buffers check-layout check-routed-floorplan spare-inventory check-gds xcheck \
 	  workload-three-shards ir-end-fed; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
