@@ -4,7 +4,7 @@ phyllite_lru,bench_measure_end_ns,15832
 phyllite_lru,bench_measure_start_ns,5831
 phyllite_lru,bench_ops_per_cycle,0.9917
 phyllite_lru,bench_ops_per_cycle_three_shards,0.9765
-phyllite_lru,cell_area_um2,7372.64
+phyllite_lru,cell_area_um2,7536.46
 phyllite_lru,core_area_um2,76840.1
 phyllite_lru,die_area_um2,79486.6
 phyllite_lru,excepted_endpoints,12008
