@@ -33,6 +33,9 @@ read_constraints_at_scene $::env(RESULTS_DIR)/5_4_capture.sdc fast
 set_propagated_clock [all_clocks]
 
 # Report the ends before the repair
+# The margins are the capture mode's own, set from its differences to
+# sign-off.
+set ::hold_margin_set CAPTURE_HOLD_MARGIN
 source [file join $tools_dir hold_margins.tcl]
 puts "ECO: capture-mode hold before the repair"
 report_worst_slack -min -digits 1
@@ -41,7 +44,6 @@ report_hold_classes "before the capture repair"
 set hold_buffers [lmap inst [get_cells -quiet hold*] {get_full_name $inst}]
 
 # Pad each class of end to its own margin, then route and extract again
-# The margins are those of the route stage's repair.
 set classes [apply_hold_margins clk_registers]
 repair_routed_timing \
   -hold_margin [hold_margin clk_registers] \

@@ -3,8 +3,13 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] scripts hold_classes.tcl]
 
 # Read a class's margin from the flow settings
+# The routed stage takes the ROUTED_HOLD_MARGIN_ set, and a stage that times
+# another mode names its own set in ::hold_margin_set.
+if {![info exists ::hold_margin_set]} {
+  set ::hold_margin_set ROUTED_HOLD_MARGIN
+}
 proc hold_margin {class} {
-  set name ROUTED_HOLD_MARGIN_[string toupper $class]
+  set name ${::hold_margin_set}_[string toupper $class]
   if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
     error "$name, the hold margin of class $class, is not set"
   }
