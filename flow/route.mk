@@ -49,6 +49,30 @@ export ROUTED_HOLD_MARGIN_OTHER_INPUTS = 8.5
 # Response, eviction and scan outputs: -14.5
 export ROUTED_HOLD_MARGIN_OTHER_OUTPUTS = 0
 
+# Hold margins of the capture-mode repair on the routed design
+# The same rule, from the differences that the capture mode itself showed on
+# the release 1.4 layout. The ring registers are on clk in this mode, so
+# their class keeps the functional margin and has no ends here.
+# Register to register on clk: +2.9
+export CAPTURE_HOLD_MARGIN_CLK_REGISTERS = 8
+export CAPTURE_HOLD_MARGIN_RING_CLK_REGISTERS = 11.5
+# Scan links: +2.4
+export CAPTURE_HOLD_MARGIN_SCAN_LINKS = 7.5
+# Memory input pins: +10.1
+export CAPTURE_HOLD_MARGIN_MEMORY_INPUTS = 15.5
+# Ring inputs: +8.3
+export CAPTURE_HOLD_MARGIN_RING_INPUTS = 13.5
+# Ring outputs: -11.2
+export CAPTURE_HOLD_MARGIN_RING_OUTPUTS = 0
+# Request inputs: +1.0
+export CAPTURE_HOLD_MARGIN_REQUEST_INPUTS = 6
+# req_ready: -21.6
+export CAPTURE_HOLD_MARGIN_REQUEST_OUTPUTS = 0
+# Response, eviction and scan inputs, scan_en among them: +1.0
+export CAPTURE_HOLD_MARGIN_OTHER_INPUTS = 6.5
+# Response, eviction and scan outputs: -16.2
+export CAPTURE_HOLD_MARGIN_OTHER_OUTPUTS = 0
+
 # The ring clock passes a mux that scan_mode selects, and a report from its
 # ports may never end there
 export SKIP_REPORT_METRICS = 1

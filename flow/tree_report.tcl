@@ -25,7 +25,7 @@ if {[info commands ::clock_arrival::sinks] eq ""} {
   source /opt/signoff/sdc.tcl
 }
 
-# Branch of a register, by hierarchy
+# Branch of a register, by hierarchy, or of a spare flop by its clock
 proc branch_of {name} {
   set name [string map {\\ {}} $name]
   if {[regexp {^g_shard\[(\d+)\]\.} $name -> shard]} {
@@ -37,6 +37,23 @@ proc branch_of {name} {
   }
   if {$unit in {u_rsp_merge u_evict_merge}} {
     return east_logic
+  }
+
+  # Follow a spare flop's clock up to its branch head
+  if {[string match spare_* $unit]} {
+    set net [[[[ord::get_db_block] findInst $unit] findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[regexp {^clk_branch_(\w+)$} [$inst getName] -> branch]} {
+        return $branch
+      }
+      set input [$inst findITerm A]
+      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
   }
   return unassigned
 }
