@@ -14,7 +14,8 @@ set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 set area [list 0 0 $die_width $die_height]
 
-# Draw the cells and macros without wires, each kind of macro in its own colour
+# Draw the cells and macros without wires, each kind of macro and the spare
+# cells in a colour of their own
 gui::fit
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
@@ -25,6 +26,8 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $macro_groups $master]} {
     gui::highlight_inst [$inst getName] [dict get $macro_groups $master]
+  } elseif {[string match spare_* [$inst getName]]} {
+    gui::highlight_inst [$inst getName] 4
   }
 }
 
