@@ -121,7 +121,9 @@ $(CHECKS)/placed.v: $(SCAN_PLACED_DB)
 	mkdir -p $(CHECKS)
 	ODB=$< NETLIST=$@ $(OPENROAD_EXE) -no_init -no_splash -exit flow/write_netlist.tcl
 
-# Shift the placed netlist, then three broken copies, which must fail
+# Shift the placed netlist, then four broken copies, which must fail
+# The fourth lets a spare flop drive a net from its QN while it stands on
+# no chain, which must fail like any other flop on no chain.
 scan-shift: $(SCAN_NETLIST)
 	rm -rf $(SCAN_DIR)
 	mkdir -p $(SCAN_DIR)
@@ -152,7 +154,14 @@ scan-shift: $(SCAN_NETLIST)
 	grep -q 'is not transparent while its clock is low' $(SCAN_DIR)/open_high_trace.log
 	grep -q 'while its clock was high' $(SCAN_DIR)/open_high_run.log
 	grep -q '^scan-shift: FAIL' $(SCAN_DIR)/open_high_run.log
-	@echo "scan-shift: the three broken copies failed as they must"
+
+	python3 tests/cases/break_scan_chain.py $(SCAN_DIR)/placed.v $(SCAN_DIR)/spare_used.v --mode spare-used
+	$(call scan_simulate,spare_used,$(SCAN_DIR)/spare_used.v,!)
+	grep -q 'trace FAIL' $(SCAN_DIR)/spare_used_trace.log
+	grep -q 'scan flops are on no chain, such as spare_' $(SCAN_DIR)/spare_used_trace.log
+	grep -q 'flops of' $(SCAN_DIR)/spare_used_run.log
+	grep -q '^scan-shift: FAIL' $(SCAN_DIR)/spare_used_run.log
+	@echo "scan-shift: the four broken copies failed as they must"
 	@grep '^scan-shift: PASS' $(SCAN_DIR)/placed_run.log
 
 # Pictures for the documents, from the routed layout and the trial global route

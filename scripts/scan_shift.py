@@ -6,6 +6,7 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r'^SDF[HL]x\d+_ASAP7_75t_\w+$')
+SPARE = re.compile(r'^spare_')
 LATCH = re.compile(r'^(DLL|DHL)x\d+_ASAP7_75t_\w+$')
 BUFFER = re.compile(r'^(BUFx|HB\dx|CKBUFx)\w*_ASAP7_75t_\w+$')
 INVERTER = re.compile(r'^(INVx|CKINVDCx)\w*_ASAP7_75t_\w+$')
@@ -79,6 +80,13 @@ def main():
     latches = sorted(name for name, (cell, _) in instances.items() if LATCH.match(cell))
     print(f'scan-shift: {len(instances)} cells, {len(flops)} scan flops, {len(latches)} latches')
     errors = []
+
+    # Set the unused spare flops apart
+    # A spare flop stands in no chain while its QN is open. Once QN drives a
+    # net it is checked like any other scan flop.
+    spares = [flop for flop in flops if SPARE.match(flop) and not instances[flop][1].get('QN')]
+    flops = sorted(set(flops) - set(spares))
+    print(f'scan-shift: {len(spares)} spare flops with QN open, counted apart; {len(flops)} scan flops to trace')
 
     # Find the source of every scan input
     following = {}
@@ -154,7 +162,7 @@ def main():
 
     if options.args:
         with open(options.args, 'w') as handle:
-            handle.write(f'+flops={len(flops)}\n')
+            handle.write(f'+flops={len(flops)}\n+spares={len(spares)}\n')
             for chain in range(options.chains):
                 handle.write(f'+length{chain}={lengths[chain]}\n+parity{chain}={parities[chain]}\n')
 
@@ -180,7 +188,7 @@ def main():
     if errors:
         print(f'scan-shift: trace FAIL, {len(errors)} faults')
         return 1
-    print(f'scan-shift: trace PASS, {len(flops)} flops on {options.chains} chains')
+    print(f'scan-shift: trace PASS, {len(flops)} flops on {options.chains} chains, {len(spares)} spare flops apart')
     return 0
 
 

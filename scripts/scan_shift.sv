@@ -71,6 +71,7 @@ module scan_shift_tb;
   end
 
   int flops;
+  int spares;
   int traced_length [CHAINS];
   int traced_parity [CHAINS];
   int span;
@@ -85,6 +86,10 @@ module scan_shift_tb;
     string name;
     if (!$value$plusargs("flops=%d", flops) || flops < CHAINS) begin
       $display("scan-shift: FAIL, no scan flop count given");
+      $fatal(1);
+    end
+    if (!$value$plusargs("spares=%d", spares) || spares < 0) begin
+      $display("scan-shift: FAIL, no spare flop count given");
       $fatal(1);
     end
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -152,8 +157,8 @@ module scan_shift_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    $display("scan-shift: %0d scan flops on %0d chains, %0d shift cycles of %0.1f ns",
-             flops, CHAINS, cycles, PERIOD);
+    $display("scan-shift: %0d scan flops on %0d chains, %0d spare flops apart, %0d shift cycles of %0.1f ns",
+             flops, CHAINS, spares, cycles, PERIOD);
 
     // Flush with zeros
     $display("scan-shift: flushing every chain with zeros");
@@ -232,7 +237,7 @@ module scan_shift_tb;
       $display("scan-shift: FAIL, %0d %0s", failures, (failures == 1) ? "fault" : "faults");
       $fatal(1);
     end
-    $display("scan-shift: PASS, %0d flops shift through %0d chains", total, CHAINS);
+    $display("scan-shift: PASS, %0d flops shift through %0d chains, %0d spare flops apart", total, CHAINS, spares);
     $finish;
   end
 

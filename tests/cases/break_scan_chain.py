@@ -7,6 +7,8 @@ import sys
 
 SCAN_FLOP = re.compile(r'^(\s*SDF[HL]x\d+_ASAP7_75t_\w+\s+)(\\\S+|[A-Za-z_][\w$]*)(\s*\()', re.M)
 LOCKUP = re.compile(r'^(\s*)DLL(x\d+_ASAP7_75t_\w+)(\s+)(\\\S+|[A-Za-z_][\w$]*)', re.M)
+SPARE_FLOP = re.compile(r'^(\s*SDF[HL]x\d+_ASAP7_75t_\w+\s+)((spare_x\d+_y\d+)_flop_\d+)(\s*\()(?![^;]*\.QN\()',
+                        re.M)
 SCAN_IN = re.compile(r'\.SI\(\s*(\\\S+\s|[^()]*?)\s*\)')
 
 
@@ -14,7 +16,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('netlist')
     parser.add_argument('copy')
-    parser.add_argument('--mode', choices=['cut', 'skip', 'open-high'], required=True)
+    parser.add_argument('--mode', choices=['cut', 'skip', 'open-high', 'spare-used'], required=True)
     options = parser.parse_args()
 
     text = open(options.netlist).read()
@@ -27,6 +29,31 @@ def main():
         swapped = latch.expand(r'\1DHL\2\3\4')
         open(options.copy, 'w').write(text[:latch.start()] + swapped + text[latch.end():])
         print(f'broken chain: swapped lock-up latch {latch.group(4)} for DHL{latch.group(2)}, in {options.copy}')
+        return
+
+    # Let the first spare flop with QN open drive its cluster's spare buffer, off every chain
+    if options.mode == 'spare-used':
+        flop = SPARE_FLOP.search(text)
+        if not flop:
+            sys.exit('broken chain: the netlist has no spare flop with QN open')
+        prefix = flop.group(3)
+        net = f'{prefix}_flop_used'
+        buffer = re.search(rf'^\s*BUFx\w+\s+({prefix}_buf_\d+)\s*\(\.A\(\s*({prefix}_low)\s*\)', text, re.M)
+        if not buffer:
+            sys.exit(f'broken chain: cluster {prefix} has no spare buffer tied low')
+        declaration = re.search(rf'^\s*wire\s+{prefix}_low\s*;\n', text, re.M)
+        if not declaration:
+            sys.exit(f'broken chain: the netlist declares no wire {prefix}_low')
+        edits = sorted([
+            (declaration.end(), declaration.end(), f' wire {net};\n'),
+            (flop.end(), flop.end(), f'.QN({net}),\n    '),
+            (buffer.start(2), buffer.end(2), net),
+        ], reverse=True)
+        for start, end, insert in edits:
+            text = text[:start] + insert + text[end:]
+        open(options.copy, 'w').write(text)
+        print(f'broken chain: spare flop {flop.group(2)} drives {buffer.group(1)} from its QN, on no chain, '
+              f'in {options.copy}')
         return
 
     flops = list(SCAN_FLOP.finditer(text))
@@ -42,7 +69,8 @@ def main():
         scan_in = SCAN_IN.search(body)
         flop_out = re.search(r'\.QN\(\s*(\\\S+\s|[^()]*?)\s*\)', body)
         connections[index] = (flop.end() + scan_in.start(), flop.end() + scan_in.end(), scan_in.group(1).strip())
-        driver[flop_out.group(1).strip()] = index
+        if flop_out and flop_out.group(1).strip():
+            driver[flop_out.group(1).strip()] = index
 
     # Take a flop from the middle of the file whose SI comes straight from another flop
     middle = len(flops) // 2
