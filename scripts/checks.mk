@@ -265,8 +265,9 @@ export RECORD_LIBS_SS = $(call record_libs,SS)
 export RECORD_LIBS_TT = $(call record_libs,TT)
 export RECORD_LIBS_FF = $(call record_libs,FF)
 RECORD_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
-RECORD_RUN = NETLIST=$(RECORD_NETLIST) OUT=$(RECORD_DIR) MACROS="$(RECORD_MACROS)" \
+record_run = NETLIST=$(1) OUT=$(RECORD_DIR) MACROS="$(RECORD_MACROS)" \
   sta -threads 1 -no_splash -exit scripts/timing_record.tcl
+RECORD_RUN = $(call record_run,$(RECORD_NETLIST))
 
 # Clock gates without the condition on their first falling clock arc
 # Each of the kit's clock gates has two falling CLK to GCLK arcs, one under
@@ -289,7 +290,9 @@ record_gates = for lib in $${!libraries}; do \
 # Time every mode at every corner, then three copies of the constraints that
 # must fail: the functional mode with a hold cut inside the ring clock, the
 # functional mode with scan_en free, where the cut on the scan inputs has no
-# proof, and the capture mode with one clock gate's test enable held
+# proof, and the capture mode with one clock gate's test enable held. A copy
+# of the netlist in which a spare flop drives a net off the scan_en tree must
+# fail in the capture mode too.
 .PHONY: timing-record
 timing-record:
 	rm -rf $(RECORD_DIR)
@@ -327,6 +330,15 @@ timing-record:
 	grep -Eq 'timing-record FAIL: setup of the rise edge of scan_en is timed at [0-9]+ of [0-9]+ SE pins' \
 	  $(RECORD_DIR)/enable_held.log
 	@echo "timing-record: the copy with one test enable held failed as it must"
+
+	@echo "timing-record: timing the capture mode with a spare flop that drives a net, off the scan_en tree"
+	python3 tests/cases/break_scan_chain.py $(RECORD_NETLIST) $(RECORD_DIR)/spare_used.v --mode spare-used
+	! LIBS="$$(libraries=RECORD_LIBS_FF; $(record_gates))" SPEF=$(RECORD_SIGNOFF)/parasitics/FF.spef \
+	  SDC=constraints/capture.sdc MODE=spare_used CORNER=FF $(call record_run,$(RECORD_DIR)/spare_used.v) \
+	  > $(RECORD_DIR)/spare_used.log 2>&1
+	grep -q 'timing-record: scan_en does not reach spare_.*/SE' $(RECORD_DIR)/spare_used.log
+	grep -q 'timing-record FAIL: scan_en does not reach every SE pin through buffers alone' $(RECORD_DIR)/spare_used.log
+	@echo "timing-record: the copy with a used spare flop off the scan_en tree failed as it must"
 
 	@grep -h '^timing-record: excepted endpoints' $(RECORD_DIR)/*_SS.log | awk \
 	  '{ total += $$6 } END { print "timing-record: excepted endpoints at SS, every mode: " total }'

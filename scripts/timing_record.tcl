@@ -135,10 +135,30 @@ foreach side {max min} {
     -fields {slew cap fanout} -digits 1
 }
 
+# Set the SE pins of the unused spare flops apart
+# A spare flop has its D, SI and SE tied and stands in no chain while its QN
+# drives nothing. Once QN drives a net, its SE pin is counted like any other.
+set spare_enables [dict create]
+foreach cell [get_cells -quiet spare_*] {
+  if {![string match SDF* [get_property $cell ref_name]]} continue
+  set output [get_pins -of_objects $cell -filter "lib_pin_name == QN"]
+  if {[llength $output] != 1} {
+    give_up "spare flop [get_full_name $cell] has no QN pin"
+  }
+  if {[get_nets -quiet -of_objects $output] ni {{} NULL}} continue
+  foreach pin [get_pins -of_objects $cell -filter "lib_pin_name == SE"] {
+    dict set spare_enables [get_full_name $pin] [sta::pin_sim_logic_value $pin]
+  }
+}
+set spare_held [llength [lsearch -all -inline -not [dict values $spare_enables] X]]
+
 # Count the scan enables that the case analysis holds
-set enables [get_pins -hierarchical */SE]
+set enables [lmap pin [get_pins -hierarchical */SE] {
+  expr {[dict exists $spare_enables [get_full_name $pin]] ? [continue] : $pin}
+}]
 set held [llength [lsearch -all -inline -not [lmap pin $enables {sta::pin_sim_logic_value $pin}] X]]
-puts "timing-record: scan enable pins $tag: $held of [llength $enables] held constant"
+puts "timing-record: scan enable pins $tag: $held of [llength $enables] held constant;\
+  [dict size $spare_enables] of unused spare flops apart, $spare_held of them held constant"
 
 # Collect the exceptions as the timer holds them
 # write_sdc gives each exception as one command with its objects resolved.
@@ -374,12 +394,16 @@ proc enable_tree {} {
 # exceptions, whose check must decide a mode that frees scan_en by mistake.
 if {$held < [llength $enables]} {
   lassign [enable_tree] depth others
-  set pins [lmap pin [get_pins -hierarchical */SE] {get_full_name $pin}]
-  set unreached [llength [lmap pin $pins {expr {[dict exists $depth $pin] ? [continue] : $pin}}]]
+  set pins [lmap pin $enables {get_full_name $pin}]
+  set unreached [lmap pin $pins {expr {[dict exists $depth $pin] ? [continue] : $pin}}]
   set levels [lsort -integer -unique [dict values $depth]]
   puts "timing-record: scan_en tree $tag: [dict size $depth] SE pins at depth [lindex $levels 0] to\
-    [lindex $levels end], $others other loads, $unreached SE pins not reached"
-  if {$others || $unreached} {
+    [lindex $levels end], $others other loads, [llength $unreached] SE pins not reached,\
+    [dict size $spare_enables] SE pins of unused spare flops apart"
+  foreach pin [lrange $unreached 0 4] {
+    puts "timing-record: scan_en does not reach $pin"
+  }
+  if {$others || [llength $unreached]} {
     give_up "scan_en does not reach every SE pin through buffers alone"
   }
   foreach side {max min} {
