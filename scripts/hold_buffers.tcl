@@ -77,6 +77,22 @@ proc driver_of {net} {
   return ""
 }
 
+# Find the unused spare flops
+# A spare flop has its D, SI and SE tied and stands in no chain while its QN
+# drives nothing, so its clock pin and its SI are counted apart. Once QN
+# drives a net it is counted like any other flop.
+set spare_flops [dict create]
+foreach cell [get_cells -quiet spare_*] {
+  if {![string match SDF* [get_property $cell ref_name]]} continue
+  set output [get_pins -of_objects $cell -filter "lib_pin_name == QN"]
+  if {[llength $output] != 1} {
+    give_up "spare flop [get_full_name $cell] has no QN pin"
+  }
+  if {[get_nets -quiet -of_objects $output] in {{} NULL}} {
+    dict set spare_flops [get_full_name $cell] 1
+  }
+}
+
 # Trace the clock trees
 # Each register clock pin is given the tree that reaches it: the ring tree
 # below the ring clock mux, or the core tree from clk. The walk passes
@@ -124,10 +140,16 @@ walk $mux_net ring
 walk clk core
 walk ring_clk ring
 set counts [dict create]
+set spares_clocked 0
 foreach {inst tree} [array get tree_of] {
+  if {[dict exists $spare_flops $inst]} {
+    incr spares_clocked
+    continue
+  }
   dict incr counts $tree
 }
-puts "hold-buffers: $tag: clock pins by tree: $counts"
+puts "hold-buffers: $tag: clock pins by tree: $counts;\
+  [dict size $spare_flops] unused spare flops apart, $spares_clocked of them on a tree"
 
 # Clock arrival at each register, midway between early and late
 set arrival [dict create]
@@ -147,7 +169,7 @@ proc clock_net {inst} {
   foreach pin [get_pins -of_objects $inst] {
     if {[get_property $pin lib_pin_name] eq "CLK"} {
       set net [get_nets -quiet -of_objects $pin]
-      return [expr {[llength $net] ? [get_full_name $net] : "none"}]
+      return [expr {$net ni {{} NULL} ? [get_full_name $net] : "none"}]
     }
   }
   return "none"
@@ -155,10 +177,15 @@ proc clock_net {inst} {
 set links [open [file join $::env(OUT) "links_${mode}_$corner.txt"] w]
 puts $links "# to from to_tree from_tree hold_buffers other_buffers skew_ps si_slack_ps same_leaf buffers"
 set link_count 0
+set spare_inputs 0
 foreach si [get_pins -hierarchical */SI] {
   set to_cell [get_cells -of_objects $si]
   set from_cell ""
   set to [get_full_name $to_cell]
+  if {[dict exists $spare_flops $to]} {
+    incr spare_inputs
+    continue
+  }
   set net [get_nets -of_objects $si]
   set holds {}
   set others 0
@@ -198,7 +225,7 @@ foreach si [get_pins -hierarchical */SI] {
   incr link_count
 }
 close $links
-puts "hold-buffers: $tag: $link_count scan links written"
+puts "hold-buffers: $tag: $link_count scan links written, $spare_inputs SI pins of unused spare flops apart"
 
 # Hold buffers by the worst hold path through them
 # The units of a path's ends follow the tree step's crossing report.
