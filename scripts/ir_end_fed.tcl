@@ -229,9 +229,18 @@ set outputs {}
 set registers 0
 set gates 0
 set unmatched 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match ICG* [$master getName]]} {
+
+  # Hold a spare flop still while its QN drives nothing
+  # Its D is tied low, so its QN stays high and never toggles.
+  if {[string match spare_* [$inst getName]] && [string match SDF* [$master getName]]
+      && [[$inst findITerm QN] getNet] eq "NULL"} {
+    set kind spare
+    set rates {* 0.0 0.0}
+    incr spares
+  } elseif {[string match ICG* [$master getName]]} {
     set kind gate
     set rates $gate_rates
     incr gates
@@ -348,7 +357,8 @@ dict for {macro insts} $macros {
     set macro_power [expr {$macro_power + $watts}]
   }
 }
-puts [format "ir: %d flops (%d on the last row) and %d clock gates annotated" $registers $unmatched $gates]
+puts [format "ir: %d flops (%d on the last row), %d clock gates and %d unused spare flops annotated" \
+  $registers $unmatched $gates $spares]
 puts [format "ir: %d macros active and %d idle, %.2f mW in the macros" $active $idle [expr {$macro_power * 1e3}]]
 
 # Report the cells' power
