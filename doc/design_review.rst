@@ -352,8 +352,9 @@ that the grid covers and the fanout of the ties.
      - The flop's clock joins ``clk`` at insertion, and the tree step puts
        it on the branch of its nearest register. D, SE and SI are tied low,
        and dont_touch is set once the tree stands.
-     - ``make early`` on a placed database with the spares, then the
-       constrained and clocks checks of the release's sign-off
+     - ``make early`` on a placed database with the spares (passed, run
+       record *Spare cells*), then the constrained and clocks checks of
+       the release's sign-off
    * - S2
      - A spare flop that is not a scan flop reloads its D in shift once a
        change uses it, which breaks full scan, and a scan check that counts
@@ -374,7 +375,8 @@ that the grid covers and the fanout of the ties.
      - Every cluster has two ``HB4xp67``, and each cluster within 20 um of
        a ring node register six more.
      - ``make spare-inventory`` lists the delay cells near the ring node
-       with their total delay at FF
+       with their total delay at FF (378.1 ps for each of the 7 clusters,
+       run record *Spare cells*)
    * - S4
      - 15 columns at 20 um span 280 of the band's 310 um and leave the
        registers at the west and east edges 25 um from a cluster, 35 um
@@ -382,7 +384,8 @@ that the grid covers and the fanout of the ties.
      - minor
      - 16 columns by 4 rows, centred on the band, at about 19.4 by 19.9 um.
      - ``make check-floorplan`` reports the largest distance from a band
-       cell to a whole cluster and fails above 13 um in x or y
+       cell to a whole cluster and fails above 13 um in x or y (8.51 um in
+       x and 9.86 um in y, run record *Spare cells*)
    * - S5
      - dont_touch stops resizing and removal but not legalization, so
        detailed placement after the tree and after hold repair moves

@@ -272,6 +272,26 @@ something.
      - 0
      - 7,373 (without taps)
      - `release 1.4 <release-1.4.rst>`_
+   * - spares-1, layout 1
+     - 4399194
+     - GDS, whole sign-off in three modes (working build): fails ``record`` on the cell area; 386 hold buffers between ``ring_clk`` registers
+     - +130.7
+     - 0
+     - +6.79 (FF)
+     - 0 edges short of tracks (routing stage)
+     - 0
+     - 7,537 (without taps, spares included)
+     - `spare cells <spares-1.rst>`_
+   * - spares-1, layout 2
+     - 8d43137
+     - GDS, whole sign-off in three modes (working build)
+     - +130.7
+     - 0
+     - +6.79 (FF)
+     - 0 edges short of tracks (routing stage)
+     - 0
+     - 7,536 (without taps, spares included)
+     - `spare cells <spares-1.rst>`_
 
 Other records
 -------------
