@@ -104,15 +104,14 @@ ports, 4.5 ns on the ring, 3.0 ns on the scan ports in ``shift`` and on
 ``scan_en`` and the scan ports in ``capture``) and compares the
 input setup and hold and the clock-to-output at every port with the
 block's own timing. A spoiled copy of each kind of view must fail it.
-In release 1.3 the check passed in all three modes at all three corners.
+In release 1.5 the check passed in all three modes at all three corners.
 The top's router reached all 447 pins with no violation. Every port met
 its budget at the top, and the views' input setup and hold and
-clock-to-output agreed with the block's own timing within 12.5 ps at the
-slow corner, 8.5 ps at typical and 6.3 ps at fast, each at the hold of
-``ring_in_data[4]`` in ``func`` (the check allows 15 ps; release 1.0 gave
-13.6, 9.0 and 6.1 ps, releases 1.1 and 1.2 13.1, 8.8 and 6.1 ps). At
-``scan_en`` the capture views agreed within 4.4 ps (1.2 ps in release
-1.2). Most of the gap comes from the clock port's driver, which sees the
+clock-to-output agreed with the block's own timing within 14.0 ps at the
+slow corner and 9.4 ps at typical, at the hold of ``ring_in_data[6]`` in
+``func``, and 6.8 ps at fast (the check allows 15 ps; release 1.4 gave
+12.9, 8.9 and 6.7 ps, release 1.0 13.6, 9.0 and 6.1 ps). At ``scan_en``
+the capture views agreed within 3.0 ps. Most of the gap comes from the clock port's driver, which sees the
 port's whole wire capacitance at the top. The top was routed but not
 extracted, so its figures have no top-level wire between the ports and
 the block (run record *Hand-off views read back at a top level*).
@@ -242,22 +241,23 @@ pin: the insertion delay from the pin to the registers is
      - typical
      - fast
    * - ``clk``, mean arrival at the registers
-     - 349 ps
-     - 247 ps
-     - 191 ps
+     - 350 ps
+     - 249 ps
+     - 192 ps
    * - ``ring_clk``, mean arrival at the registers
-     - 260 ps
-     - 182 ps
-     - 138 ps
+     - 271 ps
+     - 189 ps
+     - 143 ps
 
 The core tree is built by shard: a buffer above the ``clk`` pin, a root in
 the middle of the band, a west and an east half, and a branch for each
 shard and for each half's other logic (*Phyllite-LRU specification*,
-section "Clocks and modes"). The skew at the core registers is 34 ps, and
+section "Clocks and modes"). The skew at the core registers is 30 ps, and
 every port register, which in ``shift`` and ``capture`` means every
-register, lies within 18.6 ps of the mean at each corner (sign-off of
-release 1.4). The SRAM clocks arrive 23 to 46 ps ahead of the mean at the
-fast corner.
+register of the chains, lies within 15.5 ps of the mean at each corner
+(sign-off of release 1.5). The SRAM clocks arrive 22 to 47 ps ahead of the
+mean at the fast corner. The 64 spare flops are clocked like the registers
+around them.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. ``rst_n``
 must stay low for at least four ``clk`` cycles with the clock running.
@@ -365,7 +365,7 @@ Power
 
 Sign-off's power analysis of the routed block at the typical corner, with
 the activity of the sustained workload (``+test=workload`` of the
-testbench, 0.9917 operations a cycle), gives 128.9 mW in release 1.3:
+testbench, 0.9917 operations a cycle), gives 129.3 mW in release 1.5:
 
 .. list-table::
    :header-rows: 1
@@ -373,11 +373,11 @@ testbench, 0.9917 operations a cycle), gives 128.9 mW in release 1.3:
    * - part
      - power
    * - SRAM macros (estimate)
-     - 112.7 mW
+     - 112.8 mW
    * - clock tree
-     - 3.5 mW
+     - 3.7 mW
    * - registers
-     - 6.3 mW
+     - 6.4 mW
    * - logic
      - 6.4 mW
    * - leakage, included above

@@ -292,6 +292,16 @@ something.
      - 0
      - 7,536 (without taps, spares included)
      - `spare cells <spares-1.rst>`_
+   * - release-1.5
+     - 47a1769
+     - GDS, whole sign-off in three modes, release run, hand-off and models from a clean checkout
+     - +130.7
+     - 0
+     - +6.79 (FF)
+     - 0 edges short of tracks; 1 edge one track over the adjusted capacity (routing stage)
+     - 0
+     - 7,536 (without taps, spares included)
+     - `release 1.5 <release-1.5.rst>`_
 
 Other records
 -------------

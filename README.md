@@ -10,9 +10,27 @@ seven-layer stack (M1 to M7) with 24 SRAM macros.
 
 The picture shows the 24 SRAM macros (key stores green, bucket rows yellow
 and cyan, recency magenta, free lists cyan), the band of standard cells
-between the two macro rows, and the pin groups on each edge, on the routed
-layout of release 1.4 (`make pictures`, which also draws
-`doc/images/congestion.png` from the trial global route).
+between the two macro rows with its 64 clusters of spare cells (red), and
+the pin groups on each edge, on the routed layout of release 1.5 (`make
+pictures`, which also draws `doc/images/congestion.png` from the trial
+global route).
+
+**Release 1.5** is commit 47a1769. It adds spare cells, so that a change
+of function after the base layers can be made in metal and vias alone:
+64 clusters of 14 gates, an SDFHx1 flop and two ties on a 16 by 4 grid over
+the band, with six more delay cells in the 7 clusters near the ring node,
+1,066 cells in all (2.45% of the functional cells). Every spare input is
+tied and every output open, the spare flops are clocked from their nearest
+register's branch of the tree and stand in no chain, and the spares are
+fixed once legalized ([spares-1](runs/spares-1.rst), review rows S1 to
+S5). The routed stages' hold margins were set again from the release 1.4
+layout, and the capture-mode repair takes the capture mode's own. On a
+clean checkout of it, `make signoff` gave SIGNOFF PASS in all three modes
+and every own check passed, `signoff run signoff/phyllite_lru.toml
+--release` passed, `make handoff` wrote the views of all three modes and
+passed its read-back check, and `make model` passed (record
+[release-1.5](runs/release-1.5.rst)). Nothing stands in
+[signoff/pending](signoff/pending).
 
 **Release 1.4** is commit d08e7b8. It designs the top of the core clock
 tree by shard: a root in the band drives a west and an east half, and each
@@ -63,39 +81,40 @@ build from their commits.
 
 ## Targets and results
 
-Figures from the release run, [release-1.4](runs/release-1.4.rst) at
-commit d08e7b8, unless the row names another run. SRAM timing and power
+Figures from the release run, [release-1.5](runs/release-1.5.rst) at
+commit 47a1769, unless the row names another run. SRAM timing and power
 rest on the macros' typical-only views and are estimates.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| setup at SS, 5% OCV | met in func, shift and capture; func at least +120 ps | func +133.0 ps, shift +850.5 ps, capture +850.5 ps | release-1.4 |
-| hold at SS and FF | at least +10 ps at SS and +5 ps at FF in func, shift and capture | SS +14.4 ps (func), +14.9 ps (shift, capture); FF +6.87 ps (func, `ring_in_addr[8]`), +7.85 ps (shift, capture) | release-1.4 |
-| `scan_en` at 11,574 scan flops and 58 clock gates, both edges (capture) | met; hold at FF at least +25 ps | setup +5,534.6 ps at SS (depth 11); hold +29.2 ps at FF, +45.1 ps at SS (depth 2) | release-1.4, `make timing-record` |
-| port registers from the mean clock arrival | 30 ps at every corner in every mode | 18.6 ps in shift and capture, where `scan_en` makes all 11,574 registers port registers; 18.5 ps in func (at SS; 6.9 ps at FF), ring ports 9.8 ps | release-1.4 |
-| clock insertion delay, skew | reported | mean arrival 349 / 247 / 191 ps at SS / TT / FF, skew 34 ps; SRAM clocks 23 to 46 ps ahead of the mean at FF | release-1.4, `make tree-report` |
-| lookup latency | at most 10 cycles | 10 | release-1.4, bench `directed` |
-| sustained throughput, 80/15/5 | at least 0.95 ops/cycle | 0.9917 | release-1.4, bench `workload` |
-| throughput, one shard disabled | at least 0.95 ops/cycle | 0.9765 | release-1.4, bench `three_shards` |
-| throughput, three-shard build | at least 0.95 ops/cycle | 0.9690 | release-1.4, `make workload-three-shards` |
-| die outline, frozen | 79,480 to 79,490 um2 | 315.198 x 252.18 um, 79,487 um2 | release-1.4 |
-| utilization (cells, taps, macros) | 56% | 55.45% | release-1.4, `make check-layout` |
-| SLVT cells | at most 32% | 0% | release-1.4, `make check-layout` |
-| static IR drop, straps fed along their length | at most 3% | 0.64% (4.5 mV) | release-1.4 |
-| static IR drop, straps fed at their ends | reported (review row R9) | 61.6 mV (8.8%); the top level must feed along the straps | release-1.4, `make ir-end-fed` |
-| shapes above M7 | none | none | release-1.4, `make check-gds` |
-| M6 and M7 tracks under straps | at most 25% | 14.3%, 11.7% | release-1.4, `make check-layout` |
-| DRC, LVS, router violations | none | 0, pass, 0 | release-1.4 |
-| global-route overflow | none | no edge short of tracks at routing (one edge one track over the adjusted capacity); 0 at the trial global route of the same placement | release-1.4; trial route `make groute` at four threads on the release build |
-| instances | about 50,000 | 43,480 placed | release-1.4 |
-| hold buffers | at most 2,500; by class at most 50 between `clk` registers, none at memory inputs, at most 380 between `ring_clk` registers, at most 1,420 in all | 1,328, each classed by its hold path: 3 between `clk` registers, none at memory inputs, 360 between `ring_clk` registers | release-1.4, `make hold-buffers` |
-| power under the sustained workload, TT | reported; clock tree at most 3.9 mW | 128.7 mW, of which 112.7 mW SRAM estimate, 3.4 mW clock tree, 6.3 mW registers; leakage 3.1 mW | release-1.4 |
-| coverage, mutants | 90%, bars | 100% lines and branches, 29 of 30 and 20 of 20 killed | release-1.4 |
-| scan shift, eight chains | all flops | 11,574 flops in 8 chains of 1,446 to 1,447, two lock-up latches | release-1.4, `make scan-shift` on the routed netlist |
-| power-up four-state simulation | no unknown control | pass, no unknown control or gated clock at 58 clock gates; fails as it must with the ring gates armed on the core reset | release-1.4, `make xcheck` |
-| excepted endpoints | each exception with a reason; inside one clock only with a proof | 12,008 over 16 exceptions; 11,564 inside one clock, all unselected scan inputs | release-1.4, `make timing-record` |
-| hand-off views read back at a top level | pass | pass in all three modes at SS, TT and FF; largest gap 12.9 of 15 ps | release-1.4, `make handoff` |
-| protocol models | no error or deadlock | both pass | release-1.4, `make model` |
+| setup at SS, 5% OCV | met in func, shift and capture; func at least +120 ps | func +130.7 ps, shift +854.9 ps, capture +854.9 ps | release-1.5 |
+| hold at SS and FF | at least +10 ps at SS and +5 ps at FF in func, shift and capture | SS +18.0 ps (func), +15.1 ps (shift, capture); FF +7.20 ps (func, `req_key[50]`), +6.79 ps (shift, capture, a scan link in shard 0) | release-1.5 |
+| `scan_en` at 11,574 scan flops and 58 clock gates, both edges (capture) | met; hold at FF at least +25 ps | setup +5,549.7 ps at SS (depth 11); hold +27.2 ps at FF, +39.1 ps at SS (depth 2); the 64 tied SE pins of the spare flops counted apart | release-1.5, `make timing-record` |
+| port registers from the mean clock arrival | 30 ps at every corner in every mode | 15.5 ps in every mode (at SS; in shift and capture all 11,574 chained registers are port registers); func 9.9 ps at TT, 7.9 ps at FF; ring ports 8.0 ps | release-1.5 |
+| clock insertion delay, skew | reported | mean arrival 350 / 249 / 192 ps at SS / TT / FF, skew 30 ps; SRAM clocks 22 to 47 ps ahead of the mean at FF | release-1.5, `make tree-report` |
+| lookup latency | at most 10 cycles | 10 | release-1.5, bench `directed` |
+| sustained throughput, 80/15/5 | at least 0.95 ops/cycle | 0.9917 | release-1.5, bench `workload` |
+| throughput, one shard disabled | at least 0.95 ops/cycle | 0.9765 | release-1.5, bench `three_shards` |
+| throughput, three-shard build | at least 0.95 ops/cycle | 0.9690 | release-1.5, `make workload-three-shards` |
+| die outline, frozen | 79,480 to 79,490 um2 | 315.198 x 252.18 um, 79,487 um2 | release-1.5 |
+| utilization (cells, taps, macros) | 56% | 55.66% | release-1.5, `make check-layout` |
+| SLVT cells | at most 32% | 0% | release-1.5, `make check-layout` |
+| static IR drop, straps fed along their length | at most 3% | 0.64% (4.5 mV) | release-1.5 |
+| static IR drop, straps fed at their ends | reported (review row R9) | 62.9 mV (9.0%); the top level must feed along the straps | release-1.5, `make ir-end-fed` |
+| shapes above M7 | none | none | release-1.5, `make check-gds` |
+| M6 and M7 tracks under straps | at most 25% | 14.3%, 11.7% | release-1.5, `make check-layout` |
+| DRC, LVS, router violations | none | 0, pass, 0 | release-1.5 |
+| global-route overflow | none | no edge short of tracks at routing (one edge one track over the adjusted capacity); 0 at the trial global route of the same placement | release-1.5; trial route `make groute` at four threads on the working build of the same layout |
+| instances | about 50,000 | 43,465 placed without the spares, 1,066 spare cells beside them | release-1.5, `make check-layout` |
+| spare cells | 1.5% to 2.5% of the functional cells; every band cell within 13 um of a whole cluster | 2.45% (64 clusters, 115.3 um2); 8.51 um in x, 9.86 um in y; 378.1 ps of delay cells in each of the 7 ring clusters at FF | release-1.5, `make check-layout`, `make check-routed-floorplan`, `make spare-inventory` |
+| hold buffers | at most 2,500; by class at most 50 between `clk` registers, none at memory inputs, at most 380 between `ring_clk` registers, at most 1,420 in all | 1,368, each classed by its hold path: 1 between `clk` registers, none at memory inputs, 372 between `ring_clk` registers; no spare counts as one | release-1.5, `make hold-buffers` |
+| power under the sustained workload, TT | reported; clock tree at most 3.9 mW | 129.3 mW, of which 112.8 mW SRAM estimate, 3.7 mW clock tree, 6.4 mW registers; leakage 3.1 mW | release-1.5 |
+| coverage, mutants | 90%, bars | 100% lines and branches, 29 of 30 and 20 of 20 killed | release-1.5 |
+| scan shift, eight chains | all flops | 11,574 flops in 8 chains of 1,446 to 1,447, two lock-up latches; 64 spare flops apart | release-1.5, `make scan-shift` on the routed netlist |
+| power-up four-state simulation | no unknown control | pass, no unknown control or gated clock at 58 clock gates; fails as it must with the ring gates armed on the core reset | release-1.5, `make xcheck` |
+| excepted endpoints | each exception with a reason; inside one clock only with a proof | 12,008 over 16 exceptions; 11,564 inside one clock, all unselected scan inputs | release-1.5, `make timing-record` |
+| hand-off views read back at a top level | pass | pass in all three modes at SS, TT and FF; largest gap 14.0 of 15 ps | release-1.5, `make handoff` |
+| protocol models | no error or deadlock | both pass | release-1.5, `make model` |
 
 Run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds
 the recorded sign-off figures.
@@ -111,7 +130,7 @@ outline is fixed with the freeze:
 |---|---|
 | die | 315.198 x 252.18 um, 1.25:1, 79,487 um2 |
 | core | 310.014 x 247.86 um, 76,840 um2 |
-| fill of the core by cells, taps and macros | 56.01% when routed (56.03% in release 1.0, 55.68% in releases 1.1 and 1.2, 55.53% in release 1.3, 55.45% in release 1.4) |
+| fill of the core by cells, taps and macros | 56.01% when routed (56.03% in release 1.0, 55.68% in releases 1.1 and 1.2, 55.53% in release 1.3, 55.45% in release 1.4, 55.66% in release 1.5 with the spare cells) |
 
 From now on every RTL change must give, in its commit message, the report,
 review finding or failing test that calls for it, and CI runs coverage
@@ -155,9 +174,14 @@ changes, and `THREADS` (default 8) sets the thread count.
 
 ## Status
 
-Every target of the specification is met on the layout of release 1.4, and
+Every target of the specification is met on the layout of release 1.5, and
 sign-off passes in `func`, `shift` and `capture`. Nothing stands in
-[signoff/pending](signoff/pending). Release 1.4 builds the top of the core
+[signoff/pending](signoff/pending). Release 1.5 adds 1,066 spare cells in
+64 clusters over the band for later changes in metal
+([spares-1](runs/spares-1.rst)); the specification's section "Spare
+cells" says how a change uses them. The spares took the hold buffers from
+1,328 to 1,368 (372 between `ring_clk` registers) and the clock tree's
+power from 3.41 to 3.75 mW. Release 1.4 builds the top of the core
 clock tree by shard, hangs each SRAM clock once at a level that reaches it
 ahead of its target, and pads each class of hold end on the routed design
 to a margin measured against sign-off ([clock-tree-1](runs/clock-tree-1.rst)).
@@ -189,25 +213,42 @@ Open, and seen but left alone:
   free-list memory, a bit that the free list never writes or reads, so no
   output can show it.
 - With the M7 straps fed only at their north and south ends, the static
-  drop is 8.8% of the supply, so the top level must feed the straps along
+  drop is 9.0% of the supply (62.9 mV), so the top level must feed the straps along
   their length. OpenROAD's solver gives 39 mV for that case against the
   layout tool's 62 mV on the same inputs, and the cause within the solvers
   was not found ([ir-1](runs/ir-1.rst)).
-- Hold at FF is +6.87 ps in `func`, on `ring_in_addr[8]`, and +7.85 ps in
-  `shift` and `capture`. The routed stages' margins were set from the
-  flow-to-sign-off difference on the release 1.3 layout; on the release 1.4
-  layout the ring inputs' difference grew from +5.52 to +9.35 ps, so their
-  margin of 11 ps keeps 6.87 ps at sign-off rather than the 5 ps beyond the
-  difference that it aims for. The margins were not set again.
+- Hold at FF is +7.20 ps in `func` and +6.79 ps in `shift` and
+  `capture`. The routed stages' margins were set from the flow-to-sign-off
+  difference on the release 1.4 layout. On the release 1.5 layout the
+  memory inputs' difference grew from +10.10 to +11.93 ps, beyond what
+  their margin of 15.5 ps allows for; their worst end keeps +10.40 ps at
+  sign-off, and the margins were not set again
+  ([correlation](runs/spares-1/correlation-1.5.txt)).
+- The class of hold buffers between `ring_clk` registers holds 8 buffers
+  that pad the counter transfer's holding registers into
+  `u_counter_cdc.dst_data` in `shift` and `capture`, because the ring
+  reset's path through them in `func` comes first in the class rule. Why
+  those paths reached the capture repair at 7.3 ps on the spare layouts
+  was not traced.
+- The scan links into the core tree take 245 hold buffers, 42 more than in
+  release 1.4; the cause was not looked into.
+- Whether a spare cluster is near the ring node was decided after global
+  placement. The nearest ring-node register of cluster `spare_x06_y2` is
+  18.8 um from its grid point, and `spare_x06_y3`'s 21.2 um, so the
+  floorplan check lets a cluster's own count decide within 3 um of the
+  20 um reach.
+- A spare cluster's delay is timed on ideal wires with a fixed input slew
+  (`make spare-inventory`), so it is an estimate of what a change will see.
 - The counter transfer's holding gate stays on its branch head's net, where
   the tree builder hangs it, not one level ahead of the counters' gates as
   the plan has it: one level up, its registers were 65 ps ahead of the mean
   at SS, beyond the specification's 30 ps for port registers, which in the
-  test modes are all registers. The counters' paths into it keep 17.1 ps of
+  test modes are all registers. The counters' paths into it keep 13.3 ps of
   hold before repair and take no hold buffer.
-- The SRAM clocks lead the registers by 23 to 46 ps at FF but by 56 to
-  103 ps at SS, since the far memories are fed from the top of the tree
-  over long wires; setup into the memories keeps at least +243 ps at SS.
+- The SRAM clocks lead the registers by 22 to 47 ps at FF but by 53 to
+  105 ps at SS, since the far memories are fed from the top of the tree
+  over long wires; setup into the memories kept at least +243 ps at SS in
+  release 1.4 and was not measured again.
 - `shift` and `capture` time the D pins of the scan flops; in `shift` no
   flop samples them.
 - Synthesis warns that a change of `scan_mode` reaches the clocks of the
@@ -215,8 +256,9 @@ Open, and seen but left alone:
   ring clock's multiplexer), which may glitch. The integration notes
   (Test) hold `scan_mode` at 1 for the whole test and at 0 in use; no
   check covers a change of it while the clocks run.
-- Routed wire grew 1.0% over release 1.0 (709,514 against 702,684 um in
-  release 1.4) although the chains are shorter; the cause was not traced.
+- Routed wire grew 1.2% over release 1.0 (710,970 um in release 1.5,
+  709,514 um in release 1.4, 702,684 um in release 1.0) although the
+  chains are shorter; the cause was not traced.
 - Sign-off's RTL-to-netlist check rests 29 of its 38,412 compare points,
   bits of the hash unit's bucket select, on 20,000 random cycles rather
   than a proof.
@@ -233,5 +275,5 @@ Open, and seen but left alone:
   and E2 of the core-reset run still depend on the random traffic.
 - The layout tool's timing views leave the clock-to-output arcs without
   the OCV derates; `make handoff` scales them afterwards. The read-back's
-  largest gap against the block's own timing is 12.9 ps of the 15 ps that
-  it allows, and the top was routed but not extracted.
+  largest gap against the block's own timing is 14.0 ps of the 15 ps that
+  it allows (12.9 ps in release 1.4), and the top was routed but not extracted.
