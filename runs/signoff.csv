@@ -4,16 +4,16 @@ phyllite_lru,bench_measure_end_ns,15832
 phyllite_lru,bench_measure_start_ns,5831
 phyllite_lru,bench_ops_per_cycle,0.9917
 phyllite_lru,bench_ops_per_cycle_three_shards,0.9765
-phyllite_lru,cell_area_um2,7536.46
+phyllite_lru,cell_area_um2,7535.64
 phyllite_lru,core_area_um2,76840.1
 phyllite_lru,die_area_um2,79486.6
 phyllite_lru,excepted_endpoints,12008
 phyllite_lru,exceptions,16
-phyllite_lru,hold_slack_ns,0.006869
+phyllite_lru,hold_slack_ns,0.006791
 phyllite_lru,max_delays_ns,1
 phyllite_lru,period_ns,1
-phyllite_lru,power_mw,128.745
-phyllite_lru,setup_slack_ns,0.133047
+phyllite_lru,power_mw,129.259
+phyllite_lru,setup_slack_ns,0.1307
 phyllite_lru,synth_cells,36419
 phyllite_lru,timed_endpoints,92047
-phyllite_lru,wire_length_um,709514
+phyllite_lru,wire_length_um,710970
