@@ -153,3 +153,4 @@ include scripts/checks.mk
 include scripts/ir.mk
 include flow/handoff.mk
 include murphi/model.mk
+include eco/peek/peek.mk
