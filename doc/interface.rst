@@ -2,11 +2,12 @@ Phyllite-LRU interface
 ======================
 
 Phyllite-LRU is a hash table of 4,096 entries with 128-bit keys, kept as
-four shards of 1,024 entries. You send it lookup, insert and delete
-requests on the request port. Each request is answered on the response port
-with a status and a 12-bit handle. When an insert has to replace a live
-entry, the replaced key leaves on the eviction port. Configuration and
-counters are reached through a register-ring node.
+four shards of 1,024 entries. You send it lookup, insert, delete and
+peek requests on the request port (peek from release 1.6). Each request is
+answered on the response port with a status and a 12-bit handle. When an
+insert has to replace a live entry, the replaced key leaves on the
+eviction port. Configuration and counters are reached through a
+register-ring node.
 
 This page gives everything that you can see at the ports and registers.
 It is written so that a testbench can be built from it alone.
@@ -156,8 +157,14 @@ Requests and opcodes
      - delete
      - removes the key if it is present
    * - 3
-     - (reserved)
-     - answered with ``ERROR``, changes nothing
+     - peek
+     - finds the key like a lookup and changes nothing, from release 1.6.
+       Release 1.5's layout answers ``ERROR`` and changes nothing.
+
+A peek lets you read or dump the table without making every entry that
+you read recently used, which would defeat the replacement. A core of
+release 1.5 answers every peek with ``ERROR`` and one of release 1.6
+never answers ``ERROR``, so one peek tells you which release you have.
 
 Status codes
 ------------
@@ -172,11 +179,11 @@ Status codes
      - ``rsp_handle``
    * - 0
      - ``HIT``
-     - lookup found the key
+     - lookup or peek found the key
      - the key's handle
    * - 1
      - ``MISS``
-     - lookup or delete did not find the key
+     - lookup, peek or delete did not find the key
      - 0
    * - 2
      - ``INSERTED``
@@ -201,7 +208,7 @@ Status codes
      - 0
    * - 7
      - ``ERROR``
-     - opcode 3
+     - opcode 3 on release 1.5's layout, never given from release 1.6
      - 0
 
 A handle stays with its key until the key is deleted or replaced. After
@@ -270,6 +277,11 @@ matches. At most one can hold the key.
 Lookup
    On a hit, touch the way and answer ``HIT``. Otherwise answer ``MISS``.
 
+Peek
+   On a hit, answer ``HIT`` with the key's handle. Otherwise answer
+   ``MISS``. No way, reference bit, tree bit or stack changes, and nothing
+   is sent on the eviction port.
+
 Insert
    1. If the key is present, touch its way and answer ``EXISTS``.
    2. Otherwise, if the bucket has a free way and either stack is not
@@ -289,7 +301,7 @@ Delete
    stack ``index[9]`` and answer ``DELETED``. The tree is not changed.
    Otherwise answer ``MISS``.
 
-Reserved opcode
+Peek on release 1.5
    Answer ``ERROR`` and change nothing.
 
 Step 3 replaces a live entry only when the bucket is full or both stacks
@@ -299,23 +311,25 @@ replace. Any number of ways of one bucket can share a signature.
 Timing
 ------
 
-The uncontended latency of a lookup, from the clock edge at which the
-request is accepted to the edge at which its response is accepted with
-``rsp_ready`` high, is 9 or 10 cycles. The extra cycle is taken when the
-request reaches its shard in a cycle of the wrong parity.
+The uncontended latency of a lookup or a peek, from the clock edge at
+which the request is accepted to the edge at which its response is
+accepted with ``rsp_ready`` high, is 9 or 10 cycles. The extra cycle is
+taken when the request reaches its shard in a cycle of the wrong parity.
 
 Each shard starts at most one operation every other cycle, so four
 shards sustain one request a cycle with uniformly hashed keys. Two
 operations on one bucket one slot apart cost the younger one a slot. An
 insert right after an insert or a delete of the same shard also waits one
-slot. A lookup, insert or delete whose bucket holds more than one
-signature match in the same key store (half of the shard's entries each)
-takes four more cycles for each extra match it has to compare, and its
-shard starts nothing else meanwhile. An insert also takes four more cycles
-when a signature match stands in another row of the key store that holds
-its new index or its victim, since one pass reads one row of each key
-store. That happens for about half of the inserts of a key that is
-already present.
+slot, but not an insert right after a lookup or a peek. A lookup, peek,
+insert or delete whose bucket holds more than one signature match in the
+same key store (half of the shard's entries each) takes four more cycles
+for each extra match it has to compare, and its shard starts nothing else
+meanwhile. An insert also takes four more cycles when a signature match
+stands in another row of the key store that holds its new index or its
+victim, since one pass reads one row of each key store. That happens for
+about half of the inserts of a key that is already present. These rules
+treat a peek as a lookup, so a peek always takes as long as a lookup of
+the same key would in its place.
 
 Ordering
 --------
@@ -332,7 +346,8 @@ one output port, or across a reset. The outcomes are these.
    * - one key, or one bucket
      - Requests are executed in the order in which they were accepted at
        ``req_*``, since equal keys and equal buckets always go to one
-       shard. Each sees the result of every earlier one.
+       shard. Each sees the result of every earlier one. A peek leaves no
+       result for later ones to see.
    * - one key-store row (two entries ``i`` and ``i^1`` in different
        buckets)
      - Executed in acceptance order. A key written by one request is seen
@@ -361,6 +376,61 @@ one output port, or across a reset. The outcomes are these.
      - ``req_ready`` can be low in any cycle, for example while the
        request's shard has a full queue. A request held at the port also
        holds those behind it.
+
+Peeks take their place in this order like lookups. The table gives the
+outcome of a peek and another request on one key, accepted in the order
+shown. It holds whether the two issue in consecutive slots of their shard
+or further apart, because consecutive slots only cost the younger one a
+slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - older
+     - younger
+     - outcome
+   * - lookup
+     - peek
+     - The peek answers as the lookup did, with the same handle on a hit.
+       The lookup's touch stands.
+   * - peek
+     - lookup
+     - The lookup answers as the peek did, and touches the way as it would
+       without the peek.
+   * - peek
+     - peek
+     - Both answer alike, with the same handle on a hit.
+   * - insert
+     - peek
+     - The peek sees the insert. It answers ``HIT`` with the handle of an
+       ``INSERTED``, ``REPLACED`` or ``EXISTS`` answer, and ``MISS`` after
+       ``FULL``. Its response leaves after the insert's, and after a
+       ``REPLACED`` answer only once the eviction record has been
+       accepted.
+   * - peek
+     - insert
+     - The peek answers from the table as it stood before the insert. After
+       a ``HIT`` the insert answers ``EXISTS`` with the same handle. After a
+       ``MISS`` it stores the key, or answers ``FULL``.
+   * - delete
+     - peek
+     - The peek answers ``MISS``.
+   * - peek
+     - delete
+     - After a ``HIT`` the delete answers ``DELETED`` with the same handle.
+       After a ``MISS`` it answers ``MISS``.
+
+With different keys on one bucket, a peek changes the outcome of no other
+request. The only one that changes the peek's answer is an older insert
+that replaces the peeked key, after which the peek answers ``MISS``.
+
+A peek never protects an entry from replacement. It leaves the reference
+bits and the tree as they were, so every later insert on the bucket takes
+the same free way, index or victim as it would without the peek. An entry
+that you only peek at is replaced as early as one that is never read. For
+example, with a lookup, a peek and an insert on one bucket in that order,
+the insert replaces the way that it would replace after the lookup alone.
 
 Resets
 ------
