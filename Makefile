@@ -22,7 +22,7 @@ RESULTS := $(BUILD)/flow/results/asap7/phyllite_lru/base
 REPORTS := $(BUILD)/flow/reports/asap7/phyllite_lru/base
 LOGS := $(BUILD)/flow/logs/asap7/phyllite_lru/base
 
-.PHONY: platform synth floorplan place groute cts route eco final
+.PHONY: platform synth floorplan place groute cts route test-hold final
 
 # Stages, each in a make of its own so that it sees the results of the one
 # before it
@@ -40,9 +40,9 @@ cts: place
 	$(MAKE) --no-print-directory $(STAMPS)/cts.done
 route: cts
 	$(MAKE) --no-print-directory $(STAMPS)/route.done
-eco: route
+test-hold: route
 	$(MAKE) --no-print-directory $(STAMPS)/eco.done
-final: eco
+final: test-hold
 	$(MAKE) --no-print-directory $(STAMPS)/final.done
 
 # Stage inputs
@@ -154,3 +154,4 @@ include scripts/ir.mk
 include flow/handoff.mk
 include murphi/model.mk
 include eco/peek/peek.mk
+include eco/peek/model.mk

@@ -712,7 +712,9 @@ dict for {name -} $touched {
 }
 close $routed_out
 
-# Write the patched database and its DEF
+# Write the patched database, its DEF and its dont_touch list
 write_db $out_dir/patched.odb
 write_def $out_dir/patched.def
+source [file join [file dirname [info script]] .. .. flow write_dont_touch.tcl]
+write_dont_touch $out_dir/patched.dont_touch
 puts "peek: patched database written to $out_dir"

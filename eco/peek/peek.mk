@@ -33,3 +33,59 @@ $(STAMPS)/peek_synth.done: $(PEEK_SYNTH_IN) $(STAMPS)/peek_copy.done
 	$(SYNTH_CMD) $(PEEK_SYNTH) $(PEEK_SYNTH)/files.f $(PLATFORM_DIR) 2>&1 | tee $(PEEK_SYNTH)/synth.log
 	test -s $(PEEK_SYNTH)/phyllite_lru.v
 	touch $@
+
+# Metal-only change on release 1.5's routed database
+# The change reads the changed pins' slack from release 1.5's sign-off
+# (BASE_SIGNOFF), so make signoff runs that first. The changed layout is the
+# flow variant peek, whose report and GDS steps are the flow's own.
+PEEK_RESULTS := $(BUILD)/flow/results/asap7/phyllite_lru/peek
+PEEK_PLAN := $(PEEK_DIR)/plan
+PEEK_CHANGE := $(PEEK_DIR)/change
+PEEK_ROUTE := $(PEEK_DIR)/route
+BASE_SIGNOFF ?= $(BUILD)/signoff/full
+PEEK_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+PEEK_ECO_IN := $(call STAMP,peek_eco,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc \
+  $(BASE_SIGNOFF)/layout/final.v $(BASE_SIGNOFF)/parasitics/SS.spef $(BASE_SIGNOFF)/parasitics/FF.spef \
+  eco/peek/change.tcl eco/peek/pin_slack.tcl eco/peek/route.tcl eco/peek/splice.py eco/peek/assemble.tcl \
+  flow/write_dont_touch.tcl constraints/func.sdc flow/config.mk)
+
+.PHONY: eco
+eco: final
+	$(MAKE) --no-print-directory $(STAMPS)/peek_eco.done
+
+$(STAMPS)/peek_eco.done: $(PEEK_ECO_IN)
+	@test -s $(BASE_SIGNOFF)/parasitics/SS.spef || \
+	  { echo "eco: release 1.5's sign-off is missing from $(BASE_SIGNOFF); run make signoff-base first"; exit 1; }
+	rm -rf $(PEEK_PLAN) $(PEEK_CHANGE) $(PEEK_ROUTE) $(PEEK_RESULTS)
+	mkdir -p $(PEEK_PLAN) $(PEEK_CHANGE) $(PEEK_ROUTE) $(PEEK_RESULTS)
+	PLAN_ONLY=1 ODB=$(RESULTS)/6_final.odb OUT=$(PEEK_PLAN) \
+	  $(OPENROAD_EXE) -no_init -no_splash -exit eco/peek/change.tcl 2>&1 | tee $(PEEK_PLAN)/plan.log
+	for corner in SS FF; do \
+	  libraries=RECORD_LIBS_$$corner; \
+	  LIBS="$${!libraries}" NETLIST=$(BASE_SIGNOFF)/layout/final.v SPEF=$(BASE_SIGNOFF)/parasitics/$$corner.spef \
+	    SDC=constraints/func.sdc MACROS="$(PEEK_MACROS)" CORNER=$$corner PINS=$(PEEK_PLAN)/pins.tsv \
+	    OUT=$(PEEK_PLAN)/slack_$$corner.txt sta -threads 1 -no_splash -exit eco/peek/pin_slack.tcl \
+	    2>&1 | tee $(PEEK_PLAN)/slack_$$corner.log | grep pin-slack || exit 1; \
+	done
+	paste $(PEEK_PLAN)/slack_SS.txt $(PEEK_PLAN)/slack_FF.txt | awk -F'\t' \
+	  'BEGIN { print "# pin\tsetup at SS, func (ps)\thold at FF, func (ps)" } \
+	   $$1 != $$3 { print "eco: the slack files disagree at " $$1 > "/dev/stderr"; exit 1 } \
+	   { print $$1 "\t" $$2 "\t" $$4 }' > $(PEEK_PLAN)/slack.tsv
+	SLACK=$(PEEK_PLAN)/slack.tsv ODB=$(RESULTS)/6_final.odb OUT=$(PEEK_CHANGE) \
+	  $(OPENROAD_EXE) -no_init -no_splash -exit eco/peek/change.tcl 2>&1 | tee $(PEEK_CHANGE)/change.log
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PEEK_CHANGE)/patched.def NETS=$(PEEK_CHANGE)/rerouted.txt \
+	  OUT=$(PEEK_ROUTE)/routed.def THREADS=$(THREADS) \
+	  $(OPENROAD_EXE) -no_init -no_splash -exit eco/peek/route.tcl > $(PEEK_ROUTE)/route.log 2>&1 \
+	  || { tail -20 $(PEEK_ROUTE)/route.log; exit 1; }
+	grep 'peek-route\|Number of violations' $(PEEK_ROUTE)/route.log
+	python3 eco/peek/splice.py $(PEEK_CHANGE)/patched.def $(PEEK_ROUTE)/routed.def $(PEEK_CHANGE)/rerouted.txt \
+	  $(PEEK_ROUTE)/spliced.def
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PEEK_ROUTE)/spliced.def DONT_TOUCH=$(PEEK_CHANGE)/patched.dont_touch \
+	  ODB=$(PEEK_RESULTS)/6_1_fill.odb $(OPENROAD_EXE) -no_init -no_splash -exit eco/peek/assemble.tcl \
+	  2>&1 | grep 'peek-assemble'
+	cp $(RESULTS)/6_final.sdc $(PEEK_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(PEEK_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=peek do-6_report
+	$(ORFS) FLOW_VARIANT=peek do-gds
+	test -s $(PEEK_RESULTS)/6_final.gds
+	touch $@
