@@ -210,8 +210,8 @@ check-gds:
 	@echo "check-gds: the spoiled copy failed as it must"
 
 # Whole flow to GDS, the sign-off command, then the project's own checks
-.PHONY: signoff
-signoff: final
+.PHONY: signoff-base
+signoff-base: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
 	for check in timing-record hold-buffers check-layout check-routed-floorplan spare-inventory check-gds xcheck \

@@ -89,3 +89,43 @@ $(STAMPS)/peek_eco.done: $(PEEK_ECO_IN)
 	$(ORFS) FLOW_VARIANT=peek do-gds
 	test -s $(PEEK_RESULTS)/6_final.gds
 	touch $@
+
+# Masks of the changed layout against release 1.5
+# The held layers' merged shapes must equal release 1.5's. A run that holds
+# M2, which the change rewires, must fail.
+PEEK_MASKS := $(CHECKS)/peek/masks
+.PHONY: mask-compare
+mask-compare:
+	mkdir -p $(PEEK_MASKS)
+	$(PYTHON_EXE) eco/peek/mask_compare.py $(RESULTS)/6_final.gds $(PEEK_RESULTS)/6_final.gds M1,V5,M6,V6,M7 \
+	  | tee $(PEEK_MASKS)/masks.log
+	! $(PYTHON_EXE) eco/peek/mask_compare.py $(RESULTS)/6_final.gds $(PEEK_RESULTS)/6_final.gds M2 \
+	  > $(PEEK_MASKS)/spoiled.log
+	grep -q 'mask-compare FAIL: held layer M2 differs' $(PEEK_MASKS)/spoiled.log
+	@echo "mask-compare: holding M2, which the change rewires, failed as it must"
+
+# Rerouted nets against the goal of the change's configuration
+.PHONY: peek-rerouted
+peek-rerouted:
+	@listed=$$(grep -c . $(PEEK_CHANGE)/rerouted.txt); \
+	goal=$$(awk '/figure = "nets_rerouted"/ { found = 1 } found && /^max/ { print $$3; exit }' signoff/phyllite_lru_peek.toml); \
+	echo "peek-rerouted: the change's list holds $$listed nets, the goal $$goal"; \
+	test "$$listed" = "$$goal"
+
+# Release 1.5's sign-off, the change, and the change's sign-off
+# Release 1.5's routed DEF must keep its checksum, which the run prints.
+.PHONY: signoff signoff-peek
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	md5sum $(RESULTS)/6_final.def; \
+	$(MAKE) --no-print-directory signoff-peek || status=1; \
+	exit $$status
+
+signoff-peek: eco peek-synth
+	@status=0; \
+	signoff run signoff/phyllite_lru_peek.toml -j $(THREADS) --out $(BUILD)/signoff/peek || status=1; \
+	for check in mask-compare peek-rerouted; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
