@@ -263,20 +263,23 @@ foreach shard {0 1 2 3} {
   set prefix "g_shard\[$shard\].u_shard"
   puts "peek: shard $shard"
 
-  # Find the S3 opcode register, its outputs and their true-polarity copies
-  # The scan flops have QN only; an inverter on QN gives the true value.
+  # Find the S3 opcode register and the inverters on its QN outputs
+  # The scan flops have QN only. The inverters already on QN are weak
+  # (INVxp33 in places), so the change takes its true-polarity opcode from
+  # spare inverters of its own, beside the register.
   foreach bit {0 1} {
-    set op_low($bit) [[[register "$prefix.s1_op\[$bit\]"] findITerm QN] getNet]
-    set op_high($bit) NULL
+    set op_register($bit) [register "$prefix.s1_op\[$bit\]"]
+    set op_low($bit) [[$op_register($bit) findITerm QN] getNet]
+    set op_inverted($bit) {}
     foreach iterm [loads $op_low($bit)] {
       if {[is_inverter [$iterm getInst]]} {
-        set op_high($bit) [output_net [$iterm getInst]]
-        break
+        lappend op_inverted($bit) [output_net [$iterm getInst]]
       }
     }
-    if {$op_high($bit) eq "NULL"} {
-      give_up "shard $shard: s1_op\[$bit\] has no inverter on QN"
-    }
+  }
+  set op_point [center [list [$op_register(0) findITerm QN] [$op_register(1) findITerm QN]]]
+  foreach bit {0 1} {
+    set op_high($bit) [new_gate "peek_s${shard}_op${bit}" inv $op_point [list A [$op_low($bit) getName]]]
   }
 
   # Collect the status decode
@@ -297,7 +300,7 @@ foreach shard {0 1 2 3} {
         continue
       }
       set inst [$source getInst]
-      if {[[$inst getMaster] isSequential] || [output_net $inst] in [list $op_high(0) $op_high(1)]} {
+      if {[[$inst getMaster] isSequential] || [output_net $inst] in [concat $op_inverted(0) $op_inverted(1)]} {
         continue
       }
       dict set cone [$inst getName] $inst
@@ -343,7 +346,7 @@ foreach shard {0 1 2 3} {
     foreach bit {0 1} {
       if {$net eq $op_low($bit)} {
         lappend opcode_pins [list $iterm low $bit]
-      } elseif {$net eq $op_high($bit)} {
+      } elseif {$net in $op_inverted($bit)} {
         lappend opcode_pins [list $iterm high $bit]
       }
     }
@@ -356,7 +359,7 @@ foreach shard {0 1 2 3} {
   # Check that the decode's other inputs do not depend on the opcode
   foreach iterm $leaves {
     set net [$iterm getNet]
-    if {$net in [list $op_low(0) $op_low(1) $op_high(0) $op_high(1)]} {
+    if {$net in [concat $op_low(0) $op_low(1) $op_inverted(0) $op_inverted(1)]} {
       continue
     }
     set source [driver $net]
@@ -402,9 +405,9 @@ foreach shard {0 1 2 3} {
     set other [expr {1 - $bit}]
     set name "peek_s${shard}_status_op${bit}_$polarity"
     if {$polarity eq "low"} {
-      new_gate $name nand2 $point [list A [$op_high($bit) getName] B [$op_low($other) getName]]
+      new_gate $name nand2 $point [list A $op_high($bit) B [$op_low($other) getName]]
     } else {
-      new_gate $name nor2 $point [list A [$op_low($bit) getName] B [$op_high($other) getName]]
+      new_gate $name nor2 $point [list A [$op_low($bit) getName] B $op_high($other)]
     }
   }
   foreach item $opcode_pins {
@@ -514,10 +517,9 @@ foreach shard {0 1 2 3} {
     puts "peek: shard $shard: $role select from [$root getName], gated at [$net getName] ([llength $pins] pins)"
   }
 
-  # Decode the peek in S3
-  set point [center [concat $gate_pins(hit0) $gate_pins(hit1) $gate_pins(miss)]]
-  set peek [new_gate "peek_s${shard}_peek" nor2 $point [list A [$op_low(0) getName] B [$op_low(1) getName]]]
-  set peek_low [new_gate "peek_s${shard}_peek_low" nand2 $point [list A [$op_high(0) getName] B [$op_high(1) getName]]]
+  # Decode the peek in S3, beside the opcode register
+  set peek [new_gate "peek_s${shard}_peek" nor2 $op_point [list A [$op_low(0) getName] B [$op_low(1) getName]]]
+  set peek_low [new_gate "peek_s${shard}_peek_low" nand2 $op_point [list A $op_high(0) B $op_high(1)]]
 
   # Gate the hit selects off for a peek
   # A select is low to pick its row, so a peek drives both hit selects high.

@@ -125,7 +125,27 @@ signoff:
 signoff-peek: eco peek-synth
 	@status=0; \
 	signoff run signoff/phyllite_lru_peek.toml -j $(THREADS) --out $(BUILD)/signoff/peek || status=1; \
-	for check in mask-compare peek-rerouted; do \
+	for check in mask-compare peek-rerouted peek-slack; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Slack of the changed pins on the changed layout, against release 1.5
+PEEK_SIGNOFF ?= $(BUILD)/signoff/peek
+PEEK_SLACK := $(CHECKS)/peek/slack
+.PHONY: peek-slack
+peek-slack:
+	rm -rf $(PEEK_SLACK)
+	mkdir -p $(PEEK_SLACK)
+	for corner in SS FF; do \
+	  libraries=RECORD_LIBS_$$corner; \
+	  LIBS="$${!libraries}" NETLIST=$(PEEK_SIGNOFF)/layout/final.v SPEF=$(PEEK_SIGNOFF)/parasitics/$$corner.spef \
+	    SDC=constraints/func.sdc MACROS="$(PEEK_MACROS)" CORNER=$$corner PINS=$(PEEK_CHANGE)/pins.tsv \
+	    OUT=$(PEEK_SLACK)/slack_$$corner.txt sta -threads 1 -no_splash -exit eco/peek/pin_slack.tcl \
+	    2>&1 | tee $(PEEK_SLACK)/slack_$$corner.log | grep pin-slack || exit 1; \
+	done
+	paste $(PEEK_SLACK)/slack_SS.txt $(PEEK_SLACK)/slack_FF.txt <(grep -v '^#' $(PEEK_CHANGE)/pins.tsv) | awk -F'\t' \
+	  'BEGIN { print "# pin\tsetup at SS, func (ps)\thold at FF, func (ps)\tnew net" } \
+	   $$1 != $$3 || $$1 != $$5 { print "peek-slack: the slack files disagree at " $$1 > "/dev/stderr"; exit 1 } \
+	   { print $$1 "\t" $$2 "\t" $$4 "\t" $$7 }' > $(PEEK_SLACK)/slack.tsv
+	python3 eco/peek/slack_summary.py $(PEEK_PLAN)/slack.tsv $(PEEK_SLACK)/slack.tsv | tee $(PEEK_SLACK)/summary.txt
