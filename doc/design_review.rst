@@ -396,3 +396,73 @@ that the grid covers and the fanout of the ties.
      - ``make check-layout`` compares the spares' names, cells and places
        on the final database with those after detailed placement, and
        fails on a copy with one spare moved
+
+Opcode 3 as peek
+----------------
+
+The plan of the metal-only change that makes opcode 3 a peek was reviewed
+once against the requirements and the whole plan, for ordinary operation,
+limits and mode changes and the budgets. The review worked the forward, the
+free list, the flow-control credits, the key-row merge, the reset of a peek
+in flight, the mask count, the spare budget and the grid's reach, and found
+them right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The peek decode for S3's recency select, read as the opcode of the
+       operation in S1, is the next operation's in mixed traffic, so a
+       lookup loses its recency update when a peek follows it.
+     - serious as read
+     - ``s1_op`` is loaded at the end of S1 and holds through S2 and S3,
+       because a shard issues every other cycle, so it holds S3's opcode.
+       The decode comes from ``s1_op`` and never from ``s0_op``.
+     - The hazard run's two cases on buckets 5 and 9 of one shard (a lookup
+       then a peek, and the reverse, each followed by an insert into bucket
+       5), which fail on a copy of the RTL that decodes from ``s0_op``;
+       equivalence of the changed netlist with the resynthesized copy
+   * - P2
+     - One gate and its detour on ``hit0`` or ``hit1`` cost 20 to 40 ps at
+       SS, so a hit path near the worst slack misses the +120 ps target.
+     - serious
+     - A hit select takes a gate after it only with at least +160 ps at SS
+       in release 1.5's sign-off, which the change script checks for each
+       pin before it edits. Otherwise the peek term goes on the found-bit
+       input of a spare copy of the last gate that forms the hit.
+     - ``make peek-slack`` (the slack through each changed pin before and
+       after) and sign-off setup at SS in ``func``
+   * - P3
+     - A changed net that release 1.5 routed partly on M6 loses those shapes
+       when it is rerouted whole on M2 to M5, so M6 and V5 differ while the
+       frozen table keeps them.
+     - serious
+     - The change script lists each changed net's release 1.5 layers before
+       any edit and refuses a net with shapes on V5 or above. The selects
+       are gated where the nets lie below V5, so no such net is touched.
+     - The change's ``nets.tsv``, the [frozen] layers of the change's
+       configuration and ``make mask-compare``
+   * - P4
+     - The function case fills one bucket in one shard, so it exercises
+       one of the eight hit gates, and a netlist without another hit gate
+       passes the directed and hazard runs.
+     - minor
+     - The function case runs in every shard, with the peeked way in key
+       store 0 and in key store 1, inside the directed run.
+     - The change's faults: copies of the changed netlist without shard 0's
+       ``hit0`` gate and without shard 3's ``hit1`` gate each fail
+       equivalence and the gate-level directed run
+   * - P5
+     - The plan's section on memories allows one candidate in each key
+       store and no extra pass, while the peek takes extra passes.
+     - minor
+     - The plan defers to the specification, whose extra passes a peek
+       takes as a lookup does.
+     - The directed run's peek that needs a second pass, 13 and 14 cycles
+       as a lookup's with the same pass

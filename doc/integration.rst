@@ -116,6 +116,41 @@ port's whole wire capacitance at the top. The top was routed but not
 extracted, so its figures have no top-level wire between the ports and
 the block (run record *Hand-off views read back at a top level*).
 
+Release 1.6
+-----------
+
+Release 1.6 answers opcode 3 as a peek (*Phyllite-LRU interface*). It is
+release 1.5's layout with a change in metal and vias alone, so the block's
+cells, their places, its pins and its outline are those of release 1.5. The
+change respins eight of the thirteen metal and via masks: V1, M2, V2, M3,
+V3, M4, V4 and M5. M1, V5, M6, V6 and M7 are unchanged, so the top level's
+wiring over the block and its connections to the straps on M7 stay valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - release 1.6 against release 1.5
+   * - ``phyllite_lru.gds``
+     - changed on V1 to V4 and M2 to M5 only
+   * - ``phyllite_lru.v``
+     - changed: 44 spare gates are connected as logic, and four gates of
+       the opcode term of the signature match drive nothing
+   * - ``phyllite_lru.spef``
+     - changed for the 104 rerouted nets
+   * - timing views
+     - written again from the changed layout. The port arcs are those of
+       the same registers and clock tree.
+   * - ``phyllite_lru.lef``
+     - the same pins, outline and supplies
+   * - SDC
+     - the same constraints in every mode
+
+``make handoff`` writes release 1.5's views. The views of release 1.6 come
+from the flow variant ``peek`` (``build/flow/results/asap7/phyllite_lru/peek``),
+which ``make eco`` builds on release 1.5's routed database.
+
 Placement and routing
 ---------------------
 

@@ -602,6 +602,127 @@ again with the used spares counted as logic.
      - Sign-off's early check of constraints and taps on the placed
        database with the spares.
 
+Metal-only change: opcode 3 as peek
+-----------------------------------
+
+Release 1.6 makes opcode 3 a peek: a lookup that leaves recency alone. It
+is made on release 1.5's base layers, in metal and vias alone, with the
+spare cells of the section above. A peek matches like a lookup, takes the
+same extra passes and the same latency, and answers ``HIT`` with the handle
+or ``MISS``. It changes neither the reference bits nor the PLRU tree, nor
+the bucket row or the free list, and takes no eviction slot, so the host can
+read or dump the table without making every entry recently used. What you
+see at the ports is in *Phyllite-LRU interface*. Release 1.5's layout
+answers opcode 3 with ``ERROR``.
+
+RTL patch
+~~~~~~~~~
+
+The change is in the shard alone and stands as a patch, ``eco/peek/rtl.patch``,
+which make applies to a copy of the sources under ``build/eco/peek/src``
+(``make peek-copy``). The patch of the bench and reference model
+(``bench.patch``) and that of the pipeline's Murphi model
+(``murphi.patch``) go with it. The frozen sources and scripts stay as they
+are, so make rebuilds release 1.5's routed database with the same DEF.
+
+* In S1 the signature match no longer excludes opcode 3.
+* In S3 the status decode answers opcode 3 as a lookup.
+* A hit under opcode 3 selects the recency row of the miss outcome, which
+  holds the row as it was read for every operation but an insert. The
+  write-back then writes back the row that it read, and the forward carries
+  that same row. Suppressing the recency write alone would be wrong,
+  because the forward select is ``wb_valid`` and an equal bucket, whatever
+  the write flags.
+* The peek term comes from ``s1_op``, which S1 loads and which holds
+  through S2 and S3 because a shard issues every other cycle. It always
+  holds the opcode of the operation in S3, never that of the younger one in
+  S1, so the decode must not come from ``s0_op``.
+
+No register is added, and the hazard unit is unchanged, since its issue
+rules single out inserts and deletes only. The copy is synthesized with the
+base synthesis script (``make peek-synth``), and that netlist is what the
+changed layout is proved equal to.
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+``eco/peek/change.tcl`` edits release 1.5's routed database. It finds each
+shard's logic from the register names, which synthesis keeps, and takes
+gates from the nearest clusters with an unused gate of the type. Each
+shard gets the same eleven gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - gate
+     - spare
+     - function
+   * - ``peek_sN_op0``, ``peek_sN_op1``
+     - ``inv``
+     - the true opcode bits from the QN outputs of ``s1_op``, beside the
+       register. The inverters that synthesis put on QN are as weak as
+       INVxp33, and loading them broke the slew limit at SS.
+   * - ``peek_sN_peek``, ``peek_sN_peek_low``
+     - ``nor2``, ``nand2``
+     - the peek and its complement, beside the register
+   * - ``peek_sN_status_op0_high``, ``_op0_low``, ``_op1_high``, ``_op1_low``
+     - ``nor2``, ``nand2``
+     - the opcode that the status decode reads, with 3 taken as 0, at the
+       polarity of each input: op'[0] = op[0] & !op[1] and op'[1] =
+       op[1] & !op[0]
+   * - ``peek_sN_hit0_select``, ``peek_sN_hit1_select``
+     - ``ao22``
+     - the OR of a hit select and the peek, so that a peek picks neither
+       hit row. A select is low to pick its row.
+   * - ``peek_sN_miss_select``
+     - ``ao22``
+     - the miss select held low for a peek, except under reset, which
+       clears the row
+
+The recency multiplexer of each bit is an OA gate inverted into the
+register, with one OR group for each outcome. The script gates each select
+where the select nets below it serve the multiplexer alone: above a buffer
+whose input lies below V5, at an input of the OR that forms the select, or
+else on the multiplexer's own pins. The opcode term of the signature match,
+the OR of the S0 opcode's QN outputs, is tied off: its eight loads move to
+the tie-high net of the nearest cluster, and the OR is left driving nothing.
+
+The change takes 44 of the 896 spare gates (4.9%): 12 ``ao22``, 12
+``nand2``, 12 ``nor2`` and 8 ``inv``, from 18 clusters in columns 5 to 10.
+No spare flop is used, and no cell is added, moved, resized or removed.
+The script writes ``spares.tsv`` (each gate with its spare and place),
+``pins.tsv`` (172 moved pins with their release 1.5 and new nets) and
+``nets.tsv`` (104 changed nets with their release 1.5 layers) under
+``build/eco/peek/change``.
+
+Before it edits, the script reads each moved pin's setup slack at SS in
+``func`` and hold slack at FF from release 1.5's sign-off, which
+``eco/peek/pin_slack.tcl`` reports, and stops if a pin that gains a gate
+after a hit select has less than 160 ps: the gate and its detour cost 20 to
+40 ps at SS. It also stops on a changed net that release 1.5 routed on V5 or
+above, because such a net would lose that wiring. None of the 60 changed
+nets of release 1.5 reaches V5, and 44 are new.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The script drops the changed nets' wiring and writes a patched DEF.
+``eco/peek/route.tcl`` reads it in a session of its own, turns every other
+signal net into special wiring with its shapes, so that the router holds
+it, and routes the 104 changed nets on M2 to M5. ``eco/peek/splice.py`` puts
+their wiring into the patched DEF, and ``eco/peek/assemble.tcl`` writes the
+flow variant ``peek`` (``6_1_fill.odb`` with its SDC), on which the flow's
+report and GDS steps run. ``make eco`` does all of this from the base
+build, and ``make signoff`` runs release 1.5's sign-off first, because the
+change reads its slack.
+
+The change alters V1 to V4 and M2 to M5, eight of the thirteen metal and
+via masks. M1, V5, M6, V6 and M7 stay as they are, and ``make
+mask-compare`` finds their merged shapes in the changed GDS equal to
+release 1.5's. Each new VIA12 lands inside a cell pin, so its M1 enclosure
+adds no M1 shape.
+
 Budgets
 -------
 

@@ -68,7 +68,7 @@ check-routed-floorplan:
 	grep -q '^FLOORPLAN PASS' $(CHECKS)/routed_floorplan.log
 
 # Each step runs even when an earlier one failed, and the count closes the log
-CI_STEPS := function place early placed-design check-floorplan equiv
+CI_STEPS := function peek-function place early placed-design check-floorplan equiv
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -182,3 +182,46 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["capture"]
 reason = "asynchronous resets, held inactive through a scan test and bounded in capture mode as in the other modes; scan_en is free in this mode, so the crossing search reaches them here too"
+
+# Release 1.5's base layers, changed in metal and vias alone
+# The change starts from release 1.5's routed database of the same build. Its
+# cells, their places, the ports, the pin shapes and their order, the outline
+# and the clock tree stay as they are, because the base masks and the top
+# level's view of the block are fixed. M1 stays because the cells' pins and
+# rails lie on it. V5, M6, V6 and M7 stay because they carry the grid's upper
+# straps and the wiring that the top level's connections meet; the changed
+# nets route on M2 to M5 with V1 to V4.
+[frozen]
+start = "build/flow/results/asap7/phyllite_lru/base/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M1", "V5", "M6", "V6", "M7"]
+reason = "metal-only change on release 1.5's base layers: cells, places, ports, pins, outline and clock tree fixed; M1 carries the cells' pins and rails, V5 to M7 the grid's upper straps and the top level's wiring; the change uses V1 to V4 and M2 to M5"
+
+# Nets rerouted by the change: the change script's list (rerouted.txt)
+[[goal]]
+figure = "nets_rerouted"
+min = 114
+max = 114
+
+# One hit gate undone in the changed netlist
+# Each copy takes one shard's peek term off one hit select, so a peek hit
+# there touches the recency row again.
+[[fault]]
+name = "shard0_hit0_gate_undone"
+build = "python3 eco/peek/undo_gate.py build/flow/results/asap7/phyllite_lru/peek/6_final.def build/eco/peek/change/pins.tsv peek_s0_hit0_select"
+fails = "equiv"
+
+[[fault]]
+name = "shard0_hit0_gate_undone_in_simulation"
+build = "python3 eco/peek/undo_gate.py build/flow/results/asap7/phyllite_lru/peek/6_final.def build/eco/peek/change/pins.tsv peek_s0_hit0_select"
+fails = "gatesim:final/test=directed"
+
+[[fault]]
+name = "shard3_hit1_gate_undone"
+build = "python3 eco/peek/undo_gate.py build/flow/results/asap7/phyllite_lru/peek/6_final.def build/eco/peek/change/pins.tsv peek_s3_hit1_select"
+fails = "equiv"
+
+[[fault]]
+name = "shard3_hit1_gate_undone_in_simulation"
+build = "python3 eco/peek/undo_gate.py build/flow/results/asap7/phyllite_lru/peek/6_final.def build/eco/peek/change/pins.tsv peek_s3_hit1_select"
+fails = "gatesim:final/test=directed"

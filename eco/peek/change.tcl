@@ -523,22 +523,29 @@ foreach shard {0 1 2 3} {
 
   # Gate the hit selects off for a peek
   # A select is low to pick its row, so a peek drives both hit selects high.
-  foreach role {hit0 hit1} {
+  # Where the gate takes over the multiplexer's own pins, a spare buffer
+  # drives them, because the AO22's x1 output cost about 100 ps at SS on 16
+  # to 24 pins.
+  foreach role {hit0 hit1 miss} {
     set name "peek_s${shard}_${role}_select"
-    new_gate $name ao22 [center $gate_pins($role)] [list A1 [$gate_net($role) getName] B1 $peek]
+    set point [center $gate_pins($role)]
+    set output $name
+    if {[llength $gate_pins($role)] > 1} {
+      set output "${name}_gate"
+      new_gate $name buf $point [list A $output]
+    }
+    if {$role eq "miss"} {
+
+      # Pick the miss row for a peek, except under reset
+      # Reset drives every select high, which clears the row.
+      new_gate $output ao22 $point [list A1 [$gate_net(miss) getName] A2 $peek_low \
+        B1 [$gate_net(miss) getName] B2 [reset_net_near $point]]
+    } else {
+      new_gate $output ao22 $point [list A1 [$gate_net($role) getName] B1 $peek]
+    }
     foreach iterm $gate_pins($role) {
       move_pin $iterm $name
     }
-  }
-
-  # Pick the miss row for a peek, except under reset
-  # Reset drives every select high, which clears the row.
-  set name "peek_s${shard}_miss_select"
-  set point [center $gate_pins(miss)]
-  new_gate $name ao22 $point [list A1 [$gate_net(miss) getName] A2 $peek_low \
-    B1 [$gate_net(miss) getName] B2 [reset_net_near $point]]
-  foreach iterm $gate_pins(miss) {
-    move_pin $iterm $name
   }
 
   # Tie off the opcode term of the signature match

@@ -149,3 +149,9 @@ peek-slack:
 	   $$1 != $$3 || $$1 != $$5 { print "peek-slack: the slack files disagree at " $$1 > "/dev/stderr"; exit 1 } \
 	   { print $$1 "\t" $$2 "\t" $$4 "\t" $$7 }' > $(PEEK_SLACK)/slack.tsv
 	python3 eco/peek/slack_summary.py $(PEEK_PLAN)/slack.tsv $(PEEK_SLACK)/slack.tsv | tee $(PEEK_SLACK)/summary.txt
+
+# Bench, coverage and mutants of the patched copy
+.PHONY: peek-function
+peek-function: peek-copy
+	signoff run signoff/phyllite_lru_peek.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(BUILD)/signoff/peek_function

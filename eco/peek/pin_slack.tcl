@@ -62,6 +62,12 @@ while {[gets $pins_in line] >= 0} {
   if {![llength $pin]} {
     give_up "pin $name is not in the netlist"
   }
+  # Report a pin held by a tie as constant
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    puts $out "$name\tconstant"
+    incr count
+    continue
+  }
   set ends [find_timing_paths -through $pin -path_delay $side -group_path_count 1]
   if {![llength $ends]} {
     give_up "no $side path passes $name"
