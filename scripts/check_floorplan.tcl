@@ -594,6 +594,11 @@ if {$band_top <= $band_bottom} {
 
 source [file join [file dirname [info script]] spare_common.tcl]
 set ring_reach [expr {$ring_reach_um * $dbu}]
+if {[catch {read_used_spares} used_spares]} {
+  fail $used_spares
+  set used_spares [dict create]
+}
+set in_use [expr {[dict size $used_spares] > 0}]
 set ring_points [ring_register_points $block]
 if {[llength $ring_points] == 0} {
   fail "no register of the ring node is clocked from ring_clk"
@@ -633,6 +638,8 @@ proc spare_fault {kind message} {
 set clk_term [$block findBTerm clk]
 set clk_root [expr {$clk_term eq "NULL" ? "NULL" : [$clk_term getNet]}]
 set whole {}
+set clusters_in_use {}
+set used_seen {}
 set ring_clusters 0
 set spare_total 0
 set spare_flop_list {}
@@ -656,6 +663,7 @@ dict for {prefix point} $spare_points {
   }
   incr ring_clusters $near_ring
   set complete 1
+  set cluster_in_use 0
   set expected {}
   foreach {type cell count tie} $spare_mix {
     if {$type eq "delay" && $near_ring} {
@@ -708,6 +716,16 @@ dict for {prefix point} $spare_points {
       spare_fault master "$name is [[$inst getMaster] getName], not $master"
       set complete 0
     }
+
+    # Judge a used spare as logic, apart from the ties and dont_touch
+    if {[dict exists $used_spares $name]} {
+      set cluster_in_use 1
+      lappend used_seen $name
+      foreach fault [used_spare_faults $inst [dict get $used_spares $name] $dbu] {
+        spare_fault used $fault
+      }
+      continue
+    }
     if {$type eq "flop"} {
       lappend spare_flop_list $inst
     } elseif {![dict exists $dont_touch "cell $name"]} {
@@ -727,7 +745,11 @@ dict for {prefix point} $spare_points {
             spare_fault tie_out "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not ${prefix}_[expr {$type eq "tiehi" ? "high" : "low"}]"
           }
         } elseif {![drives_nothing $iterm]} {
-          spare_fault output "$name/$pin drives [$net getName], not unconnected"
+          if {$in_use} {
+            spare_fault unlisted "spare $name drives [$net getName] from $pin but is not in the list of used spares"
+          } else {
+            spare_fault output "$name/$pin drives [$net getName], not unconnected"
+          }
         }
       } elseif {$type eq "flop" && $pin eq "CLK"} {
         continue
@@ -739,18 +761,42 @@ dict for {prefix point} $spare_points {
       }
     }
   }
-  if {$complete} {
+  if {$complete && $cluster_in_use} {
+    lappend clusters_in_use $prefix
+  } elseif {$complete} {
     lappend whole $prefix
   }
 }
-set missing [expr {[dict size $spare_points] - [llength $whole]}]
-if {$missing == 0 && [llength $stray] == 0} {
+set missing [expr {[dict size $spare_points] - [llength $whole] - [llength $clusters_in_use]}]
+if {$missing == 0 && [llength $stray] == 0 && !$in_use} {
   pass [format "%d clusters on the %d by %d grid, each whole: %d with 2 delay cells, %d within 20 um of a ring-node register with %d (%d cells)" \
     [llength $whole] $columns $rows [expr {[llength $whole] - $ring_clusters}] $ring_clusters [expr {2 + $ring_delays}] $spare_total]
 }
 if {![dict exists $fault_counts input] && ![dict exists $fault_counts output] \
-  && ![dict exists $fault_counts tie_out] && ![dict exists $fault_counts tie_net]} {
+  && ![dict exists $fault_counts tie_out] && ![dict exists $fault_counts tie_net] && !$in_use} {
   pass "every spare input on its cluster's tie net of its polarity, every output but the ties' unconnected"
+}
+
+# Account for the spares in use
+# Each listed spare must stand in a cluster, and a cluster with one in use
+# is no longer whole for the distance below.
+if {$in_use} {
+  set unseen [lmap name [dict keys $used_spares] {expr {$name in $used_seen ? [continue] : $name}}]
+  foreach name $unseen {
+    spare_fault used "used spare $name ([lindex [dict get $used_spares $name] 0]) is in no cluster of the layout"
+  }
+  if {$missing == 0 && [llength $stray] == 0} {
+    pass [format "%d clusters on the %d by %d grid with all their cells: %d whole and unused, %d with spares in use (%d cells, %d within 20 um of a ring-node register)" \
+      [expr {[llength $whole] + [llength $clusters_in_use]}] $columns $rows [llength $whole] [llength $clusters_in_use] \
+      $spare_total $ring_clusters]
+  }
+  if {![dict exists $fault_counts used]} {
+    pass "[llength $used_seen] spares in use as [file tail $::env(USED_SPARES)] lists, each output driving a load and each input on a net"
+  }
+  if {![dict exists $fault_counts input] && ![dict exists $fault_counts output] && ![dict exists $fault_counts unlisted] \
+    && ![dict exists $fault_counts tie_out] && ![dict exists $fault_counts tie_net]} {
+    pass "every unused spare input on its cluster's tie net of its polarity, every unused output but the ties' unconnected"
+  }
 }
 
 # Check each spare flop's clock
@@ -894,6 +940,9 @@ if {[llength $boxes] > 0} {
 }
 if {$band_cells == 0} {
   fail "no standard cell in the band, or no whole cluster"
+} elseif {$in_use} {
+  pass [format "largest distance of the band's %d cells to their nearest whole unused cluster %.2f um in x (%s), %.2f um in y (%s), not bounded once spares are in use" \
+    $band_cells [um [lindex $far_x 0]] [lindex $far_x 1] [um [lindex $far_y 0]] [lindex $far_y 1]]
 } else {
   set message [format "largest distance of the band's %d cells to their nearest whole cluster %.2f um in x (%s), %.2f um in y (%s), at most %.0f" \
     $band_cells [um [lindex $far_x 0]] [lindex $far_x 1] [um [lindex $far_y 0]] [lindex $far_y 1] [um $distance_limit]]
@@ -916,6 +965,8 @@ set fault_kinds {
   input "spare inputs off their tie net"
   clock "spare flops with no clock from clk"
   dont_touch_flop "spare flops not dont_touch"
+  used "faults of the used spares"
+  unlisted "spares that drive a net but are not listed as used"
 }
 dict for {kind count} $fault_counts {
   if {$count > 5} {

@@ -2,7 +2,8 @@
 
 # Run with: openroad -exit -no_init scripts/check_layout.tcl
 # Environment: PLATFORM_DIR (derived platform), DEF (final layout), SPARES
-# (the spares as detailed placement left them, 3_5_spares.txt)
+# (the spares as detailed placement left them, 3_5_spares.txt), USED_SPARES
+# (the spares that a change takes, if any)
 foreach name {PLATFORM_DIR DEF SPARES} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "LAYOUT FAIL: $name is not set or does not exist"
@@ -40,8 +41,16 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
+# Read the spares that a change takes
+source [file join [file dirname [info script]] spare_common.tcl]
+if {[catch {read_used_spares} used_spares]} {
+  judge 0 $used_spares
+  set used_spares [dict create]
+}
+
 # Sum cell areas by kind
-# Fill and decap cells count for neither utilization nor the SLVT share.
+# Fill and decap cells count for neither utilization nor the SLVT share, and
+# a spare in use counts as a functional cell.
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
 set used 0.0
@@ -64,7 +73,7 @@ foreach inst [$block getInsts] {
   incr cells
   set area [expr {[$master getWidth] / $dbu * [$master getHeight] / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  if {[string match spare_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && ![dict exists $used_spares [$inst getName]]} {
     incr spares
     set spare_area [expr {$spare_area + $area}]
   }
@@ -198,6 +207,45 @@ if {[llength $differences] > 10} {
 }
 if {[llength $differences] == 0} {
   judge [expr {$compared > 0}] "$compared spares compared with [file tail $::env(SPARES)]: same names, cells and places"
+}
+
+# Judge the spares in use as logic
+# Each listed spare must drive a load from every output with every input on
+# a net, and every other spare gate must drive nothing. The ties drive their
+# cluster's tie nets.
+if {[dict size $used_spares] > 0} {
+  puts "Spares in use"
+  set faults {}
+  set found {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    if {[dict exists $used_spares $name]} {
+      lappend found $name
+      lappend faults {*}[used_spare_faults $inst [dict get $used_spares $name] $dbu]
+    } elseif {![regexp {_tie(hi|lo)_\d+$} $name]} {
+      foreach driven [spare_outputs_driven $inst] {
+        lappend faults "spare $name drives $driven but is not in the list of used spares"
+      }
+    }
+  }
+  dict for {name entry} $used_spares {
+    if {$name ni $found} {
+      lappend faults "used spare $name ([lindex $entry 0]) of the list is missing from the layout"
+    }
+  }
+  foreach fault [lrange $faults 0 9] {
+    judge 0 $fault
+  }
+  if {[llength $faults] > 10} {
+    judge 0 "[expr {[llength $faults] - 10}] more faults of the spares in use"
+  }
+  if {[llength $faults] == 0} {
+    judge 1 "[llength $found] spares in use as [file tail $::env(USED_SPARES)] lists, each output driving a load and each input on a net;\
+ every other spare gate drives nothing"
+  }
 }
 
 if {$failures > 0} {

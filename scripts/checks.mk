@@ -6,6 +6,12 @@ PLACED_DEF := $(BUILD)/checks/placed.def
 CHECKS := $(BUILD)/checks
 LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk
 
+# Spares that a change takes, a table of gate, spare, cell, x and y (um)
+# The spare checks judge these as logic. Without it every spare must be
+# unused.
+USED_SPARES ?=
+USED_SPARES_ENV = $(if $(USED_SPARES),USED_SPARES=$(USED_SPARES))
+
 .PHONY: ci function early placed-design check-floorplan placed-def
 
 # Bench, coverage and mutants on the RTL
@@ -59,13 +65,27 @@ check-floorplan: placed-def
 
 # The same floorplan and scan targets on the routed design
 # The tree step reorders the chains by clock leaf (flow/scan_reorder.tcl),
-# after the placed design that check-floorplan reads.
+# after the placed design that check-floorplan reads. With spares in use, a
+# copy in which one of them is left open and an unlisted one drives its net
+# must fail. The copy opens a spare of the peek change.
 .PHONY: check-routed-floorplan
 check-routed-floorplan:
 	mkdir -p $(CHECKS)
-	$(LAYOUT_ENV) DEF=$(RESULTS)/6_final.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
+	$(LAYOUT_ENV) DEF=$(FINAL_DEF) $(USED_SPARES_ENV) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
 	  2>&1 | grep -v '^\[INFO' | tee $(CHECKS)/routed_floorplan.log
 	grep -q '^FLOORPLAN PASS' $(CHECKS)/routed_floorplan.log
+ifneq ($(USED_SPARES),)
+	$(LAYOUT_ENV) DEF=$(FINAL_DEF) OUT=$(CHECKS)/spoiled_used_spare_routed.def openroad -exit -no_init -no_splash \
+	  tests/cases/spoil_used_spare.tcl 2>&1 | grep spoiled
+	cp $(FINAL_DEF:.def=.dont_touch) $(CHECKS)/spoiled_used_spare_routed.dont_touch
+	! $(LAYOUT_ENV) DEF=$(CHECKS)/spoiled_used_spare_routed.def $(USED_SPARES_ENV) openroad -exit -no_init -no_splash \
+	  scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' > $(CHECKS)/spoiled_used_spare_routed.log
+	grep -qxF '  FAIL used spare spare_x06_y3_ao22_0 (peek_s0_hit0_select) drives nothing from Y' \
+	  $(CHECKS)/spoiled_used_spare_routed.log
+	grep -qxF '  FAIL spare spare_x06_y3_aoi22_0 drives peek_s0_hit0_select from Y but is not in the list of used spares' \
+	  $(CHECKS)/spoiled_used_spare_routed.log
+	@echo "check-routed-floorplan: the copy with a used spare left open failed as it must"
+endif
 
 # Each step runs even when an earlier one failed, and the count closes the log
 CI_STEPS := function place early placed-design check-floorplan equiv
@@ -177,7 +197,8 @@ pictures:
 
 # Own checks of the routed layout: utilization, SLVT and strap shares, spare
 # places, layers above M7, each followed by a spoiled copy that must fail
-# The spares are compared with the list that detailed placement wrote.
+# The spares are compared with the list that detailed placement wrote, and
+# those in use are judged as logic.
 FINAL_DEF := $(RESULTS)/6_final.def
 SPARES_LIST := $(RESULTS)/3_5_spares.txt
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -185,22 +206,33 @@ FINAL_GDS := $(RESULTS)/6_final.gds
 .PHONY: check-layout check-gds
 check-layout:
 	mkdir -p $(CHECKS)
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) SPARES=$(SPARES_LIST) openroad -exit -no_init -no_splash \
-	  scripts/check_layout.tcl 2>&1 | grep -v '^\[INFO' | tee $(CHECKS)/layout.log
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) SPARES=$(SPARES_LIST) $(USED_SPARES_ENV) openroad -exit -no_init \
+	  -no_splash scripts/check_layout.tcl 2>&1 | grep -v '^\[INFO' | tee $(CHECKS)/layout.log
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) OUT=$(CHECKS)/spoiled_layout.def openroad -exit -no_init \
 	  -no_splash tests/cases/spoil_layout.tcl 2>&1 | grep spoiled
-	! PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECKS)/spoiled_layout.def SPARES=$(SPARES_LIST) openroad -exit -no_init \
-	  -no_splash scripts/check_layout.tcl 2>&1 | grep -v '^\[INFO' > $(CHECKS)/spoiled_layout.log
+	! PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECKS)/spoiled_layout.def SPARES=$(SPARES_LIST) $(USED_SPARES_ENV) openroad \
+	  -exit -no_init -no_splash scripts/check_layout.tcl 2>&1 | grep -v '^\[INFO' > $(CHECKS)/spoiled_layout.log
 	grep -q 'cells are SLVT' $(CHECKS)/spoiled_layout.log
 	grep -qE 'FAIL [0-9]+ spare cells beside [0-9]+ functional cells, [0-9.]+% \(1.5 to 2.5%\)' $(CHECKS)/spoiled_layout.log
 	@echo "check-layout: the spoiled copy failed as it must"
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) OUT=$(CHECKS)/spoiled_spare_place.def openroad -exit -no_init \
 	  -no_splash tests/cases/spoil_spare_place.tcl 2>&1 | grep spoiled
-	! PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECKS)/spoiled_spare_place.def SPARES=$(SPARES_LIST) openroad -exit \
-	  -no_init -no_splash scripts/check_layout.tcl 2>&1 | grep -v '^\[INFO' > $(CHECKS)/spoiled_spare_place.log
+	! PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECKS)/spoiled_spare_place.def SPARES=$(SPARES_LIST) $(USED_SPARES_ENV) \
+	  openroad -exit -no_init -no_splash scripts/check_layout.tcl 2>&1 | grep -v '^\[INFO' > $(CHECKS)/spoiled_spare_place.log
 	grep -qE 'FAIL spare spare_x07_y2_nor2_1 stands at \([0-9]+, [0-9]+\) [A-Z0-9]+, listed at \([0-9]+, [0-9]+\) [A-Z0-9]+$$' \
 	  $(CHECKS)/spoiled_spare_place.log
 	@echo "check-layout: the copy with a spare moved failed as it must"
+ifneq ($(USED_SPARES),)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) OUT=$(CHECKS)/spoiled_used_spare.def openroad -exit -no_init \
+	  -no_splash tests/cases/spoil_used_spare.tcl 2>&1 | grep spoiled
+	! PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECKS)/spoiled_used_spare.def SPARES=$(SPARES_LIST) $(USED_SPARES_ENV) openroad \
+	  -exit -no_init -no_splash scripts/check_layout.tcl 2>&1 | grep -v '^\[INFO' > $(CHECKS)/spoiled_used_spare.log
+	grep -qxF '  FAIL used spare spare_x06_y3_ao22_0 (peek_s0_hit0_select) drives nothing from Y' \
+	  $(CHECKS)/spoiled_used_spare.log
+	grep -qxF '  FAIL spare spare_x06_y3_aoi22_0 drives peek_s0_hit0_select from Y but is not in the list of used spares' \
+	  $(CHECKS)/spoiled_used_spare.log
+	@echo "check-layout: the copy with a used spare left open failed as it must"
+endif
 check-gds:
 	mkdir -p $(CHECKS)
 	$(PYTHON_EXE) scripts/check_gds.py $(FINAL_GDS) $(KIT)/KLayout/asap7.lyp | tee $(CHECKS)/gds.log
@@ -361,13 +393,13 @@ hold-buffers:
 	status=0; \
 	for mode in func shift capture; do \
 	  LIBS="$$libs" NETLIST=$(HOLD_NETLIST) SPEF=$(HOLD_SIGNOFF)/parasitics/FF.spef SDC=$(HOLD_SDC_DIR)/$$mode.sdc \
-	    MODE=$$mode CORNER=FF OUT=$(HOLD_DIR) sta -threads 1 -no_splash -exit scripts/hold_buffers.tcl \
+	    MODE=$$mode CORNER=FF OUT=$(HOLD_DIR) $(USED_SPARES_ENV) sta -threads 1 -no_splash -exit scripts/hold_buffers.tcl \
 	    > $(HOLD_DIR)/$$mode.log 2>&1 & \
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	grep -h '^hold-buffers' $(HOLD_DIR)/func.log $(HOLD_DIR)/shift.log $(HOLD_DIR)/capture.log; \
 	test $$status = 0
-	python3 scripts/hold_buffers.py $(HOLD_DIR) FF $(HOLD_NETLIST) | tee $(HOLD_DIR)/summary.txt
+	python3 scripts/hold_buffers.py $(HOLD_DIR) FF $(HOLD_NETLIST) $(USED_SPARES) | tee $(HOLD_DIR)/summary.txt
 	@echo "hold-buffers: accounting for a netlist with one hold buffer more, which must fail"
 	sed '/^endmodule/i\ HB1xp67_ASAP7_75t_R hold999999 (.A(), .Y());' $(HOLD_NETLIST) > $(HOLD_DIR)/spoiled.v
 	grep -q ' hold999999 (' $(HOLD_DIR)/spoiled.v
@@ -381,6 +413,17 @@ hold-buffers:
 	! python3 scripts/hold_buffers.py $(HOLD_DIR)/no_units FF $(HOLD_NETLIST) > $(HOLD_DIR)/no_units.log
 	grep -q 'hold-buffers FAIL: .*buffers_func_FF.txt:[0-9]*: 7 fields, expected 9' $(HOLD_DIR)/no_units.log
 	@echo "hold-buffers: the list without units failed as it must"
+ifneq ($(USED_SPARES),)
+	@echo "hold-buffers: accounting for a netlist with one more spare delay cell in use, which must fail"
+	sed 's/^\( HB4xp67_ASAP7_75t_R spare_x00_y0_delay_0 (.A(spare_x00_y0_low)\));$$/\1, .Y(spare_x00_y0_delay_0_used));/' \
+	  $(HOLD_NETLIST) > $(HOLD_DIR)/spare_delay_used.v
+	grep -qF '.Y(spare_x00_y0_delay_0_used)' $(HOLD_DIR)/spare_delay_used.v
+	! python3 scripts/hold_buffers.py $(HOLD_DIR) FF $(HOLD_DIR)/spare_delay_used.v $(USED_SPARES) \
+	  > $(HOLD_DIR)/spare_delay_used.log
+	grep -qE 'hold-buffers FAIL: the func list has [0-9]+ spare delay cells in use, the netlist [0-9]+$$' \
+	  $(HOLD_DIR)/spare_delay_used.log
+	@echo "hold-buffers: the netlist with one more spare delay cell in use failed as it must"
+endif
 
 # Spare cells of the final layout: each cluster with its grid point, its
 # offset from it and its cells, then the delay cells of the clusters near the
@@ -396,7 +439,7 @@ SPARE_SLEW_PS := 15
 spare-inventory:
 	mkdir -p $(CHECKS)
 	rm -f $(SPARE_INVENTORY) $(SPARE_CHAINS)
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) OUT=$(SPARE_INVENTORY) CHAINS=$(SPARE_CHAINS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) OUT=$(SPARE_INVENTORY) CHAINS=$(SPARE_CHAINS) $(USED_SPARES_ENV) \
 	  openroad -exit -no_init -no_splash scripts/spare_inventory.tcl 2>&1 | grep -v '^\[INFO'
 	LIBS="$(strip $(foreach lib,$(RECORD_LIBS_FF),$(if $(findstring _INVBUF_,$(lib)),$(lib))))" \
 	  CHAINS=$(SPARE_CHAINS) OUT=$(SPARE_INVENTORY) SLEW=$(SPARE_SLEW_PS) \

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold buffers by class of path, and the scan links, from scripts/hold_buffers.tcl.
 
-Usage: hold_buffers.py FOLDER CORNER NETLIST
+Usage: hold_buffers.py FOLDER CORNER NETLIST [USED_SPARES]
 
 Reads FOLDER/buffers_MODE_CORNER.txt of the modes func, shift and capture,
 and FOLDER/links_shift_CORNER.txt. A buffer takes its class from the worst
@@ -9,6 +9,10 @@ hold path through it in the first of these modes that times a path through
 it, and each class is split by the end of that path, bits taken together.
 The clk register-to-register class is also split by the units at the two
 ends of that path. Every hold buffer of NETLIST must be in each list.
+With USED_SPARES, the list of the spares that a change takes, the spare
+delay cells in use are read from FOLDER/spare_delays_MODE_CORNER.txt and
+listed apart, each with its gate; every spare delay cell of NETLIST whose
+output is connected must be in each list.
 """
 
 import re
@@ -48,12 +52,47 @@ def read_rows(path, columns):
     return rows
 
 
+def spare_delays(folder, corner, text, used_spares, order):
+    """Print the spare delay cells in use, each with the class of its worst hold path."""
+    gates = {}
+    for row in read_rows(used_spares, 5):
+        gates[row[1]] = row[0]
+    in_use = set()
+    for name, pins in re.findall(r"^\s*HB\w+\s+(spare_x\d+_y\d+_delay_\d+)\s*\((.*?)\);", text, re.M | re.S):
+        if re.search(r"\.Y\(\s*[^)\s]", pins):
+            in_use.add(name)
+    modes = {}
+    for mode in order:
+        rows = read_rows(f"{folder}/spare_delays_{mode}_{corner}.txt", 9)
+        modes[mode] = {row[0]: row for row in rows}
+        if set(modes[mode]) != in_use:
+            fail(f"the {mode} list has {len(modes[mode])} spare delay cells in use, the netlist {len(in_use)}")
+
+    print()
+    print(f"Spare delay cells in use at {corner}, apart from the hold buffers ({len(in_use)} in the netlist)")
+    if not in_use:
+        print("  none")
+    for name in sorted(in_use):
+        mode, row = "none", modes["func"][name]
+        for candidate in order:
+            if modes[candidate][name][1] != "untimed":
+                mode, row = candidate, modes[candidate][name]
+                break
+        label = row[1].replace("+", " ") if mode != "none" else "untimed in every mode"
+        path = f"{row[2]} ps, {row[3]} -> {row[4]}" if mode != "none" else "no timed path"
+        print(f"  {name} ({gates.get(name, 'not in the list')})  {mode:<7}  {label}; {path}")
+        if name not in gates:
+            fail(f"spare delay cell {name} is in use but not in {used_spares}")
+
+
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: hold_buffers.py FOLDER CORNER NETLIST")
-    folder, corner, netlist = sys.argv[1:]
+    if len(sys.argv) not in (4, 5):
+        fail("usage: hold_buffers.py FOLDER CORNER NETLIST [USED_SPARES]")
+    folder, corner, netlist = sys.argv[1:4]
+    used_spares = sys.argv[4] if len(sys.argv) == 5 else None
     with open(netlist) as handle:
-        placed = set(re.findall(r"^\s*\S+\s+((?:hold|ring_reset_delay)\d+)\s*\(", handle.read(), re.M))
+        text = handle.read()
+    placed = set(re.findall(r"^\s*\S+\s+((?:hold|ring_reset_delay)\d+)\s*\(", text, re.M))
     if not placed:
         fail(f"{netlist} holds no hold buffer")
 
@@ -107,6 +146,8 @@ def main():
     total = sum(entry["count"] for entry in classes.values())
     if total != len(placed):
         fail(f"the classes hold {total} buffers, the netlist {len(placed)}")
+    if used_spares:
+        spare_delays(folder, corner, text, used_spares, order)
 
     print()
     print(f"Scan links in shift mode at {corner}, by tree (from -> to)")

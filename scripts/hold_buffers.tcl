@@ -3,12 +3,14 @@
 # Run with: sta -no_splash -exit scripts/hold_buffers.tcl
 # Environment: LIBS (the corner's Liberty files), NETLIST (routed netlist),
 # SPEF (the corner's parasitics), SDC (the mode's constraints), MODE, CORNER,
-# OUT (results folder). Writes OUT/buffers_MODE_CORNER.txt (one line for each
+# OUT (results folder), USED_SPARES (set when a change takes spares).
+# Writes OUT/buffers_MODE_CORNER.txt (one line for each
 # hold buffer: its class in this mode, the worst path through it and the
 # units at the path's two ends) and
 # OUT/links_MODE_CORNER.txt (one line for each scan link). A class's spaces
-# are written as +. The classes of the
-# two modes are merged by scripts/hold_buffers.py.
+# are written as +. With USED_SPARES, the spare delay cells in use are
+# written alike to OUT/spare_delays_MODE_CORNER.txt. The classes of the
+# modes are merged by scripts/hold_buffers.py.
 proc give_up {message} {
   puts "hold-buffers FAIL: $message"
   exit 1
@@ -245,20 +247,14 @@ proc is_macro_pin {pin} {
   }
   string match fakeram* [get_property $inst ref_name]
 }
-set buffers [open [file join $::env(OUT) "buffers_${mode}_$corner.txt"] w]
-puts $buffers "# buffer class slack_ps start end launch capture start_unit end_unit"
-set classes [dict create]
-foreach inst [get_cells {hold* ring_reset_delay*}] {
-  if {![is_hold_buffer [get_full_name $inst]]} {
-    continue
-  }
+
+# Class of a buffer and its line: the worst hold path through it
+proc buffer_class {inst} {
   set name [get_full_name $inst]
   set output [get_pins -of_objects $inst -filter "direction == output"]
   set ends [find_timing_paths -path_delay min -through $output -group_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
-    puts $buffers "$name untimed na na na na na na na"
-    dict incr classes untimed
-    continue
+    return [list untimed "$name untimed na na na na na na na"]
   }
   set end [lindex $ends 0]
   set start [get_property $end startpoint]
@@ -269,7 +265,7 @@ foreach inst [get_cells {hold* ring_reset_delay*}] {
   set capture [clock_name [get_property $end endpoint_clock]]
   if {[string match */SI $end_name]} {
     set to [get_full_name [get_cells -of_objects $finish]]
-    set class "scan link into the [expr {[info exists tree_of($to)] ? $tree_of($to) : {unknown}}] tree"
+    set class "scan link into the [expr {[info exists ::tree_of($to)] ? $::tree_of($to) : {unknown}}] tree"
   } elseif {![string match */* $start_name]} {
     set class "[port_class $start_name] input"
   } elseif {![string match */* $end_name]} {
@@ -281,12 +277,42 @@ foreach inst [get_cells {hold* ring_reset_delay*}] {
   } else {
     set class "register to register, $capture"
   }
-  dict incr classes $class
-  puts $buffers "$name [string map {{ } +} $class] [ps [get_property $end slack]] $start_name $end_name $launch $capture\
+  list $class "$name [string map {{ } +} $class] [ps [get_property $end slack]] $start_name $end_name $launch $capture\
  [register_unit $start_name] [register_unit $end_name]"
+}
+
+set buffers [open [file join $::env(OUT) "buffers_${mode}_$corner.txt"] w]
+puts $buffers "# buffer class slack_ps start end launch capture start_unit end_unit"
+set classes [dict create]
+foreach inst [get_cells {hold* ring_reset_delay*}] {
+  if {![is_hold_buffer [get_full_name $inst]]} {
+    continue
+  }
+  lassign [buffer_class $inst] class line
+  dict incr classes $class
+  puts $buffers $line
 }
 close $buffers
 dict for {class count} $classes {
   puts "hold-buffers: $tag: $class: $count"
+}
+
+# Spare delay cells in use, apart from the hold buffers
+# A spare delay cell is in use once its output is on a net.
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set spare_delays [open [file join $::env(OUT) "spare_delays_${mode}_$corner.txt"] w]
+  puts $spare_delays "# spare class slack_ps start end launch capture start_unit end_unit"
+  set in_use 0
+  foreach inst [get_cells -quiet spare_*_delay_*] {
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    if {[get_nets -quiet -of_objects $output] in {{} NULL}} {
+      continue
+    }
+    lassign [buffer_class $inst] class line
+    puts $spare_delays $line
+    incr in_use
+  }
+  close $spare_delays
+  puts "hold-buffers: $tag: $in_use spare delay cells in use, listed apart"
 }
 puts "hold-buffers: $tag done"

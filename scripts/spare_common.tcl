@@ -73,3 +73,101 @@ proc nearest_register {points x y} {
   }
   return $nearest
 }
+
+# Spares that a change takes, from USED_SPARES
+# The list has one spare a line: gate, spare, cell, x and y in um, separated
+# by tabs. Without USED_SPARES no spare is in use. The dict returned maps
+# each spare to its gate, cell, x and y; an unreadable list is an error.
+proc read_used_spares {} {
+  set used [dict create]
+  if {![info exists ::env(USED_SPARES)] || $::env(USED_SPARES) eq ""} {
+    return $used
+  }
+  set path $::env(USED_SPARES)
+  if {[catch {open $path} channel]} {
+    error "can't read the list of used spares $path"
+  }
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set number 0
+  foreach line $lines {
+    incr number
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line "\t"]
+    lassign $fields gate spare cell x y
+    if {[llength $fields] != 5 || ![regexp {^spare_x\d\d_y\d_[a-z0-9]+_\d+$} $spare]
+        || ![string is double -strict $x] || ![string is double -strict $y]} {
+      error "$path:$number: \"$line\" is not \"gate spare cell x_um y_um\""
+    }
+    if {[dict exists $used $spare]} {
+      error "$path:$number: $spare is listed twice"
+    }
+    dict set used $spare [list $gate $cell $x $y]
+  }
+  if {[dict size $used] == 0} {
+    error "$path lists no spare"
+  }
+  return $used
+}
+
+# Outputs of a cell that drive a net, as "net from pin"
+proc spare_outputs_driven {inst} {
+  set driven {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"
+        && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      lappend driven "[$net getName] from [[$iterm getMTerm] getName]"
+    }
+  }
+  return $driven
+}
+
+# Faults of a used spare as logic
+# Every output must drive a load and every input must be on a net, which
+# may be the cluster's tie net where the change holds an input there. The
+# cell and place must be those of the list.
+proc used_spare_faults {inst entry dbu} {
+  lassign $entry gate cell x y
+  set name [$inst getName]
+  set faults {}
+  if {[[$inst getMaster] getName] ne $cell} {
+    lappend faults "used spare $name ($gate) is [[$inst getMaster] getName], listed as $cell"
+  }
+  lassign [$inst getLocation] here_x here_y
+  if {abs($here_x - round($x * $dbu)) > 0 || abs($here_y - round($y * $dbu)) > 0} {
+    lappend faults [format "used spare %s (%s) stands at (%.3f, %.3f) um, listed at (%.3f, %.3f)" \
+      $name $gate [expr {$here_x / double($dbu)}] [expr {$here_y / double($dbu)}] $x $y]
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$mterm getName]
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      set loads 0
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal] && [$other getInst] ne $inst} {
+            incr loads
+          }
+        }
+        foreach port [$net getBTerms] {
+          if {[$port getIoType] eq "OUTPUT"} {
+            incr loads
+          }
+        }
+      }
+      if {$loads == 0} {
+        lappend faults "used spare $name ($gate) drives nothing from $pin"
+      }
+    } elseif {$net eq "NULL"} {
+      lappend faults "used spare $name ($gate) has $pin open"
+    }
+  }
+  return $faults
+}

@@ -3,7 +3,8 @@
 # Run with: openroad -exit -no_init scripts/spare_inventory.tcl
 # Environment: PLATFORM_DIR (derived platform), DEF (final layout), OUT (the
 # inventory), CHAINS (Verilog of the ring clusters' delay chains, which
-# scripts/spare_delay.tcl times)
+# scripts/spare_delay.tcl times), USED_SPARES (the spares that a change
+# takes, if any)
 foreach name {PLATFORM_DIR DEF} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     puts "spare-inventory FAIL: $name is not set or cannot be read"
@@ -42,6 +43,10 @@ if {[llength $ring_points] == 0} {
   puts "spare-inventory FAIL: no register of the ring node is clocked from ring_clk"
   exit 1
 }
+if {[catch {read_used_spares} used_spares]} {
+  puts "spare-inventory FAIL: $used_spares"
+  exit 1
+}
 
 # Gather the spare cells by cluster
 set clusters [dict create]
@@ -53,18 +58,25 @@ foreach inst [$block getInsts] {
 
 # List each cluster: grid point, offset of its cells' centre, cells
 # The offset is that of the centre of the cluster's cells' bounding box from
-# the grid point, as flow/spares_fix.tcl measures it.
+# the grid point, as flow/spares_fix.tcl measures it. A spare in use is
+# marked with its gate and left out of the delay chains.
 set out [open $::env(OUT) w]
 puts $out "# Spare cells of $::env(DEF)"
 puts $out [format "# grid of %d by %d over the band (%.3f, %.3f) to (%.3f, %.3f) um" $columns $rows \
   [um $band_left] [um $band_bottom] [um $band_right] [um $band_top]]
 puts $out "# cluster grid_x_um grid_y_um offset_x_um offset_y_um cells nearest_ring_register_um"
-puts $out "#   name cell x_um y_um orient"
+if {[dict size $used_spares] > 0} {
+  puts $out "#   name cell x_um y_um orient \[used gate\], spares in use from $::env(USED_SPARES)"
+} else {
+  puts $out "#   name cell x_um y_um orient"
+}
 set missing {}
 set offsets_x {}
 set offsets_y {}
 set ring_chains {}
 set cell_total 0
+set used_marked {}
+set used_clusters 0
 dict for {prefix point} $spare_points {
   lassign $point x y
   set nearest [nearest_register $ring_points $x $y]
@@ -85,14 +97,23 @@ dict for {prefix point} $spare_points {
   incr cell_total [llength $insts]
   puts $out [format "%s %.3f %.3f %+.3f %+.3f %d %.1f" $prefix [um $x] [um $y] $offset_x $offset_y [llength $insts] [um $nearest]]
   set delays {}
+  set cluster_used 0
   foreach inst $insts {
     lassign [$inst getLocation] cell_x cell_y
-    puts $out [format "  %s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] [um $cell_x] [um $cell_y] [$inst getOrient]]
-    if {[regexp {_delay_(\d+)$} [$inst getName] -> index]} {
+    set line [format "  %s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] [um $cell_x] [um $cell_y] [$inst getOrient]]
+    set used [dict exists $used_spares [$inst getName]]
+    if {$used} {
+      append line " used [lindex [dict get $used_spares [$inst getName]] 0]"
+      lappend used_marked [$inst getName]
+      set cluster_used 1
+    }
+    puts $out $line
+    if {!$used && [regexp {_delay_(\d+)$} [$inst getName] -> index]} {
       lappend delays [list $index $inst]
     }
   }
-  if {$nearest <= $ring_reach_um * $dbu} {
+  incr used_clusters $cluster_used
+  if {$nearest <= $ring_reach_um * $dbu && [llength $delays] > 0} {
     dict set ring_chains $prefix [lmap entry [lsort -integer -index 0 $delays] {lindex $entry 1}]
   }
 }
@@ -150,6 +171,16 @@ puts [format "spare-inventory: %d clusters, %d cells; offsets from the grid poin
 puts "spare-inventory: [dict size $ring_chains] clusters within $ring_reach_um um of a ring-node register,\
  with [join [lsort -unique [lmap insts [dict values $ring_chains] {llength $insts}]] { or }] delay cells:\
  [join [dict keys $ring_chains] {, }]"
+if {[dict size $used_spares] > 0} {
+  set unmarked [lmap name [dict keys $used_spares] {expr {$name in $used_marked ? [continue] : $name}}]
+  puts "spare-inventory: [llength $used_marked] spares in use in $used_clusters clusters, marked used,\
+ [expr {$cell_total - [llength $used_marked]}] unused"
+  if {[llength $unmarked] > 0} {
+    puts "spare-inventory FAIL: [llength $unmarked] used spares of [file tail $::env(USED_SPARES)] are in no cluster:\
+ [join $unmarked { }]"
+    exit 1
+  }
+}
 if {[llength $missing] > 0} {
   puts "spare-inventory FAIL: [llength $missing] clusters missing: [join $missing { }]"
   exit 1

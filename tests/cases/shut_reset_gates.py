@@ -2,6 +2,7 @@
 """Clock gates left shut in reset."""
 
 import json
+import os
 import pathlib
 import re
 import sys
@@ -11,7 +12,7 @@ target = pathlib.Path(sys.argv[1])
 target.mkdir(parents=True, exist_ok=True)
 changed = 0
 listing = []
-for source in json.load(open('design.json'))['files']:
+for source in json.load(open(os.environ.get('DESIGN_JSON', 'design.json')))['files']:
     text = pathlib.Path(source).read_text()
     text, count = re.subn(r'(\.enable\s*\(.*?)\s*\|\|\s*rst\)\s*,', r'\1),', text)
     changed += count

@@ -2,6 +2,7 @@
 """FIFO clock gates qualified by a flag that reset leaves unknown."""
 
 import json
+import os
 import pathlib
 import re
 import sys
@@ -23,7 +24,7 @@ target = pathlib.Path(sys.argv[1])
 target.mkdir(parents=True, exist_ok=True)
 changed = 0
 listing = []
-for source in json.load(open('design.json'))['files']:
+for source in json.load(open(os.environ.get('DESIGN_JSON', 'design.json')))['files']:
     text = pathlib.Path(source).read_text()
     if pathlib.Path(source).name == 'sync_fifo.sv':
         text, flags = re.subn(r'  // Entries, each behind its own clock gate', FLAG, text)
