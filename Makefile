@@ -154,4 +154,5 @@ include scripts/ir.mk
 include flow/handoff.mk
 include murphi/model.mk
 include eco/peek/peek.mk
+include eco/peek/checks.mk
 include eco/peek/model.mk
