@@ -80,9 +80,9 @@ ifneq ($(USED_SPARES),)
 	cp $(FINAL_DEF:.def=.dont_touch) $(CHECKS)/spoiled_used_spare_routed.dont_touch
 	! $(LAYOUT_ENV) DEF=$(CHECKS)/spoiled_used_spare_routed.def $(USED_SPARES_ENV) openroad -exit -no_init -no_splash \
 	  scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' > $(CHECKS)/spoiled_used_spare_routed.log
-	grep -qxF '  FAIL used spare spare_x06_y3_ao22_0 (peek_s0_hit0_select) drives nothing from Y' \
+	grep -qxF '  FAIL used spare spare_x06_y3_ao22_0 (peek_s0_hit0_select_gate) drives nothing from Y' \
 	  $(CHECKS)/spoiled_used_spare_routed.log
-	grep -qxF '  FAIL spare spare_x06_y3_aoi22_0 drives peek_s0_hit0_select from Y but is not in the list of used spares' \
+	grep -qxF '  FAIL spare spare_x06_y3_aoi22_0 drives peek_s0_hit0_select_gate from Y but is not in the list of used spares' \
 	  $(CHECKS)/spoiled_used_spare_routed.log
 	@echo "check-routed-floorplan: the copy with a used spare left open failed as it must"
 endif
@@ -227,9 +227,9 @@ ifneq ($(USED_SPARES),)
 	  -no_splash tests/cases/spoil_used_spare.tcl 2>&1 | grep spoiled
 	! PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECKS)/spoiled_used_spare.def SPARES=$(SPARES_LIST) $(USED_SPARES_ENV) openroad \
 	  -exit -no_init -no_splash scripts/check_layout.tcl 2>&1 | grep -v '^\[INFO' > $(CHECKS)/spoiled_used_spare.log
-	grep -qxF '  FAIL used spare spare_x06_y3_ao22_0 (peek_s0_hit0_select) drives nothing from Y' \
+	grep -qxF '  FAIL used spare spare_x06_y3_ao22_0 (peek_s0_hit0_select_gate) drives nothing from Y' \
 	  $(CHECKS)/spoiled_used_spare.log
-	grep -qxF '  FAIL spare spare_x06_y3_aoi22_0 drives peek_s0_hit0_select from Y but is not in the list of used spares' \
+	grep -qxF '  FAIL spare spare_x06_y3_aoi22_0 drives peek_s0_hit0_select_gate from Y but is not in the list of used spares' \
 	  $(CHECKS)/spoiled_used_spare.log
 	@echo "check-layout: the copy with a used spare left open failed as it must"
 endif

@@ -125,7 +125,7 @@ signoff:
 signoff-peek: eco peek-synth
 	@status=0; \
 	signoff run signoff/phyllite_lru_peek.toml -j $(THREADS) --out $(BUILD)/signoff/peek || status=1; \
-	for check in mask-compare peek-rerouted peek-slack; do \
+	for check in mask-compare peek-rerouted peek-slack peek-checks; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
