@@ -643,13 +643,46 @@ rules single out inserts and deletes only. The copy is synthesized with the
 base synthesis script (``make peek-synth``), and that netlist is what the
 changed layout is proved equal to.
 
+Verification of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench patch keeps the twelve runs and every check, and changes what the
+reference model expects of opcode 3, so the random runs' share of opcode 3
+becomes peeks. The directed run gains a peek hit, a peek miss and peeks
+that need a second pass, each timed alone against a lookup of the same key
+(10 cycles, and 14 with the second pass). It also gains the function case
+in every shard, once with the peeked way in key store 0 and once in key
+store 1: fill a bucket, peek the way that the tree would replace, insert,
+and the peeked way is replaced; with a lookup in place of the peek another
+way is replaced. The hazard run gains peeks back to back with lookups,
+inserts and deletes on one bucket, and a lookup of bucket 5's victim
+followed in the next slot by a peek of bucket 9, and the reverse, each
+followed by an insert into bucket 5, so that a decode from the wrong stage
+is seen.
+
+The shard pipeline's Murphi model gains the peek in ``murphi.patch``. Its
+environment can issue a peek of any key, and the reference copy answers it
+as a lookup and leaves every table unchanged. When a peek completes in S3,
+the model checks its answer and handle, that it writes back the bucket and
+recency rows that it read, that the tables still hold those rows, and that
+it writes no key row and neither pops nor pushes the free list. An
+invariant checks that every row that the write-back register leaves
+unwritten is already in the tables, because a following operation on the
+same bucket takes the whole row. The model finds no error in 9,772,246
+states at its usual size (two buckets of two ways, four keys, a queue of one
+entry) in about 200 s. It leaves out the peek's latency and the eight-way
+tree, and since it reads each operation's kind from its own stage it cannot
+show whether the decode comes from the right register; the hazard run and
+equivalence cover that. At this size no peek needs a third pass.
+
 Gate-level change
 ~~~~~~~~~~~~~~~~~
 
 ``eco/peek/change.tcl`` edits release 1.5's routed database. It finds each
 shard's logic from the register names, which synthesis keeps, and takes
 gates from the nearest clusters with an unused gate of the type. Each
-shard gets the same eleven gates.
+shard gets the same eleven gates, and a buffer after each select gate that
+takes over the multiplexer's own pins.
 
 .. list-table::
    :header-rows: 1
@@ -679,6 +712,12 @@ shard gets the same eleven gates.
      - ``ao22``
      - the miss select held low for a peek, except under reset, which
        clears the row
+   * - the select's name, its gate then named ``..._gate``
+     - ``buf``
+     - drives the 15 to 24 multiplexer pins of a select. Driven by the
+       AO22's x1 output alone, shard 0's ``hit1`` select left +111.5 ps of
+       setup at SS, and +127.0 ps with the buffer (run record *Opcode 3 as
+       peek*).
 
 The recency multiplexer of each bit is an OA gate inverted into the
 register, with one OR group for each outcome. The script gates each select
@@ -688,12 +727,14 @@ else on the multiplexer's own pins. The opcode term of the signature match,
 the OR of the S0 opcode's QN outputs, is tied off: its eight loads move to
 the tie-high net of the nearest cluster, and the OR is left driving nothing.
 
-The change takes 44 of the 896 spare gates (4.9%): 12 ``ao22``, 12
-``nand2``, 12 ``nor2`` and 8 ``inv``, from 18 clusters in columns 5 to 10.
+The change takes 49 of the 896 spare gates (5.5%): 12 ``ao22``, 12
+``nand2``, 12 ``nor2``, 8 ``inv`` and 5 ``buf``, from 17 clusters in columns
+5 to 10 (the buffers serve shard 0's hit selects, shard 1's and shard 2's
+``hit0`` select and shard 3's miss select).
 No spare flop is used, and no cell is added, moved, resized or removed.
 The script writes ``spares.tsv`` (each gate with its spare and place),
 ``pins.tsv`` (172 moved pins with their release 1.5 and new nets) and
-``nets.tsv`` (104 changed nets with their release 1.5 layers) under
+``nets.tsv`` (114 changed nets with their release 1.5 layers) under
 ``build/eco/peek/change``.
 
 Before it edits, the script reads each moved pin's setup slack at SS in
@@ -701,8 +742,56 @@ Before it edits, the script reads each moved pin's setup slack at SS in
 ``eco/peek/pin_slack.tcl`` reports, and stops if a pin that gains a gate
 after a hit select has less than 160 ps: the gate and its detour cost 20 to
 40 ps at SS. It also stops on a changed net that release 1.5 routed on V5 or
-above, because such a net would lose that wiring. None of the 60 changed
-nets of release 1.5 reaches V5, and 44 are new.
+above, because such a net would lose that wiring. None of the 65 changed
+nets of release 1.5 reaches V5, and 49 are new.
+
+The worst slack through the moved pins, over the four shards, in ps, from
+release 1.5's sign-off and the change's (``make peek-slack``, run record
+*Opcode 3 as peek*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 16 16 15 15
+
+   * - pins
+     - count
+     - setup at SS before
+     - setup at SS after
+     - hold at FF before
+     - hold at FF after
+   * - ``hit0`` selects
+     - 61
+     - +212.6
+     - +129.1
+     - +131.2
+     - +127.2
+   * - ``hit1`` selects
+     - 20
+     - +219.0
+     - +127.0
+     - +134.6
+     - +136.0
+   * - miss selects
+     - 18
+     - +225.9
+     - +142.6
+     - +139.1
+     - +150.3
+   * - status decode inputs
+     - 41
+     - +566.8
+     - +468.4
+     - +41.5
+     - +66.1
+   * - match term, tied off
+     - 32
+     - +242.9
+     - constant
+     - +82.3
+     - constant
+
+Sign-off's worst setup at SS in ``func`` is +127.0 ps after the change, on
+shard 0's ``hit1`` select, against +130.7 ps in release 1.5.
 
 Routing and masks
 ~~~~~~~~~~~~~~~~~
@@ -710,7 +799,7 @@ Routing and masks
 The script drops the changed nets' wiring and writes a patched DEF.
 ``eco/peek/route.tcl`` reads it in a session of its own, turns every other
 signal net into special wiring with its shapes, so that the router holds
-it, and routes the 104 changed nets on M2 to M5. ``eco/peek/splice.py`` puts
+it, and routes the 114 changed nets on M2 to M5. ``eco/peek/splice.py`` puts
 their wiring into the patched DEF, and ``eco/peek/assemble.tcl`` writes the
 flow variant ``peek`` (``6_1_fill.odb`` with its SDC), on which the flow's
 report and GDS steps run. ``make eco`` does all of this from the base

@@ -15,6 +15,21 @@ the pin groups on each edge, on the routed layout of release 1.5 (`make
 pictures`, which also draws `doc/images/congestion.png` from the trial
 global route).
 
+**Release 1.6**, not yet released, answers opcode 3 as a peek, a lookup
+that leaves recency alone, by a change in metal and vias on release 1.5's
+base layers ([peek-1](runs/peek-1.rst), review rows P1 to P5). The RTL,
+bench and model changes stand as patches in `eco/peek/`, which make applies
+to a copy; the frozen sources and flow are those of release 1.5. `make eco`
+takes 49 of the 896 spare gates and reroutes 114 nets on M2 to M5 with every
+other wire held, so V1 to V4 and M2 to M5 change and M1, V5, M6, V6 and M7
+do not. On the working build the change's sign-off
+(`signoff/phyllite_lru_peek.toml`) passed 29 checks, with setup at SS in
+`func` +127.0 ps and hold at FF +6.58 ps, and its own checks, hand-off
+read-back and the three Murphi models passed. Its frozen check counts each
+new VIA12 as an M1 change, although the merged M1 mask is unchanged (`make
+mask-compare`); that item stands in [signoff/pending](signoff/pending) as a
+fault of the command. No clean-checkout release run has been made yet.
+
 **Release 1.5** is commit 47a1769. It adds spare cells, so that a change
 of function after the base layers can be made in metal and vias alone:
 64 clusters of 14 gates, an SDFHx1 flop and two ties on a 16 by 4 grid over
@@ -29,8 +44,11 @@ clean checkout of it, `make signoff` gave SIGNOFF PASS in all three modes
 and every own check passed, `signoff run signoff/phyllite_lru.toml
 --release` passed, `make handoff` wrote the views of all three modes and
 passed its read-back check, and `make model` passed (record
-[release-1.5](runs/release-1.5.rst)). Nothing stands in
-[signoff/pending](signoff/pending).
+[release-1.5](runs/release-1.5.rst)). Nothing stood in
+signoff/pending at that commit. The current checkout rebuilds release 1.5's
+layout bit for bit: `make signoff-base` (or `make final`) gives the routed
+DEF of release 1.5's clean build (MD5 4466806fc7c246dde0243f2890c2c624),
+which `make signoff` prints.
 
 **Release 1.4** is commit d08e7b8. It designs the top of the core clock
 tree by shard: a root in the band drives a west and an east half, and each
@@ -155,17 +173,23 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: bench, coverage and mutants, flow to placement, constraint, macro and supply checks, floorplan and scan targets, equivalence of the placed netlist |
+| `make ci` | the CI checks: bench, coverage and mutants of release 1.5's sources and of the patched copy, flow to placement, constraint, macro and supply checks, floorplan and scan targets, equivalence of the placed netlist |
 | `make place` | synthesis, floorplan and placement into `build/` |
 | `make groute` | global route of the placement with congestion maps |
 | `make final` | clock tree with the ring reset's delay cells and the shift- and capture-mode hold repair, routing, the capture-mode hold repair of the routed design, fill and GDS |
 | `make handoff` | the views for the top level (GDS, abstract, timing views of `func`, `shift` and `capture` at each corner, netlist, parasitics, constraints), then their read-back at a top level in OpenROAD |
-| `make signoff` | the flow to GDS, the sign-off command, then the project's own checks (worst paths and excepted endpoints with the proof of the cut on the scan inputs, the `scan_en` paths of the capture mode by depth in their tree, hold buffers by class of path, utilization, SLVT and strap shares, spare places against those of detailed placement, floorplan, chains and spare cells of the routed design, layers above M7, power-up four-state simulation, three-shard workload, end-fed IR drop, scan shift through all eight chains of the routed netlist) |
+| `make signoff` | release 1.5's layout and sign-off (`make signoff-base`), then the peek change and its sign-off with the mask comparison, the changed pins' slack and the own checks on the changed layout (`make signoff-peek`) |
+| `make signoff-base` | the flow to GDS, the sign-off command, then the project's own checks (worst paths and excepted endpoints with the proof of the cut on the scan inputs, the `scan_en` paths of the capture mode by depth in their tree, hold buffers by class of path, utilization, SLVT and strap shares, spare places against those of detailed placement, floorplan, chains and spare cells of the routed design, layers above M7, power-up four-state simulation, three-shard workload, end-fed IR drop, scan shift through all eight chains of the routed netlist) |
 | `make hold-buffers` | each hold buffer of a signed-off layout with the class and worst hold path through it, and each scan link with its clock leaves, skew and padding |
 | `make tree-report` | the clock tree of the tree step by branch at SS, TT and FF: insertion delay, skew, port registers and each SRAM's lead (also written by the tree step itself) |
 | `make spare-inventory` | each spare cluster of the final layout with its grid point, its offset from it and its cells, and the delay cells of the clusters near the ring node timed in series at FF (`build/checks/spare_inventory.txt`) |
 | `make hold-correlation` | after a sign-off run, each hold end at FF as the routed stages time it beside sign-off's slack, with the 20 worst ends of each class and the margin that each class would need |
-| `make model` | the two Murphi models (outside CI, needs Debian's `rumur` package) |
+| `make model` | the two Murphi models and the patched pipeline model with the peek (outside CI, needs Debian's `rumur` package) |
+| `make peek-copy`, `make peek-synth` | the sources with the patches of `eco/peek/` applied under `build/eco/peek/src`, and their synthesis with the base script |
+| `make eco` | the peek change on release 1.5's routed database: the plan, the changed pins' slack from release 1.5's sign-off, the change, the held-wire route and the flow's final report and GDS steps as the flow variant `peek` |
+| `make peek-checks`, `make peek-handoff` | the own checks and the hand-off views with their read-back on the changed layout, into `build/checks/peek` and `build/handoff/peek` |
+| `make mask-compare`, `make peek-slack` | the merged masks of the changed GDS against release 1.5's, and the changed pins' slack before and after |
+| `make test-hold` | the flow through the capture-mode hold repair of the routed design |
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`.
 Make `build/` a link to a folder of your own if you want the results
@@ -175,8 +199,9 @@ changes, and `THREADS` (default 8) sets the thread count.
 ## Status
 
 Every target of the specification is met on the layout of release 1.5, and
-sign-off passes in `func`, `shift` and `capture`. Nothing stands in
-[signoff/pending](signoff/pending). Release 1.5 adds 1,066 spare cells in
+sign-off passes in `func`, `shift` and `capture`. For release 1.5's
+configuration nothing stands in [signoff/pending](signoff/pending); the
+frozen M1 item of the peek change does. Release 1.5 adds 1,066 spare cells in
 64 clusters over the band for later changes in metal
 ([spares-1](runs/spares-1.rst)); the specification's section "Spare
 cells" says how a change uses them. The spares took the hold buffers from
@@ -207,6 +232,13 @@ one segment of chain 2 and a lock-up latch at each change of tree
 ([scan-1](runs/scan-1.rst)).
 
 Open, and seen but left alone:
+
+- Release 1.6 is signed off only on the working build; the clean-checkout
+  run of `make signoff`, the release run, the hand-off and the models, and
+  the record of both configurations, are still to be made. Sign-off's frozen
+  check fails M1 on the new VIA12s, whose enclosures add no M1 shape
+  ([signoff/pending](signoff/pending)). The change's worst setup path keeps
+  7 ps over the +120 ps target.
 
 - One mutant survives, as in release 1.2 (the draw changed with the RTL of
   release 1.3 and holds no new survivor): it sets bit 59 of the write data of shard 3's
