@@ -302,6 +302,36 @@ something.
      - 0
      - 7,536 (without taps, spares included)
      - `release 1.5 <release-1.5.rst>`_
+   * - peek-1, attempt 2
+     - 1a52400
+     - metal-only change on release 1.5's routed database, sign-off without the bench checks, stopped before DRC (working build)
+     - +25.0
+     - 0
+     - not read (slew failed at SS on 10 pins)
+     - n/a (94 nets routed with no violation)
+     - not run
+     - 7,536 (unchanged)
+     - `opcode 3 as peek <peek-1.rst>`_
+   * - peek-1, attempt 3
+     - 4f80a4c
+     - metal-only change, whole sign-off of the change in three modes (working build)
+     - +111.5
+     - 0
+     - +6.37 (FF)
+     - n/a (104 nets routed with no violation)
+     - 0
+     - 7,536 (unchanged)
+     - `opcode 3 as peek <peek-1.rst>`_
+   * - peek-1, attempt 4
+     - 54c1afc
+     - metal-only change, whole sign-off of the change in three modes and its own checks (working build)
+     - +127.0
+     - 0
+     - +6.58 (FF)
+     - n/a (114 nets routed with no violation)
+     - 0
+     - 7,536 (unchanged)
+     - `opcode 3 as peek <peek-1.rst>`_
 
 Other records
 -------------

@@ -57,9 +57,9 @@ Attempts
    * - 2
      - the same, routed
      - 94 nets routed on M2 to M5 with every other net held, no violation
-       after five passes, 8 s. Sign-off: slack passed, but 10 pins broke
-       the slew limit at SS, worst 0.654 ns against 0.32 on
-       ``spare_x07_y0_nand2_0/A``. The inverters that synthesis put on
+       after five passes, 8 s. Sign-off: setup at SS in ``func`` fell to
+       +25.0 ps, and 10 pins broke the slew limit at SS, worst 0.654 ns
+       against 0.32 on ``spare_x07_y0_nand2_0/A``. The inverters that synthesis put on
        ``s1_op``'s QN are INVxp33 in shards 1 and 3, and the change had
        hung long wires on them. The frozen check found 93 new VIA12 on M1.
    * - 3
