@@ -143,13 +143,20 @@ wiring over the block and its connections to the straps on M7 stay valid.
      - written again from the changed layout. The port arcs are those of
        the same registers and clock tree.
    * - ``phyllite_lru.lef``
-     - the same pins, outline and supplies
+     - the same lines: the same pins, outline, supplies and obstructions.
+       The supply pins VDD and VSS come first in the file, because the
+       changed database was read back from DEF.
    * - SDC
-     - the same constraints in every mode
+     - the same constraints in every mode. The register that each port
+       budget counts from (``-reference_pin``) may be another one that
+       lies as near the mean clock arrival.
 
-``make handoff`` writes release 1.5's views. The views of release 1.6 come
-from the flow variant ``peek`` (``build/flow/results/asap7/phyllite_lru/peek``),
-which ``make eco`` builds on release 1.5's routed database.
+``make handoff`` writes release 1.5's views. ``make peek-handoff`` writes
+those of release 1.6 into ``build/handoff/peek`` from the flow variant
+``peek`` (``build/flow/results/asap7/phyllite_lru/peek``), which ``make eco``
+builds on release 1.5's routed database, and reads them back at a top level
+in all three modes as ``make handoff`` does. On the working build the
+read-back passed, with a largest gap of 14.0 ps against the 15 ps allowed.
 
 Placement and routing
 ---------------------
