@@ -360,10 +360,10 @@ ps, with the worst path of each mode and corner.
      - 44,531, 7535.64
    * - hold buffers (``make hold-buffers``)
      - 1,368: 1 ``clk``, 0 memory, 372 ``ring_clk``
-     - HOLDBUF
+     - 1,368: 1 ``clk``, 0 memory, 372 ``ring_clk``; no spare delay cell used
    * - ``scan_en`` hold at FF (``make timing-record``)
      - +27.2
-     - SCANEN
+     - +26.2
 
 Hold at FF in ``func`` moved from +7.20 to +6.58 ps on the same port path
 (``req_key[50]`` into ``u_req_stage.head_key[50]``), which the change does

@@ -24,7 +24,8 @@ takes 49 of the 896 spare gates and reroutes 114 nets on M2 to M5 with every
 other wire held, so V1 to V4 and M2 to M5 change and M1, V5, M6, V6 and M7
 do not. On the working build the change's sign-off
 (`signoff/phyllite_lru_peek.toml`) passed 29 checks, with setup at SS in
-`func` +127.0 ps and hold at FF +6.58 ps, and its own checks, hand-off
+`func` +127.0 ps, hold at FF +6.58 ps, `scan_en` hold at FF +26.2 ps and the
+1,368 hold buffers of release 1.5 with no spare delay cell, and its own checks, hand-off
 read-back and the three Murphi models passed. Its frozen check counts each
 new VIA12 as an M1 change, although the merged M1 mask is unchanged (`make
 mask-compare`); that item stands in [signoff/pending](signoff/pending) as a
