@@ -371,7 +371,11 @@ not touch. Its cause was not traced.
 
 Sign-off of the change gave 29 checks passed, ``frozen`` open on its M1
 item as above, and ``record`` failed because ``runs/signoff.csv`` had no
-row for the change's configuration yet. The faults passed: each copy with
+row for the change's configuration yet. A second run with ``--record`` on
+the same layout wrote those rows and ended ``SIGNOFF OPEN phyllite_lru_peek
+(not signed off): 29 passed; open: frozen``. ``make peek-checks`` passed 9
+of 9, ``make mask-compare`` and ``make peek-handoff`` passed (largest
+read-back gap 14.0 of 15 ps), and ``make model`` passed the three models. The faults passed: each copy with
 shard 0's ``hit0`` gate or shard 3's ``hit1`` gate undone failed
 equivalence and the gate-level directed run. The bench gave
 ``peek_latency_cycles`` 10 and ``peek_two_pass_latency_cycles`` 14.

@@ -23,7 +23,8 @@ to a copy; the frozen sources and flow are those of release 1.5. `make eco`
 takes 49 of the 896 spare gates and reroutes 114 nets on M2 to M5 with every
 other wire held, so V1 to V4 and M2 to M5 change and M1, V5, M6, V6 and M7
 do not. On the working build the change's sign-off
-(`signoff/phyllite_lru_peek.toml`) passed 29 checks, with setup at SS in
+(`signoff/phyllite_lru_peek.toml`), run with `--record`, gave SIGNOFF OPEN:
+29 checks passed and the frozen check's M1 item open, with setup at SS in
 `func` +127.0 ps, hold at FF +6.58 ps, `scan_en` hold at FF +26.2 ps and the
 1,368 hold buffers of release 1.5 with no spare delay cell, and its own checks, hand-off
 read-back and the three Murphi models passed. Its frozen check counts each
