@@ -14,6 +14,14 @@ eight threads, on release 1.5's routed database (DEF checksum
 What the change touches
 -----------------------
 
+.. image:: ../doc/images/peek.png
+
+The picture (``make peek-picture``) shows the band between x = 90 and
+225 um and y = 80 and 172 um on the changed layout, with the 114 rerouted
+nets in yellow on M2 to M5, one group for each shard's recency multiplexer,
+status decode and opcode register.
+
+
 The script finds each shard's logic from the register names:
 
 * the status decode, as the gates that serve ``wb_status`` alone, and its

@@ -155,3 +155,12 @@ peek-slack:
 peek-function: peek-copy
 	signoff run signoff/phyllite_lru_peek.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/peek_function
+
+# Picture of the change's nets and spares in the band
+.PHONY: peek-picture
+peek-picture:
+	mkdir -p $(BUILD)/pictures doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PEEK_RESULTS)/6_final.def \
+	  SPARES=$(PEEK_CHANGE)/spares.tsv NETS=$(PEEK_CHANGE)/rerouted.txt OUT=$(BUILD)/pictures/peek.png \
+	  openroad -gui -exit -no_init -no_splash eco/peek/picture.tcl
+	convert $(BUILD)/pictures/peek.png -resize 700x -colors 64 doc/images/peek.png

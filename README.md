@@ -30,7 +30,9 @@ do not. On the working build the change's sign-off
 read-back and the three Murphi models passed. Its frozen check counts each
 new VIA12 as an M1 change, although the merged M1 mask is unchanged (`make
 mask-compare`); that item stands in [signoff/pending](signoff/pending) as a
-fault of the command. No clean-checkout release run has been made yet.
+fault of the command. No clean-checkout release run has been made yet. The
+change's 114 rerouted nets are drawn in [doc/images/peek.png](doc/images/peek.png)
+(`make peek-picture`).
 
 **Release 1.5** is commit 47a1769. It adds spare cells, so that a change
 of function after the base layers can be made in metal and vias alone:
