@@ -150,10 +150,12 @@ peek-slack:
 	   { print $$1 "\t" $$2 "\t" $$4 "\t" $$7 }' > $(PEEK_SLACK)/slack.tsv
 	python3 eco/peek/slack_summary.py $(PEEK_PLAN)/slack.tsv $(PEEK_SLACK)/slack.tsv | tee $(PEEK_SLACK)/summary.txt
 
-# Bench, coverage and mutants of the patched copy
+# Bench of the patched copy
+# Coverage and mutants of the copy run in its full sign-off only: with them
+# CI took 21.3 minutes at four threads, over its 20.
 .PHONY: peek-function
 peek-function: peek-copy
-	signoff run signoff/phyllite_lru_peek.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	signoff run signoff/phyllite_lru_peek.toml --only lock,design,bench -j $(THREADS) \
 	  --out $(BUILD)/signoff/peek_function
 
 # Picture of the change's nets and spares in the band

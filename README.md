@@ -177,7 +177,7 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: bench, coverage and mutants of release 1.5's sources and of the patched copy, flow to placement, constraint, macro and supply checks, floorplan and scan targets, equivalence of the placed netlist |
+| `make ci` | the CI checks: bench, coverage and mutants of release 1.5's sources, the bench of the patched copy (its coverage and mutants run in `make signoff-peek`, since with them CI took 21.3 minutes at four threads), flow to placement, constraint, macro and supply checks, floorplan and scan targets, equivalence of the placed netlist |
 | `make place` | synthesis, floorplan and placement into `build/` |
 | `make groute` | global route of the placement with congestion maps |
 | `make final` | clock tree with the ring reset's delay cells and the shift- and capture-mode hold repair, routing, the capture-mode hold repair of the routed design, fill and GDS |
