@@ -375,7 +375,23 @@ ps, with the worst path of each mode and corner.
 
 Hold at FF in ``func`` moved from +7.20 to +6.58 ps on the same port path
 (``req_key[50]`` into ``u_req_stage.head_key[50]``), which the change does
-not touch. Its cause was not traced.
+not touch. The cause is the budgets' reference register. The constraints
+count each port's budget from the clock pin of the register nearest the
+mean clock arrival (``-reference_pin``). The changed wiring moved the
+clock arrivals by hundredths of a picosecond (the ``reference`` row of the
+sign-off's ``sta.tsv`` at FF in ``func`` gives 191.816 ps for release 1.5
+and 191.823 ps for the change), and that was enough for another register
+to be nearest the mean: release 1.5's sign-off names
+``g_shard[2].u_shard.wb_key_row[196]``, the change's
+``g_shard[3].u_shard.s1_bucket_row[4]``. On their own branches the two
+reach their clock pins at 176.6 and 176.0 ps early in the hold report, so
+every ``clk`` input's hold budget starts 0.6 ps earlier. The data path of ``req_key[50]`` has the same cells
+and delays to 0.1 ps in both reports. The reference register differs at
+every corner of every mode (the sign-offs' ``effective.sdc``). In
+``capture`` at FF it moved from ``g_shard[3].u_shard.s0_bucket[3]`` to
+``g_shard[2].u_shard.wb_evict_key[37]``, and the ``scan_en`` hold at every
+depth of ``make timing-record`` fell by 1.0 ps (+27.2 to +26.2 at depth 2,
++438.7 to +437.7 at depth 12).
 
 Sign-off of the change gave 29 checks passed, ``frozen`` open on its M1
 item as above, and ``record`` failed because ``runs/signoff.csv`` had no

@@ -242,7 +242,11 @@ Open, and seen but left alone:
   the record of both configurations, are still to be made. Sign-off's frozen
   check fails M1 on the new VIA12s, whose enclosures add no M1 shape
   ([signoff/pending](signoff/pending)). The change's worst setup path keeps
-  7 ps over the +120 ps target.
+  7 ps over the +120 ps target. Hold at FF in `func` fell by 0.6 ps and
+  the `scan_en` hold by 1.0 ps on paths that the change does not touch,
+  because the budgets' reference register, the one nearest the mean clock
+  arrival, is another register on the changed layout
+  ([peek-1](runs/peek-1.rst)).
 
 - One mutant survives, as in release 1.2 (the draw changed with the RTL of
   release 1.3 and holds no new survivor): it sets bit 59 of the write data of shard 3's
