@@ -155,8 +155,10 @@ wiring over the block and its connections to the straps on M7 stay valid.
 those of release 1.6 into ``build/handoff/peek`` from the flow variant
 ``peek`` (``build/flow/results/asap7/phyllite_lru/peek``), which ``make eco``
 builds on release 1.5's routed database, and reads them back at a top level
-in all three modes as ``make handoff`` does. On the working build the
-read-back passed, with a largest gap of 14.0 ps against the 15 ps allowed.
+in all three modes as ``make handoff`` does. On the clean checkout of
+release 1.6 the read-back passed in all three modes at SS, TT and FF,
+with a largest gap of 14.0 ps against the 15 ps allowed (run record
+*Release 1.6*).
 
 Placement and routing
 ---------------------

@@ -332,6 +332,16 @@ something.
      - 0
      - 7,536 (unchanged)
      - `opcode 3 as peek <peek-1.rst>`_
+   * - release-1.6
+     - 014ecc5
+     - release 1.5's flow and sign-off, the change, the change's sign-off in three modes and its release run, own checks of both, hand-off and models from a clean checkout
+     - +127.0
+     - 0
+     - +6.58 (FF)
+     - n/a (114 nets routed with no violation; base layers of release 1.5)
+     - 0
+     - 7,536 (unchanged)
+     - `release 1.6 <release-1.6.rst>`_
 
 Other records
 -------------

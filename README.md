@@ -15,24 +15,25 @@ the pin groups on each edge, on the routed layout of release 1.5 (`make
 pictures`, which also draws `doc/images/congestion.png` from the trial
 global route).
 
-**Release 1.6**, not yet released, answers opcode 3 as a peek, a lookup
-that leaves recency alone, by a change in metal and vias on release 1.5's
-base layers ([peek-1](runs/peek-1.rst), review rows P1 to P5). The RTL,
-bench and model changes stand as patches in `eco/peek/`, which make applies
-to a copy; the frozen sources and flow are those of release 1.5. `make eco`
-takes 49 of the 896 spare gates and reroutes 114 nets on M2 to M5 with every
-other wire held, so V1 to V4 and M2 to M5 change and M1, V5, M6, V6 and M7
-do not. On the working build the change's sign-off
-(`signoff/phyllite_lru_peek.toml`), run with `--record`, gave SIGNOFF OPEN:
-29 checks passed and the frozen check's M1 item open, with setup at SS in
-`func` +127.0 ps, hold at FF +6.58 ps, `scan_en` hold at FF +26.2 ps and the
-1,368 hold buffers of release 1.5 with no spare delay cell, and its own checks, hand-off
-read-back and the three Murphi models passed. Its frozen check counts each
-new VIA12 as an M1 change, although the merged M1 mask is unchanged (`make
-mask-compare`); that item stands in [signoff/pending](signoff/pending) as a
-fault of the command. No clean-checkout release run has been made yet. The
-change's 114 rerouted nets are drawn in [doc/images/peek.png](doc/images/peek.png)
-(`make peek-picture`).
+**Release 1.6** is commit 014ecc5. It answers opcode 3 as a peek, a
+lookup that leaves recency alone, by a change in metal and vias on release
+1.5's base layers ([peek-1](runs/peek-1.rst), review rows P1 to P5). The
+RTL, bench and model changes stand as patches in `eco/peek/`, which make
+applies to a copy; the frozen sources and flow are those of release 1.5.
+`make eco` takes 49 of the 896 spare gates and reroutes 114 nets on M2 to
+M5 with every other wire held, so V1 to V4 and M2 to M5 change and M1, V5,
+M6, V6 and M7 do not. On a clean checkout of it, `make signoff` gave
+SIGNOFF PASS of release 1.5's configuration in all three modes, printed
+release 1.5's routed DEF checksum, and gave SIGNOFF OPEN of the change's
+configuration (`signoff/phyllite_lru_peek.toml`): 30 checks passed and the
+frozen check's M1 item open. Every own check of both layouts passed, `make
+peek-handoff` passed its read-back in all three modes, and `make model`
+passed the three models (record [release-1.6](runs/release-1.6.rst)). The
+frozen check counts each new VIA12 as an M1 change, although the merged M1
+mask is unchanged (`make mask-compare`); that item stands in
+[signoff/pending](signoff/pending) as a fault of the command, so the
+change's release run fails on it alone. The change's 114 rerouted nets are
+drawn in [doc/images/peek.png](doc/images/peek.png) (`make peek-picture`).
 
 **Release 1.5** is commit 47a1769. It adds spare cells, so that a change
 of function after the base layers can be made in metal and vias alone:
@@ -52,7 +53,8 @@ passed its read-back check, and `make model` passed (record
 signoff/pending at that commit. The current checkout rebuilds release 1.5's
 layout bit for bit: `make signoff-base` (or `make final`) gives the routed
 DEF of release 1.5's clean build (MD5 4466806fc7c246dde0243f2890c2c624),
-which `make signoff` prints.
+which `make signoff` prints; the release 1.6 run did so
+([release-1.6](runs/release-1.6.rst)).
 
 **Release 1.4** is commit d08e7b8. It designs the top of the core clock
 tree by shard: a root in the band drives a west and an east half, and each
@@ -103,40 +105,46 @@ build from their commits.
 
 ## Targets and results
 
-Figures from the release run, [release-1.5](runs/release-1.5.rst) at
-commit 47a1769, unless the row names another run. SRAM timing and power
+Figures from the release run of the changed layout,
+[release-1.6](runs/release-1.6.rst) at commit 014ecc5, unless the row names
+another run; release 1.5's are in [release-1.5](runs/release-1.5.rst).
+Release 1.6 leaves the cells, the clock tree and the base layers as they
+are, so the rows that they decide keep release 1.5's figures. SRAM timing and power
 rest on the macros' typical-only views and are estimates.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| setup at SS, 5% OCV | met in func, shift and capture; func at least +120 ps | func +130.7 ps, shift +854.9 ps, capture +854.9 ps | release-1.5 |
-| hold at SS and FF | at least +10 ps at SS and +5 ps at FF in func, shift and capture | SS +18.0 ps (func), +15.1 ps (shift, capture); FF +7.20 ps (func, `req_key[50]`), +6.79 ps (shift, capture, a scan link in shard 0) | release-1.5 |
-| `scan_en` at 11,574 scan flops and 58 clock gates, both edges (capture) | met; hold at FF at least +25 ps | setup +5,549.7 ps at SS (depth 11); hold +27.2 ps at FF, +39.1 ps at SS (depth 2); the 64 tied SE pins of the spare flops counted apart | release-1.5, `make timing-record` |
-| port registers from the mean clock arrival | 30 ps at every corner in every mode | 15.5 ps in every mode (at SS; in shift and capture all 11,574 chained registers are port registers); func 9.9 ps at TT, 7.9 ps at FF; ring ports 8.0 ps | release-1.5 |
-| clock insertion delay, skew | reported | mean arrival 350 / 249 / 192 ps at SS / TT / FF, skew 30 ps; SRAM clocks 22 to 47 ps ahead of the mean at FF | release-1.5, `make tree-report` |
-| lookup latency | at most 10 cycles | 10 | release-1.5, bench `directed` |
-| sustained throughput, 80/15/5 | at least 0.95 ops/cycle | 0.9917 | release-1.5, bench `workload` |
-| throughput, one shard disabled | at least 0.95 ops/cycle | 0.9765 | release-1.5, bench `three_shards` |
-| throughput, three-shard build | at least 0.95 ops/cycle | 0.9690 | release-1.5, `make workload-three-shards` |
-| die outline, frozen | 79,480 to 79,490 um2 | 315.198 x 252.18 um, 79,487 um2 | release-1.5 |
-| utilization (cells, taps, macros) | 56% | 55.66% | release-1.5, `make check-layout` |
-| SLVT cells | at most 32% | 0% | release-1.5, `make check-layout` |
-| static IR drop, straps fed along their length | at most 3% | 0.64% (4.5 mV) | release-1.5 |
-| static IR drop, straps fed at their ends | reported (review row R9) | 62.9 mV (9.0%); the top level must feed along the straps | release-1.5, `make ir-end-fed` |
-| shapes above M7 | none | none | release-1.5, `make check-gds` |
-| M6 and M7 tracks under straps | at most 25% | 14.3%, 11.7% | release-1.5, `make check-layout` |
-| DRC, LVS, router violations | none | 0, pass, 0 | release-1.5 |
+| setup at SS, 5% OCV | met in func, shift and capture; func at least +120 ps | func +127.0 ps, shift +854.7 ps, capture +854.7 ps (release 1.5: +130.7, +854.9, +854.9) | release-1.6 |
+| hold at SS and FF | at least +10 ps at SS and +5 ps at FF in func, shift and capture | SS +16.1 ps (func), +17.2 ps (shift, capture); FF +6.58 ps (func, `req_key[50]`), +6.79 ps (shift, capture, a scan link in shard 0) | release-1.6 |
+| `scan_en` at 11,574 scan flops and 58 clock gates, both edges (capture) | met; hold at FF at least +25 ps | setup +5,551.7 ps at SS (depth 11); hold +26.2 ps at FF, +41.2 ps at SS (depth 2); the 64 tied SE pins of the spare flops counted apart | release-1.6, `make timing-record` in `make signoff-peek` |
+| port registers from the mean clock arrival | 30 ps at every corner in every mode | 15.5 ps in every mode (at SS; in shift and capture all 11,574 chained registers are port registers); func 9.9 ps at TT, 7.9 ps at FF; ring ports 8.0 ps | release-1.6 |
+| clock insertion delay, skew | reported | mean arrival 350 / 249 / 192 ps at SS / TT / FF, skew 30 ps; SRAM clocks 22 to 47 ps ahead of the mean at FF | release-1.5, `make tree-report` (the tree is unchanged in release 1.6) |
+| lookup latency | at most 10 cycles | 10 | release-1.6, bench `directed` |
+| peek latency (opcode 3, from release 1.6) | equal to a lookup's | 10, and 14 with an extra pass, as a lookup's | release-1.6, patched bench `directed` |
+| sustained throughput, 80/15/5 | at least 0.95 ops/cycle | 0.9917 | release-1.6, bench `workload` |
+| throughput, one shard disabled | at least 0.95 ops/cycle | 0.9765 | release-1.6, bench `three_shards` |
+| throughput, three-shard build | at least 0.95 ops/cycle | 0.9690 | release-1.6, `make workload-three-shards` on release 1.5's sources |
+| die outline, frozen | 79,480 to 79,490 um2 | 315.198 x 252.18 um, 79,487 um2 | release-1.6 |
+| utilization (cells, taps, macros) | 56% | 55.66% | release-1.6, `make check-layout` |
+| SLVT cells | at most 32% | 0% | release-1.6, `make check-layout` |
+| static IR drop, straps fed along their length | at most 3% | 0.64% (4.5 mV) | release-1.6 |
+| static IR drop, straps fed at their ends | reported (review row R9) | 62.9 mV (9.0%); the top level must feed along the straps | release-1.6, `make ir-end-fed` |
+| shapes above M7 | none | none | release-1.6, `make check-gds` |
+| M6 and M7 tracks under straps | at most 25% | 14.3%, 11.7% | release-1.6, `make check-layout` |
+| DRC, LVS, router violations | none | 0, pass, 0 | release-1.6 |
 | global-route overflow | none | no edge short of tracks at routing (one edge one track over the adjusted capacity); 0 at the trial global route of the same placement | release-1.5; trial route `make groute` at four threads on the working build of the same layout |
-| instances | about 50,000 | 43,465 placed without the spares, 1,066 spare cells beside them | release-1.5, `make check-layout` |
+| instances | about 50,000 | 43,465 placed without the spares, 1,066 spare cells beside them, 49 of them in use from release 1.6 | release-1.6, `make check-layout` |
 | spare cells | 1.5% to 2.5% of the functional cells; every band cell within 13 um of a whole cluster | 2.45% (64 clusters, 115.3 um2); 8.51 um in x, 9.86 um in y; 378.1 ps of delay cells in each of the 7 ring clusters at FF | release-1.5, `make check-layout`, `make check-routed-floorplan`, `make spare-inventory` |
-| hold buffers | at most 2,500; by class at most 50 between `clk` registers, none at memory inputs, at most 380 between `ring_clk` registers, at most 1,420 in all | 1,368, each classed by its hold path: 1 between `clk` registers, none at memory inputs, 372 between `ring_clk` registers; no spare counts as one | release-1.5, `make hold-buffers` |
-| power under the sustained workload, TT | reported; clock tree at most 3.9 mW | 129.3 mW, of which 112.8 mW SRAM estimate, 3.7 mW clock tree, 6.4 mW registers; leakage 3.1 mW | release-1.5 |
-| coverage, mutants | 90%, bars | 100% lines and branches, 29 of 30 and 20 of 20 killed | release-1.5 |
-| scan shift, eight chains | all flops | 11,574 flops in 8 chains of 1,446 to 1,447, two lock-up latches; 64 spare flops apart | release-1.5, `make scan-shift` on the routed netlist |
-| power-up four-state simulation | no unknown control | pass, no unknown control or gated clock at 58 clock gates; fails as it must with the ring gates armed on the core reset | release-1.5, `make xcheck` |
-| excepted endpoints | each exception with a reason; inside one clock only with a proof | 12,008 over 16 exceptions; 11,564 inside one clock, all unselected scan inputs | release-1.5, `make timing-record` |
-| hand-off views read back at a top level | pass | pass in all three modes at SS, TT and FF; largest gap 14.0 of 15 ps | release-1.5, `make handoff` |
-| protocol models | no error or deadlock | both pass | release-1.5, `make model` |
+| spare gates used by a change of function (release 1.6) | at most 10% of the spare gates; no spare flop unless a register is needed | 49 of 896 (5.5%) in 17 clusters: 12 AO22, 12 NAND2, 12 NOR2, 8 INV, 5 BUF; no flop or delay cell | release-1.6, `make spare-inventory` |
+| nets of the change, masks | every changed net rerouted on M2 to M5; M1, V5, M6, V6 and M7 unchanged | 114 nets (goal 114), router 0 violations; merged M1, V5, M6, V6 and M7 shapes unchanged, V1 to V4 and M2 to M5 changed; sign-off's frozen check counts the new VIA12s as M1 (pending, `tool:`) | release-1.6, `make mask-compare`, `make peek-rerouted` |
+| hold buffers | at most 2,500; by class at most 50 between `clk` registers, none at memory inputs, at most 380 between `ring_clk` registers, at most 1,420 in all | 1,368, each classed by its hold path: 1 between `clk` registers, none at memory inputs, 372 between `ring_clk` registers; no spare counts as one, and no spare delay cell is in use | release-1.6, `make hold-buffers` |
+| power under the sustained workload, TT | reported; clock tree at most 3.9 mW | 129.3 mW (release 1.6, 129.27 mW; release 1.5, 129.26 mW), of which 112.8 mW SRAM estimate, 3.7 mW clock tree, 6.4 mW registers, leakage 3.1 mW in release 1.5 | release-1.6 |
+| coverage, mutants | 90%, bars | 100% lines (558) and branches (222) of the patched RTL, 29 of 30 and 20 of 20 killed | release-1.6 |
+| scan shift, eight chains | all flops | 11,574 flops in 8 chains of 1,446 to 1,447, two lock-up latches; 64 spare flops apart | release-1.6, `make scan-shift` on the changed routed netlist |
+| power-up four-state simulation | no unknown control | pass, no unknown control or gated clock at 58 clock gates; fails as it must with the ring gates armed on the core reset | release-1.6, `make xcheck` on the patched RTL |
+| excepted endpoints | each exception with a reason; inside one clock only with a proof | 12,008 over 16 exceptions; 11,564 inside one clock, all unselected scan inputs | release-1.6, `make timing-record` |
+| hand-off views read back at a top level | pass | pass in all three modes at SS, TT and FF; largest gap 14.0 of 15 ps | release-1.6, `make peek-handoff` |
+| protocol models | no error or deadlock | all three pass (ring handshake, shard pipeline, shard pipeline with the peek) | release-1.6, `make model` |
 
 Run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds
 the recorded sign-off figures.
@@ -202,8 +210,10 @@ changes, and `THREADS` (default 8) sets the thread count.
 
 ## Status
 
-Every target of the specification is met on the layout of release 1.5, and
-sign-off passes in `func`, `shift` and `capture`. For release 1.5's
+Every target of the specification is met on the layouts of releases 1.5
+and 1.6, and release 1.5's sign-off passes in `func`, `shift` and
+`capture`. Release 1.6's sign-off passes every check in the three modes
+but the frozen check's M1 item, a fault of the command (below). For release 1.5's
 configuration nothing stands in [signoff/pending](signoff/pending); the
 frozen M1 item of the peek change does. Release 1.5 adds 1,066 spare cells in
 64 clusters over the band for later changes in metal
@@ -237,16 +247,18 @@ one segment of chain 2 and a lock-up latch at each change of tree
 
 Open, and seen but left alone:
 
-- Release 1.6 is signed off only on the working build; the clean-checkout
-  run of `make signoff`, the release run, the hand-off and the models, and
-  the record of both configurations, are still to be made. Sign-off's frozen
-  check fails M1 on the new VIA12s, whose enclosures add no M1 shape
-  ([signoff/pending](signoff/pending)). The change's worst setup path keeps
-  7 ps over the +120 ps target. Hold at FF in `func` fell by 0.6 ps and
-  the `scan_en` hold by 1.0 ps on paths that the change does not touch,
-  because the budgets' reference register, the one nearest the mean clock
-  arrival, is another register on the changed layout
-  ([peek-1](runs/peek-1.rst)).
+- Release 1.6's configuration does not reach SIGNOFF PASS: sign-off's
+  frozen check fails M1 on the 110 new VIA12s, whose enclosures add no M1
+  shape ([signoff/pending](signoff/pending)); the item was tried again with
+  signoff 1.6d before the release run, with the same result, and `make
+  mask-compare` stands in. Its release run fails on that item alone
+  ([release-1.6](runs/release-1.6.rst)). The change's worst setup path
+  keeps 7 ps over the +120 ps target. Hold at FF in `func` fell by 0.6 ps
+  and the `scan_en` hold by 1.0 ps on paths that the change does not
+  touch, because the budgets' reference register, the one nearest the mean
+  clock arrival, is another register on the changed layout
+  ([peek-1](runs/peek-1.rst)). The `ID` register is release 1.5's, so
+  software tells the two releases apart only by sending a peek.
 
 - One mutant survives, as in release 1.2 (the draw changed with the RTL of
   release 1.3 and holds no new survivor): it sets bit 59 of the write data of shard 3's
