@@ -19,12 +19,17 @@ ran with four beside the release run:
 3. ``make peek-handoff``: the views of the changed layout in the three
    modes and their read-back; then ``make model``: release 1.5's two Murphi
    models and the patched pipeline model.
-4. RECORD_RUN
+4. ``signoff run signoff/phyllite_lru_peek.toml --record``, which rewrote
+   the change's rows of ``runs/signoff.csv``.
 
 The changed layout is that of attempt 4 in the working build: the changed
 routed DEF of both builds has MD5 3539e3d4f91eb39326f03c8fce8b968e, and
-every item and figure of the two sign-off reports of each configuration
-agrees but for the RTL simulation's run time and the build folder's path.
+every item and figure of the sign-off reports of each configuration in
+the two builds agrees, but for the RTL simulation's run time, the build
+folder's path, and two things that the working build's runs had before
+the last records: their record check read older rows of
+``runs/signoff.csv``, and release 1.5's run counted three locked files
+before the change's limits joined the lock.
 The GDS files differ in their header only; ``make mask-compare`` compares
 the merged shapes. Releases 1.0 (a18c3bd), 1.1 (4b9c98a), 1.2 (61c30dd),
 1.3 (fe065ad), 1.4 (d08e7b8) and 1.5 (47a1769) are unchanged and build from
@@ -85,7 +90,20 @@ machine (signoff 1.6d) on the working build before the run, with the same
 mask comparison's copy that holds M2 and the spare checks' copy with a
 used spare's output open among them.
 
-RELEASE_RUN
+The change's release run, ``signoff run signoff/phyllite_lru_peek.toml
+--release``, ran 47 minutes beside the hand-off and the models and failed
+on the frozen check's M1 item alone, since the release bars fail an open
+item::
+
+   FAIL  frozen       10 of 11 items passed, 423 s
+           fail layer/M1: 110 changes: _10293_ (VIA12 new at 109.215 136.503), ...
+   PASS  faults       4 of 4 items passed, 607 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL phyllite_lru_peek (not signed off): 30 passed; failed:
+   frozen; not applicable: antenna, rebuilt, levels
+
+Its report gives ``release: true`` with no check left unrun; its figures
+equal those of the change's run in ``make signoff``.
 
 ``make peek-handoff`` exited 0 after 9 minutes: 65 of 65 view checks
 passed, the read-back passed in each of the three modes at SS, TT and FF,
@@ -100,6 +118,19 @@ Debian, installed earlier on this machine)::
    model: shard_pipeline with the peek passed      (9772246 states, 188 s)
    model: ring_handshake passed                    (451808 states)
    model: shard_pipeline passed                    (5166122 states)
+
+Recorded figures
+----------------
+
+The record run exited 0 after 47 minutes with ``SIGNOFF OPEN
+phyllite_lru_peek (not signed off): 29 passed; open: frozen`` (the record
+check not applicable while it writes). The file it wrote equals the
+committed ``runs/signoff.csv`` byte for byte: the change's rows had been
+recorded on the working build of the same DEF. Release 1.5's
+configuration was not recorded again. Its rows come from release 1.5's
+clean build of the same routed DEF, and its record check in this run's
+``make signoff`` passed 20 of 20 items with the recorded values equal to
+the run's.
 
 1.5 against 1.6
 ---------------
