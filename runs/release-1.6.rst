@@ -30,8 +30,10 @@ folder's path, and two things that the working build's runs had before
 the last records: their record check read older rows of
 ``runs/signoff.csv``, and release 1.5's run counted three locked files
 before the change's limits joined the lock.
-The GDS files differ in their header only; ``make mask-compare`` compares
-the merged shapes. Releases 1.0 (a18c3bd), 1.1 (4b9c98a), 1.2 (61c30dd),
+The two builds' GDS files of the change have different checksums, and
+were not compared shape by shape with each other; in this checkout ``make
+mask-compare`` compared the merged shapes of each layer against release
+1.5's GDS. Releases 1.0 (a18c3bd), 1.1 (4b9c98a), 1.2 (61c30dd),
 1.3 (fe065ad), 1.4 (d08e7b8) and 1.5 (47a1769) are unchanged and build from
 their commits.
 
