@@ -77,6 +77,14 @@ ECO_IN := $(call STAMP,eco,$(RESULTS)/5_3_fillcell.odb constraints/capture.sdc f
 FINAL_IN := $(call STAMP,final,$(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.sdc flow/config.mk flow/route.mk \
   flow/final_setup.tcl flow/final_report.tcl flow/write_dont_touch.tcl flow/clock_report.tcl flow/port_registers.tcl)
 
+# Reference model with opcode 3 as peek
+# model/lru_model.sv is release 1.5's model, which answers opcode 3 with
+# ERROR; the bench and the checks use a copy with model/peek.patch applied.
+MODEL_COPY := $(BUILD)/model/lru_model.sv
+$(MODEL_COPY): model/lru_model.sv model/peek.patch
+	mkdir -p $(dir $@)
+	patch -s -o $@ model/lru_model.sv model/peek.patch
+
 # Derive the seven-layer platform
 $(STAMPS)/platform.done: $(PLATFORM_IN)
 	python3 flow/platform.py $(PLATFORM_DIR)
@@ -153,6 +161,3 @@ include scripts/checks.mk
 include scripts/ir.mk
 include flow/handoff.mk
 include murphi/model.mk
-include eco/peek/peek.mk
-include eco/peek/checks.mk
-include eco/peek/model.mk

@@ -52,7 +52,7 @@
   "bench": {
     "top": "phyllite_lru_tb",
     "files": [
-      "model/lru_model.sv",
+      "build/model/lru_model.sv",
       "tb/phyllite_lru_tb.sv"
     ],
     "inc": [],
@@ -75,7 +75,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/lru_model.sv",
+  "model": "build/model/lru_model.sv",
   "macros": [
     "fakeram7_256x256",
     "fakeram_256x128",

@@ -15,7 +15,7 @@ USED_SPARES_ENV = $(if $(USED_SPARES),USED_SPARES=$(USED_SPARES))
 .PHONY: ci function early placed-design check-floorplan placed-def
 
 # Bench, coverage and mutants on the RTL
-function:
+function: $(MODEL_COPY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/function
 
@@ -88,7 +88,7 @@ ifneq ($(USED_SPARES),)
 endif
 
 # Each step runs even when an earlier one failed, and the count closes the log
-CI_STEPS := function peek-function place early placed-design check-floorplan equiv
+CI_STEPS := function place early placed-design check-floorplan equiv
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -241,9 +241,17 @@ check-gds:
 	grep -q 'shapes on 80/0' $(CHECKS)/spoiled_gds.log
 	@echo "check-gds: the spoiled copy failed as it must"
 
-# Whole flow to GDS, the sign-off command, then the project's own checks
+# Whole flow to GDS, the sign-off command and the project's own checks, then
+# the routed DEF's checksum
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	md5sum $(RESULTS)/6_final.def; \
+	exit $$status
+
 .PHONY: signoff-base
-signoff-base: final
+signoff-base: final $(MODEL_COPY)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
 	for check in timing-record hold-buffers check-layout check-routed-floorplan spare-inventory check-gds xcheck \
@@ -261,7 +269,7 @@ signoff-base: final
 WORKLOAD3_DIR := $(CHECKS)/workload_three_shards
 WORKLOAD3_RTL := $(filter-out rtl/phyllite_lru.sv,$(RTL_FILES)) $(WORKLOAD3_DIR)/phyllite_lru.sv
 .PHONY: workload-three-shards
-workload-three-shards:
+workload-three-shards: $(MODEL_COPY)
 	rm -rf $(WORKLOAD3_DIR)
 	mkdir -p $(WORKLOAD3_DIR)
 	@echo "workload-three-shards: writing models of the instantiated cells from the Liberty"
@@ -272,7 +280,7 @@ workload-three-shards:
 	grep -q 'parameter int  *SHARDS  *= 3,' $(WORKLOAD3_DIR)/phyllite_lru.sv
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
 	  -MAKEFLAGS OPT_FAST=-O1 --top-module phyllite_lru_tb -GSHARDS=3 -Mdir $(WORKLOAD3_DIR)/obj \
-	  $(WORKLOAD3_DIR)/cells.v tests/icg_model.v tests/sram_models.v $(WORKLOAD3_RTL) model/lru_model.sv tb/phyllite_lru_tb.sv > $(WORKLOAD3_DIR)/build.log 2>&1
+	  $(WORKLOAD3_DIR)/cells.v tests/icg_model.v tests/sram_models.v $(WORKLOAD3_RTL) $(MODEL_COPY) tb/phyllite_lru_tb.sv > $(WORKLOAD3_DIR)/build.log 2>&1
 	@echo "workload-three-shards: running the sustained workload"
 	timeout 600 $(WORKLOAD3_DIR)/obj/Vphyllite_lru_tb +test=workload 2>&1 | tee $(WORKLOAD3_DIR)/run.log
 	grep -q 'shard enables 7' $(WORKLOAD3_DIR)/run.log

@@ -14,7 +14,7 @@ IR_RUN = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(IR_SDC) THREADS=$(THREADS) \
 # the VCD, since the bench has no dump of its own.
 ACTIVITY_DIR := $(BUILD)/checks/ir_activity
 ACTIVITY_NETLIST ?= $(SYNTH_DIR)/phyllite_lru.v
-ir-activity: synth
+ir-activity: synth $(MODEL_COPY)
 	rm -rf $(ACTIVITY_DIR)
 	mkdir -p $(ACTIVITY_DIR)
 	@echo "ir-activity: writing models of the instantiated cells from the Liberty"
@@ -26,7 +26,7 @@ ir-activity: synth
 	  > $(ACTIVITY_DIR)/dump.sv
 	verilator --binary --timing --trace --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
 	  -MAKEFLAGS OPT_FAST=-O1 --top-module phyllite_lru_tb -Mdir $(ACTIVITY_DIR)/obj \
-	  $(ACTIVITY_DIR)/cells.v tests/icg_model.v tests/sram_models.v $(RTL_FILES) model/lru_model.sv \
+	  $(ACTIVITY_DIR)/cells.v tests/icg_model.v tests/sram_models.v $(RTL_FILES) $(MODEL_COPY) \
 	  tb/phyllite_lru_tb.sv $(ACTIVITY_DIR)/dump.sv > $(ACTIVITY_DIR)/build.log 2>&1
 	@echo "ir-activity: running the sustained workload, then measuring the rates"
 	@status=0; \
