@@ -66,7 +66,9 @@ set_output_delay {*}$core -max 4500 [get_ports ring_out_*]
 set_output_delay {*}$core -min 0 [get_ports ring_out_*]
 
 # Asynchronous resets
-# rst_n and ring_rst_n reach only the first stage of their reset synchronizers,
-# so they get the bound of a crossing and no hold check.
+# rst_n and ring_rst_n reach only first stages of two-flop synchronizers: their
+# own domain's reset synchronizer, and the sampler in the other domain that
+# lets a transfer be captured. They get the bound of a crossing and
+# no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -108,7 +108,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Asynchronous resets
-# rst_n and ring_rst_n reach only the first stage of their reset synchronizers,
-# so they get the same bound as a crossing and no hold check.
+# rst_n and ring_rst_n reach only first stages of two-flop synchronizers: their
+# own domain's reset synchronizer, and the sampler in the other domain that
+# lets a transfer be captured. They get the same bound as a crossing and no
+# hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

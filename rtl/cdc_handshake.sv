@@ -7,13 +7,15 @@ module cdc_handshake #(
 
   input  logic             src_clk,
   input  logic             src_rst,
+  input  logic             src_reset_n,
   input  logic             src_enable,
   input  logic [WIDTH-1:0] src_data,
 
   input  logic             dst_clk,
   input  logic             dst_rst,
   output logic             dst_valid,
-  output logic [WIDTH-1:0] dst_data
+  output logic [WIDTH-1:0] dst_data,
+  output logic             dst_source_released
 );
 
   logic             request;
@@ -29,9 +31,8 @@ module cdc_handshake #(
 
   // Load the holding register only between transfers. It also stays
   // still during a source reset, because the destination can still be
-  // capturing on a request that the reset has just cleared. A short
-  // destination reset can drop an acknowledge for a single source edge, so
-  // a new transfer starts only after two low samples of it.
+  // capturing on a request that the reset has just cleared. A new transfer
+  // starts only after two low samples of the acknowledge.
   assign load = src_enable & ~src_rst & ~request & ~acknowledge_sync & ~acknowledge_seen;
 
   always_ff @(posedge src_clk) begin
@@ -63,19 +64,40 @@ module cdc_handshake #(
     hold <= src_data;
   end
 
-  sync_cell u_request_sync (
+  // A destination reset leaves the request synchronizer and the
+  // acknowledge at 1, as if a request had just been acknowledged: a request
+  // still up from before the reset is acknowledged and dropped, so the first
+  // transfer captured after the reset loaded its holding register after it.
+  // The source's reset pin, sampled by two destination flops, must also be
+  // high for a capture, so that nothing is taken from a source that its
+  // reset has not reached yet, whose request and holding register hold
+  // their power-up values. A request seen while the sample is low is
+  // acknowledged and dropped. The pin's rise reaches the capture only after
+  // the source's reset has taken effect when the pin stays low for three
+  // source clock edges, the two of the source's reset synchronizer and one
+  // for its registers.
+  sync_cell #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
     .clk (dst_clk),
     .rst (dst_rst),
     .d   (request),
     .q   (request_sync)
   );
 
+  sync_cell u_source_reset_sync (
+    .clk (dst_clk),
+    .rst (dst_rst),
+    .d   (src_reset_n),
+    .q   (dst_source_released)
+  );
+
   // Capture on the rising request, acknowledge until it falls
-  assign capture = request_sync & ~acknowledge;
+  assign capture = request_sync & ~acknowledge & dst_source_released;
 
   always_ff @(posedge dst_clk) begin
     if (dst_rst) begin
-      acknowledge <= 1'b0;
+      acknowledge <= 1'b1;
       dst_valid   <= 1'b0;
     end else begin
       acknowledge <= request_sync;

@@ -277,27 +277,41 @@ module phyllite_lru #(
     .evictions      (snapshot_evictions)
   );
 
+  // STATUS bit 0 follows the core only while the counter transfer's sample
+  // of rst_n is high: before the core's first reset, run holds its power-up
+  // value.
+  logic running_sync;
+  logic core_released;
+
   sync_cell u_running_sync (
     .clk (ring_clock),
     .rst (ring_rst),
     .d   (run),
-    .q   (running)
+    .q   (running_sync)
   );
 
+  assign running = running_sync & core_released;
+
   // Seed and shard enables to the core
+  // The core needs no sample of ring_rst_n beyond the one that gates the
+  // capture here.
+  /* verilator lint_off PINCONNECTEMPTY */
   cdc_handshake #(
     .WIDTH (36)
   ) u_config_cdc (
     .test_enable (scan_en),
     .src_clk     (ring_clock),
     .src_rst     (ring_rst),
+    .src_reset_n (ring_rst_n),
     .src_enable  (1'b1),
     .src_data    ({ring_seed, ring_shard_enable}),
     .dst_clk     (clk),
     .dst_rst     (core_rst),
     .dst_valid   (config_valid),
-    .dst_data    ({config_seed, config_enable})
+    .dst_data    ({config_seed, config_enable}),
+    .dst_source_released ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Counter snapshot to the ring, with the counters of absent shards at 0.
   // The source stays idle until the sweep ends. A core reset shorter than a
@@ -322,12 +336,14 @@ module phyllite_lru #(
     .test_enable (scan_en),
     .src_clk     (clk),
     .src_rst     (core_rst),
+    .src_reset_n (rst_n),
     .src_enable  (swept),
     .src_data    ({core_occupancy, core_evictions}),
     .dst_clk     (ring_clock),
     .dst_rst     (ring_rst),
     .dst_valid   (snapshot_valid),
-    .dst_data    ({snapshot_occupancy, snapshot_evictions})
+    .dst_data    ({snapshot_occupancy, snapshot_evictions}),
+    .dst_source_released (core_released)
   );
 
 endmodule

@@ -1,6 +1,8 @@
 // Two-flop synchronizer
 
-module sync_cell (
+module sync_cell #(
+  parameter logic RESET_VALUE = 1'b0
+) (
   input  logic clk,
   input  logic rst,
   input  logic d,
@@ -11,8 +13,8 @@ module sync_cell (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      meta <= 1'b0;
-      q    <= 1'b0;
+      meta <= RESET_VALUE;
+      q    <= RESET_VALUE;
     end else begin
       meta <= d;
       q    <= meta;
