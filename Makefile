@@ -83,7 +83,8 @@ FINAL_IN := $(call STAMP,final,$(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.sdc flo
 MODEL_COPY := $(BUILD)/model/lru_model.sv
 $(MODEL_COPY): model/lru_model.sv model/peek.patch
 	mkdir -p $(dir $@)
-	patch -s -o $@ model/lru_model.sv model/peek.patch
+	patch -s -o - model/lru_model.sv model/peek.patch > $@.tmp
+	mv $@.tmp $@
 
 # Derive the seven-layer platform
 $(STAMPS)/platform.done: $(PLATFORM_IN)
