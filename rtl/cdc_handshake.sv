@@ -1,7 +1,8 @@
 // Four-phase clock-domain transfer
 
 module cdc_handshake #(
-  parameter int WIDTH = 32
+  parameter int   WIDTH                = 32,
+  parameter logic ACKNOWLEDGE_IN_RESET = 1'b0
 ) (
   input  logic             test_enable,
 
@@ -31,8 +32,10 @@ module cdc_handshake #(
 
   // Load the holding register only between transfers. It also stays
   // still during a source reset, because the destination can still be
-  // capturing on a request that the reset has just cleared. A new transfer
-  // starts only after two low samples of the acknowledge.
+  // capturing on a request that the reset has just cleared. A short
+  // destination reset without ACKNOWLEDGE_IN_RESET can drop an acknowledge
+  // for a single source edge, so a new transfer starts only after two low
+  // samples of it.
   assign load = src_enable & ~src_rst & ~request & ~acknowledge_sync & ~acknowledge_seen;
 
   always_ff @(posedge src_clk) begin
@@ -64,20 +67,23 @@ module cdc_handshake #(
     hold <= src_data;
   end
 
-  // A destination reset leaves the request synchronizer and the
-  // acknowledge at 1, as if a request had just been acknowledged: a request
-  // still up from before the reset is acknowledged and dropped, so the first
-  // transfer captured after the reset loaded its holding register after it.
-  // The source's reset pin, sampled by two destination flops, must also be
-  // high for a capture, so that nothing is taken from a source that its
-  // reset has not reached yet, whose request and holding register hold
-  // their power-up values. A request seen while the sample is low is
+  // The source's reset pin, sampled by two destination flops, must be high
+  // for a capture, so that nothing is taken from a source that its reset
+  // has not reached yet, whose request and holding register hold their
+  // power-up values. A request seen while the sample is low is
   // acknowledged and dropped. The pin's rise reaches the capture only after
   // the source's reset has taken effect when the pin stays low for three
   // source clock edges, the two of the source's reset synchronizer and one
   // for its registers.
+  //
+  // With ACKNOWLEDGE_IN_RESET, a destination reset leaves the request
+  // synchronizer and the acknowledge at 1, as if a request had just been
+  // acknowledged: a request still up from before the reset is acknowledged
+  // and dropped, so the first transfer captured after the reset loaded its
+  // holding register after it. Without it they reset to 0, and the first
+  // capture after the reset can be of a transfer loaded before it.
   sync_cell #(
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (ACKNOWLEDGE_IN_RESET)
   ) u_request_sync (
     .clk (dst_clk),
     .rst (dst_rst),
@@ -97,7 +103,7 @@ module cdc_handshake #(
 
   always_ff @(posedge dst_clk) begin
     if (dst_rst) begin
-      acknowledge <= 1'b1;
+      acknowledge <= ACKNOWLEDGE_IN_RESET;
       dst_valid   <= 1'b0;
     end else begin
       acknowledge <= request_sync;

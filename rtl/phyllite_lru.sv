@@ -331,7 +331,8 @@ module phyllite_lru #(
   end
 
   cdc_handshake #(
-    .WIDTH (172)
+    .WIDTH                (172),
+    .ACKNOWLEDGE_IN_RESET (1'b1)
   ) u_counter_cdc (
     .test_enable (scan_en),
     .src_clk     (clk),
