@@ -159,6 +159,7 @@ $(STAMPS)/final.done: $(FINAL_IN)
 	test -s $(RESULTS)/6_final.gds
 	touch $@
 include scripts/checks.mk
+include scripts/startup.mk
 include scripts/ir.mk
 include flow/handoff.mk
 include murphi/model.mk

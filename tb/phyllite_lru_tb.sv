@@ -37,6 +37,7 @@ module phyllite_lru_tb #(
   localparam int CHECK_VALUE = 1;
   localparam int CHECK_WINDOW = 2;
   localparam int CHECK_ZERO_ENABLE = 3;
+  localparam int CHECK_FRESH = 4;
 
   localparam int RESET_NONE = 0;
   localparam int RESET_ASSERT = 1;
@@ -177,11 +178,21 @@ module phyllite_lru_tb #(
   // the processes waiting for it when a delay ends in the same time step.
   real ring_offset = 3.3;
 
+  // Runs with a slow or a late ring clock set these at time 0, before the
+  // offset ends. Any whole number of nanoseconds as the period keeps the
+  // edges at 0.3 or 0.8 ns past a whole nanosecond. A stopped clock stays
+  // low and gives its first rising edge half a period after it restarts.
+  real ring_period = RING_PERIOD;
+  bit  ring_clock_stopped = 1'b0;
+
   initial begin
     void'($value$plusargs("ring_offset_ns=%f", ring_offset));
     #(ring_offset);
     forever begin
-      #(RING_PERIOD / 2.0);
+      if (ring_clock_stopped) begin
+        wait (!ring_clock_stopped);
+      end
+      #(ring_period / 2.0);
       ring_clk = ~ring_clk;
     end
   end
@@ -259,6 +270,7 @@ module phyllite_lru_tb #(
   int unsigned occupancy_history [4][$];
   logic [31:0] eviction_history [4][$];
   realtime     answered_time [4][$];
+  realtime     accepted_time [4][$];
 
   // Ring register model
   logic [31:0] register_seed = 32'hFFFF_FFFF;
@@ -361,6 +373,7 @@ module phyllite_lru_tb #(
       occupancy_history[k].delete();
       eviction_history[k].delete();
       answered_time[k].delete();
+      accepted_time[k].delete();
       occupancy_history[k].push_back(0);
       eviction_history[k].push_back(32'h0);
       accepted_ops[k] = 0;
@@ -414,6 +427,7 @@ module phyllite_lru_tb #(
     accepted_ops[result.shard]++;
     occupancy_history[result.shard].push_back(model.occupancy[result.shard]);
     eviction_history[result.shard].push_back(model.evictions[result.shard]);
+    accepted_time[result.shard].push_back($realtime);
 
     void'(stimulus.pop_front());
     presenting = 1'b0;
@@ -790,6 +804,72 @@ module phyllite_lru_tb #(
     end
   endfunction
 
+  // OCCUPANCY against the 16-cycle rule, with the node's reset value
+  // From the node's reset on, OCCUPANCY reads its reset value 0 until a
+  // snapshot arrives, and from then on a snapshot at most 16 ring cycles
+  // old. Value n of the shard's history, the occupancy after its n-th
+  // accepted request, stands in the shard from the edge at which request n
+  // takes effect until request n + 1 does. The bench sees neither edge, so
+  // it bounds them: a request takes effect no earlier than the edge at
+  // which it is accepted, and no later than the edge at which its response
+  // is taken, since a shard answers a request only after its update and the
+  // run that uses this check holds rsp_ready high. Value n may therefore
+  // have stood within the window [read - SNAPSHOT_AGE_NS, read] only if
+  // request n was accepted by the read and request n + 1 was not answered
+  // before the window began. SNAPSHOT_AGE_NS is 16 ring cycles and one more
+  // for the sampling of the snapshot into the ring domain. With one insert
+  // every six cycles and about ten cycles from acceptance to response, the
+  // check takes up to about two values that the shard did not yet or no
+  // longer hold at the window's ends; a snapshot from before a ring reset
+  // of 30 ring cycles is at least 33 cycles old and some 50 inserts behind.
+  bit fresh_snapshot_seen = 1'b0;
+  int fresh_reads = 0;
+  int fresh_zero_reads = 0;
+  realtime fresh_first_time = 0;
+
+  function automatic void check_fresh_occupancy(int counter, logic [31:0] value, realtime read_time);
+    int k;
+    int low;
+    int high;
+    bit found;
+    string note;
+
+    k = counter % 4;
+    low = 0;
+    while (low < answered_time[k].size() && answered_time[k][low] <= read_time - SNAPSHOT_AGE_NS) begin
+      low++;
+    end
+    high = 0;
+    while (high < accepted_time[k].size() && accepted_time[k][high] <= read_time) begin
+      high++;
+    end
+    found = 1'b0;
+    for (int n = low; n <= high && n < occupancy_history[k].size(); n++) begin
+      if (32'(occupancy_history[k][n]) == value) begin
+        found = 1'b1;
+      end
+    end
+    fresh_reads++;
+    if (found) begin
+      if (!fresh_snapshot_seen) begin
+        fresh_first_time = read_time;
+      end
+      fresh_snapshot_seen = 1'b1;
+    end else if (value == 32'h0 && !fresh_snapshot_seen) begin
+      fresh_zero_reads++;
+    end else begin
+      if (high >= occupancy_history[k].size()) begin
+        high = occupancy_history[k].size() - 1;
+      end
+      note = "";
+      if (value == 32'h0) begin
+        note = ", and a snapshot had arrived since the ring reset";
+      end
+      fail($sformatf("OCCUPANCY%0d read %0d at %t, the shard held %0d to %0d in the 16 ring cycles before%s",
+                     k, value, read_time, occupancy_history[k][low], occupancy_history[k][high], note));
+    end
+  endfunction
+
   // Ring driver
   always @(negedge ring_clk) begin
     ring_frame_t frame;
@@ -843,6 +923,8 @@ module phyllite_lru_tb #(
         end
       end else if (ring_pending_check == CHECK_WINDOW) begin
         check_counter_window(ring_pending_counter, ring_out_data, ring_pending_time);
+      end else if (ring_pending_check == CHECK_FRESH) begin
+        check_fresh_occupancy(ring_pending_counter, ring_out_data, ring_pending_time);
       end else if (ring_pending_check == CHECK_ZERO_ENABLE) begin
         if (ring_out_data !== 32'h0 && ring_out_data !== 32'hF) begin
           fail($sformatf("SHARD_EN written 0 reads %h", ring_out_data));
@@ -866,6 +948,7 @@ module phyllite_lru_tb #(
 
     if (ring_reset_seen2) begin
       ring_register_reset();
+      fresh_snapshot_seen = 1'b0;
       ring_passed++;
     end else if (frame.valid && !frame.ack && frame.addr[15:8] == NODE_ID) begin
       ring_executed++;
@@ -2172,6 +2255,231 @@ module phyllite_lru_tb #(
     end
   endtask
 
+  // Start-up from random power-up states, with the ring node's reset and
+  // clock last (doc/interface.rst, "Resets")
+  // The ring node's flops hold random values until ring_clk has run into
+  // its reset, so the core must not start on anything that the node sends
+  // before G3. Inserts of random keys wait at the port from the first cycle;
+  // the first is accepted at the first edge with req_ready high, and the
+  // answers must follow the reset values of SEED and SHARD_EN.
+  task automatic queue_startup_inserts(int count);
+    request_t request;
+    for (int n = 0; n < count; n++) begin
+      request = make_request(random_key(), INSERT);
+      request.first_after_start = (n == 0);
+      request.expect_status = INSERTED;
+      stimulus.push_back(request);
+    end
+  endtask
+
+  // From the release of ring_rst_n: req_ready low through G3 and first seen
+  // high at the sixth clk edge after it, where the request held at the port
+  // is accepted; then the answers, and the registers from their reset
+  task automatic check_startup_after_ring(string name, realtime clock_start, realtime ring_release);
+    longint g3_cycle;
+    realtime g3_time;
+    logic [127:0] keys [$];
+
+    repeat (3) @(posedge ring_clk);
+    g3_cycle = cycle;
+    g3_time = $realtime;
+    $display("%t G3, %0d clk edges after rst_n was sampled high", $realtime, g3_cycle - release_edge + 1);
+    if (release_edge < 0 || g3_cycle < release_edge + SWEEP_CYCLES + 2) begin
+      fail("case set-up: G3 came before the sweep was over");
+    end
+    if (!core_starting) begin
+      fail($sformatf("%s: req_ready rose at %t, clk edge %0d after rst_n was sampled high and %0d clk edges before G3 at %t (ring clock started at %t, ring_rst_n rose at %t)",
+                     name, start_time, start_edge - release_edge + 1, g3_cycle - start_edge, g3_time,
+                     clock_start, ring_release));
+    end else begin
+      wait_running();
+      $display("%t req_ready first high at clk edge %0d after G3, %.1f ns after ring_rst_n rose",
+               $realtime, start_edge - g3_cycle, start_time - ring_release);
+      if (start_edge - g3_cycle != RING_LAST_EDGES) begin
+        fail($sformatf("%s: req_ready first high at clk edge %0d after G3, expected edge %0d",
+                       name, start_edge - g3_cycle, RING_LAST_EDGES));
+      end
+    end
+    if (model.seed != 32'hFFFF_FFFF || model.shard_enable != built_enable(4'hF)) begin
+      fail("case set-up: the model did not start from the reset values of SEED and SHARD_EN");
+    end
+
+    // Answers of the inserts waiting at the port, then lookups of every key
+    wait_idle();
+    for (int j = 0; j < 8; j++) begin
+      keys.push_back(random_key());
+      send(keys[j], INSERT, INSERTED);
+    end
+    foreach (keys[j]) begin
+      send(keys[j], (j % 2 == 0) ? LOOKUP : PEEK, HIT);
+    end
+    wait_idle();
+
+    // The node's registers from their reset
+    ring_read_value(8'h00, ID_VALUE, 32'hFFFF_FFFF);
+    ring_read_value(8'h01, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    ring_read_value(8'h02, 32'h0000_000F, 32'hFFFF_FFFF);
+    ring_read_value(8'h03, 32'h1, 32'hFFFF_FFFD);
+    ring_wait();
+  endtask
+
+  // Case A: ring_clk stopped until long after the sweep, ring_rst_n low
+  // rst_n rises after 40 clk cycles, ring_clk starts 600 to 2,600 clk cycles
+  // later with ring_rst_n still low, and ring_rst_n rises 4 to 8 ring cycles
+  // after that, at a point of the ring cycle drawn from +seed.
+  task automatic test_late_ring_clock();
+    int clock_delay;
+    int ring_low;
+    real phase;
+    realtime clock_start;
+    realtime ring_release;
+
+    // Before the ring clock's offset ends
+    ring_clock_stopped = 1'b1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    clock_delay = 600 + random_below(2001);
+    ring_low = 4 + random_below(5);
+    // Past a rising clk edge, so that every ring edge falls 0.1 to 0.4 ns
+    // off a clk edge
+    phase = 0.1 * real'(1 + random_below(4));
+    $display("%t ring clock stopped, to start %0d clk cycles after rst_n rises; ring_rst_n low for %0d ring cycles",
+             $realtime, clock_delay, ring_low);
+    queue_startup_inserts(16);
+
+    repeat (40) @(posedge clk);
+    #(0.3 * period);
+    rst_n = 1'b1;
+    $display("%t rst_n high", $realtime);
+    repeat (clock_delay) @(posedge clk);
+    #(phase * period);
+    ring_clock_stopped = 1'b0;
+    clock_start = $realtime;
+    $display("%t ring clock started", $realtime);
+    // Within the next ring cycle after the last of them, off every edge
+    repeat (ring_low) @(posedge ring_clk);
+    #(5.25 + real'(random_below(5)));
+    ring_rst_n = 1'b1;
+    ring_release = $realtime;
+    $display("%t ring_rst_n high", $realtime);
+    check_startup_after_ring("late ring clock", clock_start, ring_release);
+  endtask
+
+  // Case B: both clocks from power-up, ring_clk at 220 to 400 ns
+  // rst_n is low for 4 to 20 clk cycles and ring_rst_n for 4 to 8 ring
+  // cycles, so the ring node leaves its reset long after the sweep.
+  task automatic test_slow_ring_clock();
+    int core_low;
+    int ring_low;
+    realtime ring_release;
+
+    // Before the ring clock's offset ends; a whole number of nanoseconds
+    ring_period = real'(220 + random_below(181));
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_low = 4 + random_below(17);
+    ring_low = 4 + random_below(5);
+    $display("%t ring clock period %.0f ns, rst_n low for %0d clk cycles, ring_rst_n for %0d ring cycles",
+             $realtime, ring_period, core_low, ring_low);
+    queue_startup_inserts(16);
+
+    repeat (core_low) @(posedge clk);
+    #(0.3 * period);
+    rst_n = 1'b1;
+    $display("%t rst_n high", $realtime);
+    // In the second half of the ring cycle after the last of them, off
+    // every edge of both clocks
+    repeat (ring_low) @(posedge ring_clk);
+    #(ring_period / 2.0 + 0.25 + real'(random_below(int'(ring_period / 2.0) - 1)));
+    ring_rst_n = 1'b1;
+    ring_release = $realtime;
+    $display("%t ring_rst_n high", $realtime);
+    check_startup_after_ring("slow ring clock", 0, ring_release);
+  endtask
+
+  // OCCUPANCY in every ring cycle around a ring reset of 30 ring cycles
+  // Inserts into one shard, one every sixth cycle, make its occupancy
+  // grow at every insert. From the node's reset on, every read must give 0
+  // until a snapshot arrives, and then a value that the shard held in the
+  // 16 ring cycles before the read (check_fresh_occupancy).
+  task automatic test_snapshot_after_ring_reset();
+    logic [127:0] keys [$];
+    int fill [256];
+    logic [127:0] key;
+    int shard;
+    int b;
+    int waited;
+    ring_frame_t frame;
+    realtime g3_time;
+
+    power_up();
+    wait_running();
+    shard = random_below(4);
+    for (int j = 0; j < 256; j++) begin
+      fill[j] = 0;
+    end
+    // Eight ways a bucket and 1,024 indices a shard: every insert stores
+    while (keys.size() < 360) begin
+      key = key_in(shard, -1);
+      b = int'(model.bucket_of(key));
+      if (fill[b] < 8) begin
+        fill[b]++;
+        keys.push_back(key);
+      end
+    end
+    $display("%t %0d inserts into shard %0d, one every sixth cycle", $realtime, keys.size(), shard);
+    foreach (keys[j]) begin
+      send(keys[j], INSERT, INSERTED, -1, 5);
+    end
+    waited = 0;
+    while (model.occupancy[shard] < 100 && waited < 2000) begin
+      @(inputs_driven);
+      waited++;
+    end
+
+    // Reads in every ring cycle: 20 before the reset, 30 under it, 60 after
+    fresh_snapshot_seen = 1'b0;
+    for (int n = 0; n < 110; n++) begin
+      frame = make_frame(NODE_ID, 8'(4 + shard), 1'b0, random_word());
+      frame.check = CHECK_FRESH;
+      if (n == 20) begin
+        frame.reset_action = RESET_ASSERT;
+      end else if (n == 50) begin
+        frame.reset_action = RESET_RELEASE;
+      end
+      ring_stimulus.push_back(frame);
+    end
+    fork
+      ring_wait();
+      begin
+        @(negedge ring_rst_n);
+        $display("%t ring_rst_n low, shard %0d occupancy %0d in the model", $realtime, shard,
+                 model.occupancy[shard]);
+        if (!fresh_snapshot_seen || fresh_zero_reads != 0) begin
+          fail("case set-up: no snapshot read before the ring reset");
+        end
+        fresh_zero_reads = 0;
+        @(posedge ring_rst_n);
+        repeat (3) @(posedge ring_clk);
+        g3_time = $realtime;
+        $display("%t G3, shard %0d occupancy %0d in the model", $realtime, shard, model.occupancy[shard]);
+      end
+    join
+    if (stimulus.size() == 0) begin
+      fail("case set-up: the inserts ended before the reads");
+    end
+    if (!fresh_snapshot_seen || fresh_first_time < g3_time) begin
+      fail("no snapshot arrived after the ring reset");
+    end else begin
+      $display("%t %0d reads of OCCUPANCY%0d checked; after G3, %0d gave the reset value 0, and the first snapshot was read %.0f ring cycles after G3",
+               $realtime, fresh_reads, shard, fresh_zero_reads, (fresh_first_time - g3_time) / RING_PERIOD);
+    end
+    wait_idle();
+    ring_read_value(8'h03, 32'h3, 32'hFFFF_FFFF);
+    ring_wait();
+    check_counters();
+  endtask
+
   // Register access
   task automatic test_ring();
     logic [127:0] keys [$];
@@ -2490,6 +2798,9 @@ module phyllite_lru_tb #(
       "three_shards": begin watchdog_limit = 200000.0; test_three_shards(); end
       "order":        begin watchdog_limit = 200000.0; test_order(); end
       "workload":     begin watchdog_limit = 200000.0; test_workload(); end
+      "late_ring_clock":           begin watchdog_limit = 200000.0; test_late_ring_clock(); end
+      "slow_ring_clock":           begin watchdog_limit = 200000.0; test_slow_ring_clock(); end
+      "snapshot_after_ring_reset": begin watchdog_limit = 200000.0; test_snapshot_after_ring_reset(); end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
