@@ -303,12 +303,18 @@ register of the chains, lies within 15.5 ps of the mean at each corner
 mean at the fast corner. The 64 spare flops are clocked like the registers
 around them.
 
-``rst_n`` and ``ring_rst_n`` are asynchronous and active low. ``rst_n``
-must stay low for at least four ``clk`` cycles with the clock running.
-``ring_clk`` must run and ``ring_rst_n`` must be high for the core to leave
-its reset, because the core takes the seed and shard enables from the ring
-node when it starts. The ring clock must stay at most a tenth of the core
-clock.
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and both
+must be low at power-up. ``rst_n`` must stay low for at least four ``clk``
+cycles and ``ring_rst_n`` for at least three ``ring_clk`` cycles, each
+with its clock running. Either clock can start after the other. Until a
+domain's registers have been reset, the other domain takes nothing from
+it, because each transfer captures only while it samples the other
+domain's reset pin high. ``ring_clk`` must run and ``ring_rst_n`` must be
+high for the core to leave its reset, because the core takes the seed and
+shard enables from the ring node when it starts. ``ring_clk`` may stop
+while the core runs, and the core keeps answering. The counters then catch
+up when the clock returns, since a snapshot's age counts ``ring_clk``
+cycles. The ring clock must stay at most a tenth of the core clock.
 
 The start-up window after both resets is derived in *Phyllite-LRU
 interface*, section "Start-up". In short, with ``clk`` at 1 ns and

@@ -324,12 +324,14 @@ slot, but not an insert right after a lookup or a peek. A lookup, peek,
 insert or delete whose bucket holds more than one signature match in the
 same key store (half of the shard's entries each) takes four more cycles
 for each extra match it has to compare, and its shard starts nothing else
-meanwhile. An insert also takes four more cycles when a signature match
-stands in another row of the key store that holds its new index or its
-victim, since one pass reads one row of each key store. That happens for
-about half of the inserts of a key that is already present. These rules
-treat a peek as a lookup, so a peek always takes as long as a lookup of
-the same key would in its place.
+meanwhile. A pass compares, in each key store, the lowest-numbered way
+among the matches not yet compared. An insert also reads the row of its
+new index or victim, in that index's key store, in the pass of that key
+store's last match (the first pass if it has none), and takes one more
+pass when that match stands in another row. An operation ends at the pass
+that finds its key, but its shard starts nothing in the next slot if that
+pass was marked for another. These rules treat a peek as a lookup, so a
+peek always takes as long as a lookup of the same key would in its place.
 
 Ordering
 --------
@@ -444,7 +446,11 @@ at E1 and E2 complete as usual at all three ports. From E3 on,
 ``req_ready``, ``rsp_valid`` and ``evict_valid`` are 0, and every request
 accepted before E3 that has not been answered is dropped without a
 response or eviction record. Hold ``rst_n`` low for at least four
-``clk`` cycles, with the clock running.
+``clk`` cycles, with the clock running. At power-up these outputs are
+undefined before E3, and ``ring_out_*`` before the first ``ring_clk``
+edge, so ignore them until then. While the ring node samples ``rst_n`` low
+(through two ``ring_clk`` flops), ``STATUS`` bit 0 reads 0 and the node
+takes no counter snapshot.
 
 After ``rst_n`` rises, the core clears the table over 256 cycles and then
 takes the seed and shard enables from the ring node, as they stand in its
@@ -468,6 +474,20 @@ tell that it must send it again. A ring reset never changes the table or
 its hash in a core that is running, since the core takes the seed and
 enables only once, when it starts.
 
+Hold ``ring_rst_n`` low for at least three ``ring_clk`` cycles, with the
+clock running, at power-up too. The ring domain's registers take their
+reset values at the third edge, and until then they can hold their
+power-up values. The core takes the seed and enables only while it
+samples ``ring_rst_n`` high (through two ``clk`` flops), so with that
+minimum it never takes anything that the ring domain sent before its
+reset.
+
+From G3 the counters and ``STATUS`` bit 1 read 0 until a snapshot that
+the core took after the ring reset arrives. A snapshot that the core took
+before or during the ring reset is dropped, and with ``clk`` at 1 ns and
+``ring_clk`` at 10 ns the first one after it can be read from G9, or one
+ring cycle later if a synchronizer resolves late.
+
 The core starts only when the ring node can hand it the seed and enables,
 so ``ring_clk`` must run and ``ring_rst_n`` must be high for the core to
 leave its reset.
@@ -484,7 +504,10 @@ third ``clk`` edge after it starts, since the core samples it through two
 flops. The core takes the first transfer that it captures after the
 sweep, starts at the next edge, and has ``req_ready`` high from the edge
 after that. Counting the first ``clk`` edge at which ``rst_n`` is sampled
-high as edge 1, the sweep is over from edge 259 on.
+high as edge 1, the sweep is over from edge 259 on. A transfer that the
+core captures while it samples ``ring_rst_n`` low is dropped, so a core
+that waits to start keeps ``req_ready`` low while ``ring_rst_n`` is low,
+whatever the ring domain held at power-up.
 
 When ``ring_rst_n`` is released last, 240 ns or more after ``rst_n``, the
 sweep is over before the first transfer arrives, and that transfer sets
@@ -559,7 +582,7 @@ one with ``valid`` clear, passes unchanged.
    * - 0x00
      - ``ID``
      - RO
-     - 0x4C52_0104
+     - 0x4C52_0104, or 0x4C52_0103 with three shards
      - 0x4C52 in bits 31:16, version 1 in 15:8, shard count in 7:0
    * - 0x01
      - ``SEED``
@@ -571,13 +594,16 @@ one with ``valid`` clear, passes unchanged.
      - RW
      - 0x0000_000F
      - bit ``k`` enables shard ``k``, bits 31:4 read 0, used from the next
-       core reset on; a value with no shard enabled is taken as all enabled
+       core reset on; a value with no shard enabled is taken as all enabled;
+       with three shards bit 3 is kept and enables nothing
    * - 0x03
      - ``STATUS``
      - RO
      - 0
      - bit 0 is 1 while the core accepts requests (running), bit 1 is 1
-       once a counter snapshot has arrived since the ring reset
+       once a counter snapshot has arrived since the ring reset; bit 0 lags
+       the core by two ``ring_clk`` cycles and reads 0 at G3 and G4 of a
+       ring reset
    * - 0x04 to 0x07
      - ``OCCUPANCY0`` to ``3``
      - RO
@@ -598,5 +624,9 @@ one with ``valid`` clear, passes unchanged.
 Writes to read-only registers are acknowledged and ignored. The counters
 are a snapshot that the core sends continuously. A read returns a
 snapshot that is at most 16 ``ring_clk`` cycles old, and the
-eight counters of one snapshot were taken in the same core cycle. While
-the core is in reset the last snapshot stays.
+eight counters of one snapshot were taken in the same core cycle. A
+snapshot's age counts ``ring_clk`` cycles, and ``ring_clk`` may stop while
+the core runs. While the core is in reset or clears the table, the last
+snapshot stays. After a ring reset the counters and ``STATUS`` bit 1 read 0
+until a snapshot that the core took after the reset arrives (section
+"Ring reset alone").

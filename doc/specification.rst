@@ -210,10 +210,12 @@ row that the operation needs, S1 marks it for another pass and the shard
 holds its next issue. If S3 finds the key, the operation ends there. Otherwise
 it goes into the shard's replay register with the ways that it has checked,
 issues again two slots after its previous issue, and reads the bucket
-afresh. Only ways whose signature matches more than one way in one key
-store cause this, which random keys seldom do. A key that is placed
-therefore never has to break a bucket's signature rule, and an insert is
-refused only when its bucket holds nothing to replace.
+afresh. Two cases need another pass, and random keys seldom meet either:
+more than one signature match in one key store, and an insert that misses
+while the last match in the key store of its new index or victim stands in
+another row than that index. A key that is placed therefore never has to
+break a bucket's signature rule, and an insert is refused only when its
+bucket holds nothing to replace.
 
 Write-back
 ~~~~~~~~~~
@@ -284,6 +286,25 @@ every frame unchanged and executes none.
 
 The counters go the other way in a second four-phase handshake, which the
 core restarts as soon as the ring side has acknowledged a snapshot.
+
+Because the reset synchronizers sample assertion, a domain's registers hold
+their power-up values until the third edge of its clock with its reset pin
+low. The destination of each transfer therefore samples the source's reset
+pin through two flops of its own and captures only while that sample is
+high. A request seen while it is low is acknowledged and dropped, so the
+core never starts on what the ring domain held before its reset, provided
+that ``ring_rst_n`` stays low for three ring cycles. ``STATUS`` bit 0 is
+the synchronized running bit ANDed with the counter transfer's sample of
+``rst_n``, so a core that has not been reset never shows as running.
+
+A ring reset leaves the counter transfer's request synchronizer and
+acknowledge at 1, as if a request had just been acknowledged, so that a
+snapshot that the core loaded before or during the reset is acknowledged
+and dropped, and the node shows zero counters until a snapshot loaded
+after the reset arrives. The configuration transfer resets them to 0: the
+core takes only the first transfer after its sweep, so a stale one is never
+used, and a core reset then leaves the ring node's repeat as the start-up
+timing gives it.
 
 Clocks and modes
 ----------------
@@ -602,30 +623,22 @@ again with the used spares counted as logic.
      - Sign-off's early check of constraints and taps on the placed
        database with the spares.
 
-Metal-only change: opcode 3 as peek
------------------------------------
+Opcode 3 as peek
+----------------
 
-Release 1.6 makes opcode 3 a peek: a lookup that leaves recency alone. It
-is made on release 1.5's base layers, in metal and vias alone, with the
-spare cells of the section above. A peek matches like a lookup, takes the
-same extra passes and the same latency, and answers ``HIT`` with the handle
-or ``MISS``. It changes neither the reference bits nor the PLRU tree, nor
-the bucket row or the free list, and takes no eviction slot, so the host can
-read or dump the table without making every entry recently used. What you
-see at the ports is in *Phyllite-LRU interface*. Release 1.5's layout
-answers opcode 3 with ``ERROR``.
+Opcode 3 is a peek: a lookup that leaves recency alone. A peek matches like
+a lookup, takes the same extra passes and the same latency, and answers
+``HIT`` with the handle or ``MISS``. It changes neither the reference bits
+nor the PLRU tree, nor the bucket row or the free list, and takes no
+eviction slot, so the host can read or dump the table without making every
+entry recently used. What you see at the ports is in *Phyllite-LRU
+interface*. Release 1.5 answers opcode 3 with ``ERROR``. Release 1.6 made
+the peek as a change in metal and vias on release 1.5's base layers;
+release 1.7 lays it out with the rest of the RTL.
 
-RTL patch
-~~~~~~~~~
+The peek is in the shard alone.
 
-The change is in the shard alone and stands as a patch, ``eco/peek/rtl.patch``,
-which make applies to a copy of the sources under ``build/eco/peek/src``
-(``make peek-copy``). The patch of the bench and reference model
-(``bench.patch``) and that of the pipeline's Murphi model
-(``murphi.patch``) go with it. The frozen sources and scripts stay as they
-are, so make rebuilds release 1.5's routed database with the same DEF.
-
-* In S1 the signature match no longer excludes opcode 3.
+* In S1 the signature match does not exclude opcode 3.
 * In S3 the status decode answers opcode 3 as a lookup.
 * A hit under opcode 3 selects the recency row of the miss outcome, which
   holds the row as it was read for every operation but an insert. The
@@ -638,30 +651,28 @@ are, so make rebuilds release 1.5's routed database with the same DEF.
   holds the opcode of the operation in S3, never that of the younger one in
   S1, so the decode must not come from ``s0_op``.
 
-No register is added, and the hazard unit is unchanged, since its issue
-rules single out inserts and deletes only. The copy is synthesized with the
-base synthesis script (``make peek-synth``), and that netlist is what the
-changed layout is proved equal to.
+No register is added for it, and the hazard unit's issue rules single out
+inserts and deletes only.
 
-Verification of the change
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Verification of the peek
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench patch keeps the twelve runs and every check, and changes what the
-reference model expects of opcode 3, so the random runs' share of opcode 3
-becomes peeks. The directed run gains a peek hit, a peek miss and peeks
-that need a second pass, each timed alone against a lookup of the same key
-(10 cycles, and 14 with the second pass). It also gains the function case
+The reference model takes opcode 3 as a peek through ``model/peek.patch``,
+which make applies to a copy (``build/model/lru_model.sv``), so the random
+runs' share of opcode 3 is peeks. The directed run has a peek hit, a peek
+miss and peeks that need a second pass, each timed alone against a lookup
+of the same key (10 cycles, and 14 with the second pass). It also has the
+function case
 in every shard, once with the peeked way in key store 0 and once in key
 store 1: fill a bucket, peek the way that the tree would replace, insert,
 and the peeked way is replaced; with a lookup in place of the peek another
-way is replaced. The hazard run gains peeks back to back with lookups,
+way is replaced. The hazard run has peeks back to back with lookups,
 inserts and deletes on one bucket, and a lookup of bucket 5's victim
 followed in the next slot by a peek of bucket 9, and the reverse, each
 followed by an insert into bucket 5, so that a decode from the wrong stage
 is seen.
 
-The shard pipeline's Murphi model gains the peek in ``murphi.patch``. Its
-environment can issue a peek of any key, and the reference copy answers it
+The shard pipeline's Murphi model has the peek. Its environment can issue a peek of any key, and the reference copy answers it
 as a lookup and leaves every table unchanged. When a peek completes in S3,
 the model checks its answer and handle, that it writes back the bucket and
 recency rows that it read, that the tables still hold those rows, and that
@@ -672,145 +683,8 @@ same bucket takes the whole row. The model finds no error in 9,772,246
 states at its usual size (two buckets of two ways, four keys, a queue of one
 entry) in about 200 s. It leaves out the peek's latency and the eight-way
 tree, and since it reads each operation's kind from its own stage it cannot
-show whether the decode comes from the right register; the hazard run and
-equivalence cover that. At this size no peek needs a third pass.
-
-Gate-level change
-~~~~~~~~~~~~~~~~~
-
-``eco/peek/change.tcl`` edits release 1.5's routed database. It finds each
-shard's logic from the register names, which synthesis keeps, and takes
-gates from the nearest clusters with an unused gate of the type. Each
-shard gets the same eleven gates, and a buffer after each select gate that
-takes over the multiplexer's own pins.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 18 56
-
-   * - gate
-     - spare
-     - function
-   * - ``peek_sN_op0``, ``peek_sN_op1``
-     - ``inv``
-     - the true opcode bits from the QN outputs of ``s1_op``, beside the
-       register. The inverters that synthesis put on QN are as weak as
-       INVxp33, and loading them broke the slew limit at SS.
-   * - ``peek_sN_peek``, ``peek_sN_peek_low``
-     - ``nor2``, ``nand2``
-     - the peek and its complement, beside the register
-   * - ``peek_sN_status_op0_high``, ``_op0_low``, ``_op1_high``, ``_op1_low``
-     - ``nor2``, ``nand2``
-     - the opcode that the status decode reads, with 3 taken as 0, at the
-       polarity of each input: op'[0] = op[0] & !op[1] and op'[1] =
-       op[1] & !op[0]
-   * - ``peek_sN_hit0_select``, ``peek_sN_hit1_select``
-     - ``ao22``
-     - the OR of a hit select and the peek, so that a peek picks neither
-       hit row. A select is low to pick its row.
-   * - ``peek_sN_miss_select``
-     - ``ao22``
-     - the miss select held low for a peek, except under reset, which
-       clears the row
-   * - the select's name, its gate then named ``..._gate``
-     - ``buf``
-     - drives the 15 to 24 multiplexer pins of a select. Driven by the
-       AO22's x1 output alone, shard 0's ``hit1`` select left +111.5 ps of
-       setup at SS, and +127.0 ps with the buffer (run record *Opcode 3 as
-       peek*).
-
-The recency multiplexer of each bit is an OA gate inverted into the
-register, with one OR group for each outcome. The script gates each select
-where the select nets below it serve the multiplexer alone: above a buffer
-whose input lies below V5, at an input of the OR that forms the select, or
-else on the multiplexer's own pins. The opcode term of the signature match,
-the OR of the S0 opcode's QN outputs, is tied off: its eight loads move to
-the tie-high net of the nearest cluster, and the OR is left driving nothing.
-
-The change takes 49 of the 896 spare gates (5.5%): 12 ``ao22``, 12
-``nand2``, 12 ``nor2``, 8 ``inv`` and 5 ``buf``, from 17 clusters in columns
-5 to 10 (the buffers serve shard 0's hit selects, shard 1's and shard 2's
-``hit0`` select and shard 3's miss select).
-No spare flop is used, and no cell is added, moved, resized or removed.
-The script writes ``spares.tsv`` (each gate with its spare and place),
-``pins.tsv`` (172 moved pins with their release 1.5 and new nets) and
-``nets.tsv`` (114 changed nets with their release 1.5 layers) under
-``build/eco/peek/change``.
-
-Before it edits, the script reads each moved pin's setup slack at SS in
-``func`` and hold slack at FF from release 1.5's sign-off, which
-``eco/peek/pin_slack.tcl`` reports, and stops if a pin that gains a gate
-after a hit select has less than 160 ps: the gate and its detour cost 20 to
-40 ps at SS. It also stops on a changed net that release 1.5 routed on V5 or
-above, because such a net would lose that wiring. None of the 65 changed
-nets of release 1.5 reaches V5, and 49 are new.
-
-The worst slack through the moved pins, over the four shards, in ps, from
-release 1.5's sign-off and the change's (``make peek-slack``, run record
-*Opcode 3 as peek*):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 10 16 16 15 15
-
-   * - pins
-     - count
-     - setup at SS before
-     - setup at SS after
-     - hold at FF before
-     - hold at FF after
-   * - ``hit0`` selects
-     - 61
-     - +212.6
-     - +129.1
-     - +131.2
-     - +127.2
-   * - ``hit1`` selects
-     - 20
-     - +219.0
-     - +127.0
-     - +134.6
-     - +136.0
-   * - miss selects
-     - 18
-     - +225.9
-     - +142.6
-     - +139.1
-     - +150.3
-   * - status decode inputs
-     - 41
-     - +566.8
-     - +468.4
-     - +41.5
-     - +66.1
-   * - match term, tied off
-     - 32
-     - +242.9
-     - constant
-     - +82.3
-     - constant
-
-Sign-off's worst setup at SS in ``func`` is +127.0 ps after the change, on
-shard 0's ``hit1`` select, against +130.7 ps in release 1.5.
-
-Routing and masks
-~~~~~~~~~~~~~~~~~
-
-The script drops the changed nets' wiring and writes a patched DEF.
-``eco/peek/route.tcl`` reads it in a session of its own, turns every other
-signal net into special wiring with its shapes, so that the router holds
-it, and routes the 114 changed nets on M2 to M5. ``eco/peek/splice.py`` puts
-their wiring into the patched DEF, and ``eco/peek/assemble.tcl`` writes the
-flow variant ``peek`` (``6_1_fill.odb`` with its SDC), on which the flow's
-report and GDS steps run. ``make eco`` does all of this from the base
-build, and ``make signoff`` runs release 1.5's sign-off first, because the
-change reads its slack.
-
-The change alters V1 to V4 and M2 to M5, eight of the thirteen metal and
-via masks. M1, V5, M6, V6 and M7 stay as they are, and ``make
-mask-compare`` finds their merged shapes in the changed GDS equal to
-release 1.5's. Each new VIA12 lands inside a cell pin, so its M1 enclosure
-adds no M1 shape.
+show whether the decode comes from the right register; the hazard run
+covers that. At this size no peek needs a third pass.
 
 Budgets
 -------

@@ -318,8 +318,6 @@ Open, and seen but left alone:
   inactive, the flops loaded from the SRAMs at the capture edge take read
   data that no flop state decides. `capture` times the stuck-at capture
   step at the test clock; at-speed capture is not part of the test plan.
-- About half of the inserts of a key already present take an extra pass
-  (interface description, Timing).
 - The four-state simulation models the clock gate without timing and covers
   power-up only, not a reset applied during traffic.
 - The bench's start-up check follows the RTL's handshake cycle for cycle,
