@@ -1701,8 +1701,18 @@ module phyllite_lru_tb #(
     logic [127:0] keys [$];
     logic [127:0] twins [$];
     int shard;
-    power_up();
-    wait_running();
+
+    // Start with a late ring clock at odd seeds and a slow one at even seeds
+    // The slow ring clock keeps its period for the rest of the run. The
+    // interface sets only a lower bound on the ring clock's period, ten core
+    // periods, and gives no rule for changing it while the core runs. The
+    // counter reads at the end of the run wait and judge in ring cycles, so
+    // they hold at any ring period.
+    if ((seed & 1) != 0) begin
+      start_late_ring_clock();
+    end else begin
+      start_slow_ring_clock();
+    end
     crowded_keys(keys);
 
     $display("%t random traffic, both readies random", $realtime);
@@ -2256,7 +2266,7 @@ module phyllite_lru_tb #(
   endtask
 
   // Start-up from random power-up states, with the ring node's reset and
-  // clock last (doc/interface.rst, "Resets")
+  // clock last (Phyllite-LRU interface, section "Resets")
   // The ring node's flops hold random values until ring_clk has run into
   // its reset, so the core must not start on anything that the node sends
   // before G3. Inserts of random keys wait at the port from the first cycle;
@@ -2327,7 +2337,7 @@ module phyllite_lru_tb #(
   // rst_n rises after 40 clk cycles, ring_clk starts 600 to 2,600 clk cycles
   // later with ring_rst_n still low, and ring_rst_n rises 4 to 8 ring cycles
   // after that, at a point of the ring cycle drawn from +seed.
-  task automatic test_late_ring_clock();
+  task automatic start_late_ring_clock();
     int clock_delay;
     int ring_low;
     real phase;
@@ -2368,7 +2378,7 @@ module phyllite_lru_tb #(
   // Case B: both clocks from power-up, ring_clk at 220 to 400 ns
   // rst_n is low for 4 to 20 clk cycles and ring_rst_n for 4 to 8 ring
   // cycles, so the ring node leaves its reset long after the sweep.
-  task automatic test_slow_ring_clock();
+  task automatic start_slow_ring_clock();
     int core_low;
     int ring_low;
     realtime ring_release;
@@ -2798,8 +2808,8 @@ module phyllite_lru_tb #(
       "three_shards": begin watchdog_limit = 200000.0; test_three_shards(); end
       "order":        begin watchdog_limit = 200000.0; test_order(); end
       "workload":     begin watchdog_limit = 200000.0; test_workload(); end
-      "late_ring_clock":           begin watchdog_limit = 200000.0; test_late_ring_clock(); end
-      "slow_ring_clock":           begin watchdog_limit = 200000.0; test_slow_ring_clock(); end
+      "late_ring_clock":           begin watchdog_limit = 200000.0; start_late_ring_clock(); end
+      "slow_ring_clock":           begin watchdog_limit = 200000.0; start_slow_ring_clock(); end
       "snapshot_after_ring_reset": begin watchdog_limit = 200000.0; test_snapshot_after_ring_reset(); end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
