@@ -2186,6 +2186,10 @@ module phyllite_lru_tb #(
     small_traffic(300, keys, 0);
     drain();
     check_counters();
+
+    // Kept last, because its ring reset returns SEED to its reset value
+    $display("%t OCCUPANCY of a growing shard around a ring reset of 30 ring cycles", $realtime);
+    snapshot_around_ring_reset();
   endtask
 
   // Start with ring_rst_n released last
@@ -2412,7 +2416,7 @@ module phyllite_lru_tb #(
   // grow at every insert. From the node's reset on, every read must give 0
   // until a snapshot arrives, and then a value that the shard held in the
   // 16 ring cycles before the read (check_fresh_occupancy).
-  task automatic test_snapshot_after_ring_reset();
+  task automatic snapshot_around_ring_reset();
     logic [127:0] keys [$];
     int fill [256];
     logic [127:0] key;
@@ -2422,12 +2426,20 @@ module phyllite_lru_tb #(
     ring_frame_t frame;
     realtime g3_time;
 
-    power_up();
-    wait_running();
-    shard = random_below(4);
+    // Pick an enabled shard with room for every insert
+    rsp_mode = READY_HIGH;
+    evict_mode = READY_HIGH;
+    shard = int'(model.enabled_shard[random_below(model.enabled_count)]);
     for (int j = 0; j < 256; j++) begin
-      fill[j] = 0;
+      fill[j] = int'(model.bucket_fill(shard, j));
     end
+    if (model.free_indices(shard) < 360) begin
+      fail($sformatf("case set-up: shard %0d has %0d free indices, fewer than the inserts", shard,
+                     model.free_indices(shard)));
+    end
+    fresh_reads = 0;
+    fresh_zero_reads = 0;
+
     // Eight ways a bucket and 1,024 indices a shard: every insert stores
     while (keys.size() < 360) begin
       key = key_in(shard, -1);
@@ -2488,6 +2500,12 @@ module phyllite_lru_tb #(
     ring_read_value(8'h03, 32'h3, 32'hFFFF_FFFF);
     ring_wait();
     check_counters();
+  endtask
+
+  task automatic test_snapshot_after_ring_reset();
+    power_up();
+    wait_running();
+    snapshot_around_ring_reset();
   endtask
 
   // Register access
