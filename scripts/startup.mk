@@ -1,13 +1,14 @@
 # Start-up from many power-up states
 # A bench run sees one power-up state per start, so the start-up runs with a
-# late and with a slow ring clock (doc/interface.rst, "Resets") are repeated
-# here from STARTUP_STARTS random power-up states each. The bench is built on
-# the RTL as workload-three-shards builds it, with every flop and memory of
-# the design at a random value at time 0 (--x-initial unique, and
-# +verilator+rand+reset+2 with +verilator+seed+N at run time). Start N also
-# gives the bench +seed=N, from which it draws its clock and reset timing.
-# The C++ is compiled without optimisation: one file of the design takes
-# minutes at -O1, and each run lasts well under a second either way.
+# late and with a slow ring clock (Phyllite-LRU interface, section "Resets")
+# are repeated here from STARTUP_STARTS random power-up states each. The
+# bench is built on the RTL as workload-three-shards builds it, with every
+# flop and memory of the design at a random value at time 0 (--x-initial
+# unique, and +verilator+rand+reset+2 with +verilator+seed+N at run time).
+# Start N also gives the bench +seed=N, from which it draws its clock and
+# reset timing. The C++ is compiled without optimisation: one file of the
+# design takes minutes at -O1, and each run lasts well under a second either
+# way.
 # STARTUP_RTL names the folder of the RTL, so that another commit's sources
 # can be run from a scratch worktree: make startup-states STARTUP_RTL=../old/rtl
 STARTUP_RTL ?= rtl
