@@ -12,11 +12,14 @@ export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 # Hold is repaired after the tree and again after global routing, each time
 # on that step's parasitics. A wider margin pads the same ends twice.
 export HOLD_SLACK_MARGIN = 5
-# Setup is repaired to the margin that the sign-off target keeps at SS, not
-# to zero. The tree clocks the gated branches up to about 50 ps after the
+# Setup is repaired to the +120 ps that sign-off must keep at SS, not to
+# zero. The tree clocks the gated branches up to about 50 ps after the
 # plain leaves, and at a margin of zero the worst path's slack was left to
 # where placement put it (+61.5 ps at sign-off, against +86.2 ps before).
-export SETUP_SLACK_MARGIN = 90
+# At 90 the worst path of the layout with the peek, shard 0's extra-pass
+# decision into s1_more_pass, kept +102.1 ps at the last stage; sign-off
+# read release 1.5's layout 6.6 ps above that stage.
+export SETUP_SLACK_MARGIN = 120
 # Shift-mode hold repair after the tree (shift_hold.tcl)
 export SHIFT_HOLD_MARGIN = 10
 # Hold margins of the routed-design repairs, by class of end
