@@ -60,6 +60,7 @@ SYNTH_IN := $(call STAMP,synth,design.json $(RTL_FILES) tools/synth.tcl tools/to
 FLOORPLAN_IN := $(call STAMP,floorplan,$(SYNTH_DIR)/phyllite_lru.v flow/config.mk flow/route.mk constraints/func.sdc \
   flow/macros.tcl flow/tapcell.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(PLATFORM_DIR)/setRC.tcl)
 PLACE_IN := $(call STAMP,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/route.mk flow/scan_stitch.tcl \
+  flow/pins_fix.tcl flow/pins_release15.tcl \
   flow/spares.tcl flow/spare_grid.tcl flow/spares_fix.tcl flow/place_repair.tcl)
 GROUTE_IN := $(call STAMP,groute,$(RESULTS)/3_6_place_repair_timing.odb flow/config.mk \
   flow/global_route.tcl flow/route_layers.tcl flow/images.tcl)

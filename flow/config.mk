@@ -47,6 +47,9 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+# Pins at release 1.5's places once the placement without pins is done
+export POST_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins_fix.tcl
+export PIN_PLACES = $(FLOW_DIR)/pins_release15.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
