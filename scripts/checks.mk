@@ -88,7 +88,7 @@ ifneq ($(USED_SPARES),)
 endif
 
 # Each step runs even when an earlier one failed, and the count closes the log
-CI_STEPS := function place early placed-design check-floorplan equiv
+CI_STEPS := function startup-states place early placed-design check-floorplan equiv
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
