@@ -196,7 +196,8 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 | `make tree-report` | the clock tree of the tree step by branch at SS, TT and FF: insertion delay, skew, port registers and each SRAM's lead (also written by the tree step itself) |
 | `make spare-inventory` | each spare cluster of the final layout with its grid point, its offset from it and its cells, and the delay cells of the clusters near the ring node timed in series at FF (`build/checks/spare_inventory.txt`) |
 | `make hold-correlation` | after a sign-off run, each hold end at FF as the routed stages time it beside sign-off's slack, with the 20 worst ends of each class and the margin that each class would need |
-| `make model` | the two Murphi models and the patched pipeline model with the peek (outside CI, needs Debian's `rumur` package) |
+| `make model` | the two Murphi models, after `make model-old` (outside CI, needs Debian's `rumur` package) |
+| `make model-old` | the ring handshake model with the design before the reset mend (commit 6a57ba2), which must fail the five checks of the mend and only those ([murphi/README.rst](murphi/README.rst)) |
 | `make peek-copy`, `make peek-synth` | the sources with the patches of `eco/peek/` applied under `build/eco/peek/src`, and their synthesis with the base script |
 | `make eco` | the peek change on release 1.5's routed database: the plan, the changed pins' slack from release 1.5's sign-off, the change, the held-wire route and the flow's final report and GDS steps as the flow variant `peek` |
 | `make peek-checks`, `make peek-handoff` | the own checks and the hand-off views with their read-back on the changed layout, into `build/checks/peek` and `build/handoff/peek` |
