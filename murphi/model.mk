@@ -37,14 +37,13 @@ model: $(MODEL_NAMES:%=$(MODEL_DIR)/%)
 
 # The ring handshake model with the design before the reset mend (6a57ba2):
 # the four constants of the mend set false. It must fail, and the failures
-# must be the five checks that the mend answers and nothing else. The run
+# must be the four checks that the mend answers and nothing else. The run
 # goes on past each error (and then exits 0) and prints no traces;
 # murphi/README.rst says how to get one.
 MODEL_OLD_CONSTANTS := CORE_SAMPLES_RING_RESET RING_SAMPLES_CORE_RESET \
-                       RUNNING_GATED RESET_HIGH
+                       RUNNING_GATED COUNTER_RESET_HIGH
 MODEL_OLD_FAILURES  := \
   "core started on a transfer that the ring loaded before its reset" \
-  "core captured a transfer loaded before its reset ended" \
   "ring node captured a snapshot loaded before its reset ended" \
   "ring node captured a snapshot that the core loaded before its reset" \
   "STATUS shows the core running before it has started"

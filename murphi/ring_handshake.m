@@ -11,7 +11,7 @@
 -- its content was loaded (Provenance), which the checks read.
 
 const
-  -- The mend of ceceabe. All four false is the design of 6a57ba2.
+  -- The reset mend. All false is the design of 6a57ba2.
   -- The core captures a configuration transfer only while its two-flop
   -- sample of ring_rst_n is high.
   CORE_SAMPLES_RING_RESET : true;
@@ -20,9 +20,13 @@ const
   RING_SAMPLES_CORE_RESET : true;
   -- STATUS bit 0 is the synchronized run bit ANDed with that sample.
   RUNNING_GATED : true;
-  -- A destination reset leaves the request synchronizer and the
-  -- acknowledge at 1 (at 0 before the mend), in both transfers.
-  RESET_HIGH : true;
+  -- The counter transfer's reset leaves the ring node's request
+  -- synchronizer and acknowledge at 1 (at 0 before the mend).
+  COUNTER_RESET_HIGH : true;
+  -- The configuration transfer's reset leaves the core's at 1. The design
+  -- keeps them at 0, since the core takes only the first transfer after
+  -- its sweep and a core reset then leaves the ring's repeat as it was.
+  CONFIG_RESET_HIGH : false;
 
   -- Clock edges that a reset pin is held low for, with its clock running,
   -- before it may rise. Three for ring_rst_n is what the mend relies on
@@ -146,13 +150,13 @@ begin
   s.ack_seen := false;
 end;
 
-procedure ClearDestination(var d : Destination);
+procedure ClearDestination(var d : Destination; high : boolean);
 begin
-  d.request_meta := RESET_HIGH;
+  d.request_meta := high;
   d.meta_tag := NONE;
-  d.request_sync := RESET_HIGH;
+  d.request_sync := high;
   d.sync_tag := NONE;
-  d.acknowledge := RESET_HIGH;
+  d.acknowledge := high;
   d.ack_tag := NONE;
   d.released_meta := false;
   d.released := false;
@@ -220,12 +224,12 @@ end;
 procedure DestinationEdge(var d : Destination; var captured : boolean;
                           rst : boolean; request_in : boolean;
                           pin_in : boolean; sample_pin : boolean;
-                          core_side : boolean);
+                          core_side : boolean; high : boolean);
 begin
   captured := !rst & d.request_sync & !d.acknowledge
               & (d.released | !sample_pin);
   if rst then
-    ClearDestination(d);
+    ClearDestination(d, high);
   else
     -- check the request against the phase
     if PHASE_CHECKS & core_side then
@@ -255,12 +259,12 @@ end;
 -- Destination has followed the request: another edge changes none of its
 -- handshake flops (the sample of the source's reset pin may lag)
 function DestinationSettled(d : Destination; rst : boolean;
-                            request_in : boolean) : boolean;
+                            request_in : boolean; high : boolean) : boolean;
 begin
   if rst then
-    return d.request_meta = RESET_HIGH & d.meta_tag = NONE
-           & d.request_sync = RESET_HIGH & d.sync_tag = NONE
-           & d.acknowledge = RESET_HIGH & d.ack_tag = NONE & !d.valid;
+    return d.request_meta = high & d.meta_tag = NONE
+           & d.request_sync = high & d.sync_tag = NONE
+           & d.acknowledge = high & d.ack_tag = NONE & !d.valid;
   else
     return d.request_meta = request_in
            & d.meta_tag = (request_in ? CURRENT : NONE)
@@ -293,7 +297,7 @@ end;
 -- (ratio abstraction)
 function CoreSettled() : boolean;
 begin
-  return DestinationSettled(config_dst, core_reset, config_src.request)
+  return DestinationSettled(config_dst, core_reset, config_src.request, CONFIG_RESET_HIGH)
          & SourceSettled(counter_src, core_reset, Swept(),
                          counter_dst.acknowledge, counter_dst.ack_tag);
 end;
@@ -301,7 +305,7 @@ end;
 -- The ring node has followed the core's counter transfer
 function RingSettled() : boolean;
 begin
-  return DestinationSettled(counter_dst, ring_reset, counter_src.request);
+  return DestinationSettled(counter_dst, ring_reset, counter_src.request, COUNTER_RESET_HIGH);
 end;
 
 function RingMayStep() : boolean;
@@ -337,7 +341,7 @@ begin
 
   -- counter transfer, destination side
   DestinationEdge(counter_dst, captured, ring_reset, request_in, core_pin,
-                  RING_SAMPLES_CORE_RESET, false);
+                  RING_SAMPLES_CORE_RESET, false, COUNTER_RESET_HIGH);
   if captured then
     counter_dst.data := snapshot;
   end;
@@ -377,7 +381,7 @@ begin
 
   -- configuration transfer, destination side
   DestinationEdge(config_dst, captured, core_reset, request_in, ring_pin,
-                  CORE_SAMPLES_RING_RESET, true);
+                  CORE_SAMPLES_RING_RESET, true, CONFIG_RESET_HIGH);
   if captured then
     config_dst.data := hold_in;
   end;
@@ -434,7 +438,7 @@ ruleset ring_meta : boolean; ring_rst : boolean; config_request : boolean;
     ClearSource(config_src);
     config_src.request := config_request;
     config_src.hold := Unloaded();
-    ClearDestination(counter_dst);
+    ClearDestination(counter_dst, COUNTER_RESET_HIGH);
     counter_dst.request_meta := false;
     counter_dst.request_sync := false;
     counter_dst.acknowledge := counter_ack;
@@ -447,7 +451,7 @@ ruleset ring_meta : boolean; ring_rst : boolean; config_request : boolean;
     core_reset_meta := core_meta;
     core_reset := core_rst;
     core_x := true;
-    ClearDestination(config_dst);
+    ClearDestination(config_dst, CONFIG_RESET_HIGH);
     config_dst.request_meta := false;
     config_dst.request_sync := false;
     config_dst.acknowledge := config_ack;
@@ -650,8 +654,8 @@ invariant "core runs on a transfer loaded before its reset ended"
 invariant "captured values changed while the core runs"
   !core_x & run -> started = kept;
 
-invariant "core captured a transfer loaded before its reset ended"
-  !core_x & config_dst.valid -> config_dst.data.fresh;
+invariant "core captured after its sweep a transfer loaded before its reset ended"
+  !core_x & Swept() & config_dst.valid -> config_dst.data.fresh;
 
 invariant "ring node captured a snapshot loaded before its reset ended"
   !ring_x & counter_dst.valid -> counter_dst.data.fresh;
