@@ -104,61 +104,53 @@ ports, 4.5 ns on the ring, 3.0 ns on the scan ports in ``shift`` and on
 ``scan_en`` and the scan ports in ``capture``) and compares the
 input setup and hold and the clock-to-output at every port with the
 block's own timing. A spoiled copy of each kind of view must fail it.
-In release 1.5 the check passed in all three modes at all three corners.
-The top's router reached all 447 pins with no violation. Every port met
-its budget at the top, and the views' input setup and hold and
-clock-to-output agreed with the block's own timing within 14.0 ps at the
-slow corner and 9.4 ps at typical, at the hold of ``ring_in_data[6]`` in
-``func``, and 6.8 ps at fast (the check allows 15 ps; release 1.4 gave
-12.9, 8.9 and 6.7 ps, release 1.0 13.6, 9.0 and 6.1 ps). At ``scan_en``
-the capture views agreed within 3.0 ps. Most of the gap comes from the clock port's driver, which sees the
+In release 1.7 the check passed in all three modes at all three corners.
+Every port met its budget at the top, and the views' input setup and hold
+and clock-to-output agreed with the block's own timing within 14.2 ps at
+the slow corner, 10.0 ps at typical and 7.2 ps at fast, each at the hold of
+``ring_in_data[8]`` (the check allows 15 ps; release 1.5 gave 14.0, 9.4 and
+6.8 ps, release 1.0 13.6, 9.0 and 6.1 ps). At ``scan_en`` the capture
+views agreed within 3.0 ps. Most of the gap comes from the clock port's driver, which sees the
 port's whole wire capacitance at the top. The top was routed but not
 extracted, so its figures have no top-level wire between the ports and
 the block (run record *Hand-off views read back at a top level*).
 
-Release 1.6
+Release 1.7
 -----------
 
-Release 1.6 answers opcode 3 as a peek (*Phyllite-LRU interface*). It is
-release 1.5's layout with a change in metal and vias alone, so the block's
-cells, their places, its pins and its outline are those of release 1.5. The
-change respins eight of the thirteen metal and via masks: V1, M2, V2, M3,
-V3, M4, V4 and M5. M1, V5, M6, V6 and M7 are unchanged, so the top level's
-wiring over the block and its connections to the straps on M7 stay valid.
+Release 1.7 is a new layout of the whole block. It answers opcode 3 as a
+peek, as release 1.6 does, and its transfers between the clock domains take
+nothing from a domain that its reset has not yet reached (*Phyllite-LRU
+interface*, section "Resets"). The outline, the pins, the macros' places and
+the supply straps are those of releases 1.5 and 1.6, so your floorplan and
+your wiring to the block stay as they are. The cells, the clock tree and
+every mask are new, so you must take every view again.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - view
-     - release 1.6 against release 1.5
+     - release 1.7 against release 1.6
    * - ``phyllite_lru.gds``
-     - changed on V1 to V4 and M2 to M5 only
-   * - ``phyllite_lru.v``
-     - changed: 44 spare gates are connected as logic, and four gates of
-       the opcode term of the signature match drive nothing
-   * - ``phyllite_lru.spef``
-     - changed for the 104 rerouted nets
-   * - timing views
-     - written again from the changed layout. The port arcs are those of
-       the same registers and clock tree.
+     - new on every layer. The pins, the outline and the straps on M6 and
+       M7 lie where they were.
    * - ``phyllite_lru.lef``
-     - the same lines: the same pins, outline, supplies and obstructions.
-       The supply pins VDD and VSS come first in the file, because the
-       changed database was read back from DEF.
-   * - SDC
-     - the same constraints in every mode. The register that each port
-       budget counts from (``-reference_pin``) may be another one that
-       lies as near the mean clock arrival.
+     - the same file as release 1.5's, line for line: the same pins,
+       outline, supplies and obstructions. Release 1.6's held the same
+       lines with VDD and VSS first.
+   * - ``phyllite_lru.v``, ``phyllite_lru.spef``
+     - new, with the same ports
+   * - timing views and SDC
+     - written again from the new layout, with the same constraints in every
+       mode. The insertion delays are in the table below.
 
-``make handoff`` writes release 1.5's views. ``make peek-handoff`` writes
-those of release 1.6 into ``build/handoff/peek`` from the flow variant
-``peek`` (``build/flow/results/asap7/phyllite_lru/peek``), which ``make eco``
-builds on release 1.5's routed database, and reads them back at a top level
-in all three modes as ``make handoff`` does. On the clean checkout of
-release 1.6 the read-back passed in all three modes at SS, TT and FF,
-with a largest gap of 14.0 ps against the 15 ps allowed (run record
-*Release 1.6*).
+``ring_rst_n`` must now stay low for at least four ``ring_clk`` cycles with
+the clock running, at power-up too (section "Clocks and resets" below).
+On the clean checkout of release 1.7 the read-back passed in all three modes
+at SS, TT and FF, with a largest gap of 14.2 ps against the 15 ps
+allowed (run record *Release 1.7*). Release 1.6's views come from commit
+014ecc5 (``make peek-handoff`` there).
 
 Placement and routing
 ---------------------
@@ -285,27 +277,27 @@ pin: the insertion delay from the pin to the registers is
      - typical
      - fast
    * - ``clk``, mean arrival at the registers
-     - 350 ps
-     - 249 ps
-     - 192 ps
+     - 347 ps
+     - 246 ps
+     - 190 ps
    * - ``ring_clk``, mean arrival at the registers
-     - 271 ps
-     - 189 ps
-     - 143 ps
+     - 248 ps
+     - 177 ps
+     - 135 ps
 
 The core tree is built by shard: a buffer above the ``clk`` pin, a root in
 the middle of the band, a west and an east half, and a branch for each
 shard and for each half's other logic (*Phyllite-LRU specification*,
-section "Clocks and modes"). The skew at the core registers is 30 ps, and
+section "Clocks and modes"). The skew at the core registers is 36.5 ps, and
 every port register, which in ``shift`` and ``capture`` means every
-register of the chains, lies within 15.5 ps of the mean at each corner
-(sign-off of release 1.5). The SRAM clocks arrive 22 to 47 ps ahead of the
+register of the chains, lies within 18.6 ps of the mean at each corner
+(sign-off of release 1.7). The SRAM clocks arrive 22 to 45 ps ahead of the
 mean at the fast corner. The 64 spare flops are clocked like the registers
 around them.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and both
 must be low at power-up. ``rst_n`` must stay low for at least four ``clk``
-cycles and ``ring_rst_n`` for at least three ``ring_clk`` cycles, each
+cycles and ``ring_rst_n`` for at least four ``ring_clk`` cycles, each
 with its clock running. Either clock can start after the other. Until a
 domain's registers have been reset, the other domain takes nothing from
 it, because each transfer captures only while it samples the other
@@ -415,7 +407,7 @@ Power
 
 Sign-off's power analysis of the routed block at the typical corner, with
 the activity of the sustained workload (``+test=workload`` of the
-testbench, 0.9917 operations a cycle), gives 129.3 mW in release 1.5:
+testbench, 0.9917 operations a cycle), gives 129.3 mW in release 1.7:
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +415,7 @@ testbench, 0.9917 operations a cycle), gives 129.3 mW in release 1.5:
    * - part
      - power
    * - SRAM macros (estimate)
-     - 112.8 mW
+     - 112.7 mW
    * - clock tree
      - 3.7 mW
    * - registers

@@ -474,13 +474,15 @@ tell that it must send it again. A ring reset never changes the table or
 its hash in a core that is running, since the core takes the seed and
 enables only once, when it starts.
 
-Hold ``ring_rst_n`` low for at least three ``ring_clk`` cycles, with the
+Hold ``ring_rst_n`` low for at least four ``ring_clk`` cycles, with the
 clock running, at power-up too. The ring domain's registers take their
 reset values at the third edge, and until then they can hold their
 power-up values. The core takes the seed and enables only while it
-samples ``ring_rst_n`` high (through two ``clk`` flops), so with that
-minimum it never takes anything that the ring domain sent before its
-reset.
+samples ``ring_rst_n`` high (through two ``clk`` flops), so it must see the
+pin rise only after that third edge. The fourth cycle covers the pin's
+skew between the two domains' samplers, which the constraints bound to
+1 ns. With that minimum the core never takes anything that the ring domain
+sent before its reset.
 
 From G3 the counters and ``STATUS`` bit 1 read 0 until a snapshot that
 the core took after the ring reset arrives. A snapshot that the core took

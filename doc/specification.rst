@@ -293,7 +293,9 @@ low. The destination of each transfer therefore samples the source's reset
 pin through two flops of its own and captures only while that sample is
 high. A request seen while it is low is acknowledged and dropped, so the
 core never starts on what the ring domain held before its reset, provided
-that ``ring_rst_n`` stays low for three ring cycles. ``STATUS`` bit 0 is
+that ``ring_rst_n`` stays low for four ring cycles: three edges reset the
+ring registers, and the fourth cycle covers the pin's skew between the two
+samplers, which the constraints bound to 1 ns. ``STATUS`` bit 0 is
 the synchronized running bit ANDed with the counter transfer's sample of
 ``rst_n``, so a core that has not been reset never shows as running.
 
@@ -543,9 +545,10 @@ Every ``ring_clk`` path needs about 200 ps of delay at the fast corner for
 the ring clock's 200 ps hold uncertainty, and a new ring register bit takes
 four or five HB4xp67 at 37 to 43 ps each. A cluster whose grid point lies
 within 20 um of a register of ``u_ring_node`` on ``ring_clk`` therefore
-holds six more of them (``delay_2`` to ``delay_7``). Seven clusters are
-that close in the current floorplan, so the band holds 64 x 16 + 7 x 6 =
-1,066 spare cells of about 115 um\ :sup:`2`, 0.15% of the core.
+holds six more of them (``delay_2`` to ``delay_7``). The count follows the
+placement: six clusters are that close in release 1.7 (seven in release
+1.5), so the band holds 64 x 16 + 6 x 6 = 1,060 spare cells of about
+115 um\ :sup:`2`, 0.15% of the core.
 
 Each row of a cluster is centred on the grid point. The flop, the wide
 gates (XOR2, AOI22 and AO22) and the TIEHI stand on the row of the grid
@@ -698,7 +701,7 @@ Budgets
      - source
    * - instances as placed
      - about 50,000, about 14,000 of them flops and 3,500 hold buffers,
-       and apart from these 1,066 spare cells, 64 of them flops
+       and apart from these about 1,060 spare cells, 64 of them flops
      - the specification
    * - SRAM read to register
      - 240 ps clock to output, 55 ps setup, 63 ps hold with 8 ps
@@ -738,6 +741,13 @@ scoreboard. Its runs are directed operations, random traffic with
 backpressure, each reset alone in mid-traffic with an access in the first
 cycle after it, a ring run, and the sustained workload (``+test=workload``),
 which prints ``FIGURE ops_per_cycle`` and gives the activity for power. A
-directed run prints ``FIGURE lookup_latency_cycles``. Two small Murphi
-models cover the ring handshake under independent resets and the shard
+directed run prints ``FIGURE lookup_latency_cycles``. The two random runs
+start from power-up with the ring clock stopped until long after the sweep
+and with a ring clock of 220 to 400 ns, and check that ``req_ready`` rises
+at the sixth ``clk`` edge after G3 and that the first answers follow the
+reset values of ``SEED`` and ``SHARD_EN``; ``make startup-states`` repeats
+these two start-ups from 48 random power-up states each. The ring-reset run
+ends with a ring reset of 30 ring cycles in traffic and ``OCCUPANCY`` read
+in every ring cycle. Two small Murphi models cover both transfers between
+the domains from power-up under independent resets, and the shard
 pipeline's hazard loop.

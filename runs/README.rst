@@ -342,6 +342,46 @@ something.
      - 0
      - 7,536 (unchanged)
      - `release 1.6 <release-1.6.rst>`_
+   * - resets-1, layout 1
+     - ceceabe
+     - GDS of the RTL with the peek and the first reset fix (working build), sign-off stopped after five start-up runs of the bench failed
+     - +115.8 (flow)
+     - 0
+     - +4.7 (FF, flow)
+     - not read
+     - not run
+     - not read
+     - `resets <resets-1.rst>`_
+   * - resets-1, layout 2
+     - 0eef767
+     - GDS with the configuration transfer's reset at 0 (working build), sign-off stopped after the bench, crossings, equivalence, LVS and placement passed
+     - +102.1 (flow)
+     - 0
+     - +7.3 (FF, flow)
+     - not read
+     - not run
+     - not read
+     - `resets <resets-1.rst>`_
+   * - resets-1, layout 3
+     - f4a74bd
+     - GDS with a setup repair margin of 120 ps (working build), sign-off stopped after the bench and crossings passed, since the pins had moved
+     - +122.5 (flow)
+     - 0
+     - +7.8 (FF, flow)
+     - not read
+     - not run
+     - not read
+     - `resets <resets-1.rst>`_
+   * - release-1.7
+     - 4c0278f
+     - GDS of layout 4 (pins at release 1.5's places), whole sign-off in three modes, record and release runs, own checks, hand-off and models from a clean checkout
+     - +137.4
+     - 0
+     - +5.65 (FF)
+     - 0 edges short of tracks; 2 edges two tracks over the adjusted capacity (routing stage)
+     - 0
+     - 7,614 (without taps, spares included)
+     - `release 1.7 <release-1.7.rst>`_
 
 Other records
 -------------
@@ -368,9 +408,11 @@ RTL freeze
 ----------
 
 The RTL was frozen with the layout of signoff-1 and signoff-2. The RTL files changed
-after the freeze once, in commit 7086cba for release 1.3, for the hold-buffer
-report's ring register-to-register class and review rows G1 to G4; before
-that they last changed in commit cf1a10b. The die outline is fixed with it: 315.198 by 252.18 um
+after the freeze in commit 7086cba for release 1.3, for the hold-buffer
+report's ring register-to-register class and review rows G1 to G4, and for
+release 1.7 in commits 6a57ba2 (the peek), ceceabe and 0eef767 (the reset
+mend, record `resets <resets-1.rst>`_); before 7086cba they last changed in
+commit cf1a10b. The die outline is fixed with it: 315.198 by 252.18 um
 (1.25:1, 79,487 um2) around a core of 310.014 by 247.86 um (76,840 um2),
 which cells, taps and macros fill to 56.01% when routed. From here on an
 RTL change needs, in its commit message, the report, review finding or
