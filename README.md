@@ -24,9 +24,9 @@ snapshot taken before the reset. Each transfer's destination now samples
 the source's reset pin and captures only while it is high, and a ring reset
 drops a snapshot that the core loaded before it. `ring_rst_n` must stay low
 for four `ring_clk` cycles with the clock running (*Phyllite-LRU
-interface*, section "Ring reset alone"). The outline, the pins, the
-floorplan and the spare cells are placed as in release 1.5, but every mask
-is new. A clean checkout of 7701f87, whose build inputs are those of
+interface*, section "Ring reset alone"). The outline, the pins, the macros
+and the supply straps are those of release 1.5; the cells, the spare
+clusters' exact places and every mask are new. A clean checkout of 7701f87, whose build inputs are those of
 4c0278f, was built and signed off: `make signoff` passed every check but
 the record check, which the new layout's figures failed, and every own
 check; `signoff run --record` then gave SIGNOFF PASS in all three modes
