@@ -136,4 +136,6 @@ The GDS was not compared shape by shape with release 1.5's or 1.6's; the
 pins, macros and supply straps of the routed DEF were compared with release
 1.5's rebuilt DEF and are the same, but for the pins' FIXED status. CI ran
 on 7701f87 (7 of 7 passed in 27.6 minutes at four threads, beside the
-release build) and on the last commit (below).
+release build) and on 598cca9, the records' commit (7 of 7 passed in
+18.0 minutes at four threads); the commits after it change the README and
+this record only.
