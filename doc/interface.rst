@@ -321,17 +321,18 @@ shards sustain one request a cycle with uniformly hashed keys. Two
 operations on one bucket one slot apart cost the younger one a slot. An
 insert right after an insert or a delete of the same shard also waits one
 slot, but not an insert right after a lookup or a peek. A lookup, peek,
-insert or delete whose bucket holds more than one signature match in the
-same key store (half of the shard's entries each) takes four more cycles
-for each extra match it has to compare, and its shard starts nothing else
-meanwhile. A pass compares, in each key store, the lowest-numbered way
-among the matches not yet compared. An insert also reads the row of its
-new index or victim, in that index's key store, in the pass of that key
-store's last match (the first pass if it has none), and takes one more
-pass when that match stands in another row. An operation ends at the pass
-that finds its key, but its shard starts nothing in the next slot if that
-pass was marked for another. These rules treat a peek as a lookup, so a
-peek always takes as long as a lookup of the same key would in its place.
+insert or delete takes four more cycles for each pass after the first,
+and its shard starts nothing else meanwhile. A pass compares, in each key
+store (half of the shard's entries each), the lowest-numbered way among
+the matches not yet compared, and an operation takes as many passes as
+the key store that needs more. An insert also reads the row of its new
+index or victim, in that index's key store, in the pass of that key
+store's last match (the first pass if it has none), or in the pass after
+it when that match stands in another row, which gives that key store one
+pass more. An operation ends at the pass that finds its key, but its
+shard starts nothing in the next slot if that pass was marked for
+another. These rules treat a peek as a lookup, so a peek always takes as
+long as a lookup of the same key would in its place.
 
 Ordering
 --------
